@@ -1,0 +1,24 @@
+module dre_reset_sync (
+    input wire clk,
+    input wire rst_n,
+    input wire scan_mode,
+    output wire rst
+);
+
+reg stage1;
+reg stage2;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        stage1 <= 1'b0;
+        stage2 <= 1'b0;
+    end else begin
+        stage1 <= 1'b1;
+        stage2 <= stage1;
+    end
+end
+
+// the tester drives reset directly in scan mode
+assign rst = scan_mode ? ~rst_n : ~stage2;
+
+endmodule
