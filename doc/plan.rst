@@ -1,0 +1,675 @@
+Feale-DRE specification
+=======================
+
+Feale-DRE is the die-retirement migration engine of an enterprise SSD
+controller. When firmware retires a NAND die, the engine reads every valid
+4 KB sector of that die, checks it or rebuilds it from its stripe, sends it to
+the write path with a new address, and commits the new address to the
+logical-to-physical map once it is programmed. It is one flat block,
+``feale_dre``, in ASAP7 with routing on M1 to M7, clocked at 1.45 GHz
+(689.6 ps) at the slow corner. Ports, formats, registers and the ordering
+rules are given in Feale-DRE interface.
+
+Design overview
+---------------
+
+A sector moves through the engine in six steps.
+
+1. The scanner reads the valid bitmaps one 64-bit word at a time. For each set
+   bit it takes a free window entry and a spare-address reservation, writes
+   the entry's descriptor and issues a read on ``rd_``.
+2. The decoded sector returns on ``in_`` as 256 beats of 128 bits. Ingress
+   computes its CRC-64 at one beat per cycle and writes it into a free
+   page-buffer bank. When the CRC matches the guard, the sector's LBA is
+   written into its window entry and made valid, with the hit flag cleared.
+3. A primary that failed decode or CRC is rebuilt. The rebuild controller
+   takes a free accumulator and reads the 15 other members of the stripe,
+   which are XORed into the accumulator at one beat every two cycles, with
+   their LBA and guard fields XORed in registers. When the rebuilt guard
+   matches, the rebuilt LBA is written into the window, and only then is the
+   sector offered to egress.
+4. Egress reads a staged sector from its bank and sends it on ``out_`` with
+   the next spare address, which it also writes into the descriptor by a
+   read-modify-write.
+5. After a good program report on ``pg_``, the sector joins the map-update
+   queue. Commit reads the L2P entry on ``map_``, compares its address with
+   the old address, checks the hit flag and any live snoop, and writes the new
+   address only if all pass. The entry is then freed.
+6. Host updates on ``snp_`` are compared with every valid window LBA in the
+   cycle after they are registered, and set the hit flag of a match.
+
+The relocation window with the commit hazard is the hardest unit, and the
+CRC engine is next.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Unit
+     - Module
+     - Job
+   * - APB register file
+     - ``dre_regs``
+     - control, status, run configuration, core access, event log, interrupt
+   * - Crossings
+     - ``dre_cdc_*``
+     - start and abort with the configuration snapshot, spare-block FIFO,
+       event FIFO, core access handshake, status
+   * - Scanner
+     - ``dre_scanner``
+     - run control, bitmap walk, entry allocation, reservations, ``rd_``
+       port register, core access to bitmaps
+   * - Relocation window
+     - ``dre_window``
+     - per-entry state, LBA match array, hit flags, free list
+   * - Commit
+     - ``dre_commit``
+     - map-update queue, map reads and writes, event merge, counters,
+       ``map_`` and ``pg_`` ports
+   * - Descriptor table
+     - ``dre_descriptors``
+     - per-entry source slot and sector, new address, flags
+   * - Ingress
+     - ``dre_ingress``
+     - ``in_`` port, tag decode, page-buffer and accumulator writes, stall
+       rule
+   * - CRC
+     - ``dre_crc64``
+     - 128 bits per cycle in matrix form, used for ingress and rebuild
+   * - Page buffer
+     - ``dre_page_buffer``
+     - eight one-sector banks
+   * - Accumulator
+     - ``dre_accumulator``
+     - four one-sector banks with XOR read-modify-write
+   * - Rebuild control
+     - ``dre_rebuild``
+     - accumulator allocation, member reads, rebuilt guard and LBA
+   * - Egress
+     - ``dre_egress``
+     - egress order, bank reads, ``out_`` port, spare allocator
+   * - Wrappers
+     - ``dre_sram_*``, ``dre_clock_gate``, ``dre_sync``, ``dre_reset_sync``
+     - macros, clock gates, synchronizers
+
+The core units are split into two groups with fixed signals between them. The
+control group (scanner, window, commit, descriptors) and the datapath group
+(ingress, CRC, page buffer, accumulator, rebuild, egress) meet at the read
+arbitration, the ingress and rebuild results, the egress start and drop
+reports and the spare reservation. Every such signal is registered at its
+source.
+
+Sizing parameter
+----------------
+
+``WINDOW_DEPTH`` sets the number of window entries. It is planned at 160 and
+accepted from 32 to 192. Entry indices and tags are 8 bits at every depth. The
+migration rate is depth × 4 KB per program-and-commit time, 327.7 MB/s at 160
+entries and 2 ms.
+
+Each entry holds in flip-flops its LBA (36 bits), the LBA valid bit, the hit
+flag and a four-bit state, with one 36-bit comparator. At 160 entries that is
+6,720 flip-flops and 5,760 comparator bits, the largest single share of the
+cells. Everything else about an entry is in the descriptor table and the
+map-update queue.
+
+**Placeholder:** the first synthesis count at ``WINDOW_DEPTH`` = 160, and the
+depth then chosen within the range to come nearest 80,000 instances, are
+entered here from the first synthesis run.
+
+Memories
+--------
+
+All memories are single-port kit macros behind ``dre_sram_*`` wrappers. Each
+has a 218 ps clock-to-output and 50 ps setup and hold from a typical-only
+view, so it is timed with a 10% derate and figures that rest on it are
+estimates. Read data is registered next to every macro. The macros have no
+write mask, so every descriptor update after the first write is a
+read-modify-write, and a core access moves one whole bitmap word. The project
+uses its own simulation models of the three macros with a plain write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 6 14 46
+
+   * - Group
+     - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - Valid bitmaps
+     - fakeram_256x64
+     - 4
+     - 16.72 × 42.0
+     - 32 blocks of 2,048 sectors. Word ``32s + w`` is in macro
+       ``(32s + w)[9:8]`` at address ``[7:0]``
+   * - Page buffer
+     - fakeram_256x128
+     - 8
+     - 16.72 × 84.0
+     - one sector per bank, beat ``i`` at word ``i``
+   * - Accumulator
+     - fakeram_256x128
+     - 4
+     - 16.72 × 84.0
+     - one rebuild per bank
+   * - Map-update queue
+     - fakeram_256x64
+     - 2
+     - 16.72 × 42.0
+     - side by side as 256 × 128 bits, one record per programmed sector
+   * - Descriptor table
+     - fakeram7_128x64
+     - 2
+     - 16.72 × 21.6
+     - 256 × 64 bits, entry ``e`` in bank ``e[0]`` at word ``e[7:1]``
+
+The 20 macros cover 21,790 um²: 16,854 for the 256x128 banks, 4,213 for the
+256x64 macros and 722 for the descriptors.
+
+Pipeline and latency
+--------------------
+
+A clean sector's first egress beat leaves exactly 8 cycles after its last
+ingress beat was accepted, against a limit of 10. The count uses shared
+stages: the ``in_`` port register is the west end of the write bus, the bank
+is first read in the cycle after its last write, and the ``out_`` port
+register is the last stage of the bank select. There is no skid register.
+Beat 0's ``out_valid`` is gated by the CRC match.
+
+In the table, a register loaded at the end of cycle ``k`` drives its output in
+cycle ``k+1``. Cycle 0 is the cycle in which beat 255 is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Cycle
+     - Stage
+     - Place
+   * - 0
+     - beat 255 accepted at the pins, loaded into the ``in_`` port register
+     - west edge
+   * - 1
+     - ``in_`` port register drives the west half of the write bus, where
+       pairs 0 to 2 write beat 255, and loads the mid-row write register. The
+       CRC takes beat 255 and loads its final state
+     - west end of the row, CRC beside ingress
+   * - 2
+     - mid-row write register drives the east half, where pairs 3 to 5 write
+       beat 255. The final CRC is compared with ``in_guard`` and the match is
+       registered
+     - channel of pair 2, CRC
+   * - 3
+     - first read, word 0, enabled by the registered match. This is the first
+       cycle in which both the last write has landed and the match is known
+     - bank
+   * - 4
+     - read data register next to the macro
+     - pair channel
+   * - 5
+     - pair merge and chain, loaded into the chain register in the middle of
+       the row
+     - channel of pair 2
+   * - 6
+     - chain east of the middle, loaded into the east-end chain register (the
+       added stage)
+     - egress, east end of the row
+   * - 7
+     - ``out_`` port register loaded
+     - east edge
+   * - 8
+     - ``out_valid`` high with beat 0
+     - pins
+
+The shared stages alone give 7 cycles (``out_valid`` in cycle 7). One stage
+is added to reach the 8 that the write path books against. It is placed at the
+east end of the row as a second chain register in egress, where it also
+splits the longest wire of the chain, the 140 um from the middle register over
+pairs 3 to 5 to the east edge. The datapath author may place this stage
+elsewhere on the path from the first read to the ``out_`` register, provided
+the count stays 8. Banks east of the middle enter the chain after the middle
+register, so their read is issued one cycle later or their data is held one
+cycle, so that the count is the same for every bank.
+
+Under back-pressure the count is kept by the ingress stall rule. Before beat
+255 of a primary is accepted, ``in_ready`` is held low until egress, with no
+further stall, will be free 8 cycles later. A rebuilt sector starts egress
+only when egress is idle and no primary is part-way through ingress, and a
+rebuild reports its end at least 2 cycles before it offers its sector, so that
+the window write lands first.
+
+Snoop path
+~~~~~~~~~~
+
+The snoop must resolve in the cycle after it is registered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Cycle
+     - Stage
+     - Estimate (ps)
+   * - T
+     - ``snp_valid`` and ``snp_lba`` registered at the port (345 ps outside)
+     - 
+   * - T+1
+     - clock-to-output of the snoop register
+     - 50
+   * - T+1
+     - buffer tree from the register to 160 comparators, 36 bits each,
+       four levels over the window area
+     - 150
+   * - T+1
+     - 36-bit equality, AND with LBA valid, OR into the hit flag
+     - 120
+   * - T+1
+     - hit flag setup and uncertainty
+     - 50
+
+The estimate is 370 ps of 689.6, so the path has about 300 ps of margin before
+placement. In the same cycle the registered snoop is compared with every
+commit stage from the stage that reads the hit flag up to the ``map_req``
+output register. A match clears that stage's valid bit at the end of T+1,
+which is a short path because the commit stages sit under the ``map_`` pins
+beside the window.
+
+SRAM hold
+~~~~~~~~~
+
+The macro clock pins are taken off the main tree and hung on an early tap, so
+that each macro sees its clock about 50 ps before the flip-flops that feed it.
+The 50 ps hold (55 ps with the derate) plus 8 ps of uncertainty is then met by
+the clock-to-output of the launching flip-flop with few or no hold buffers.
+The early clock costs 50 ps of setup on the write and address inputs, which
+leaves about 510 ps for those paths, and gives the same 50 ps to the read
+data paths, which start with the 240 ps derated clock-to-output.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - ``core_clk``
+     - 689.6 ps
+     - 10 ns
+   * - ``apb_clk``
+     - ``apb_clk``, asynchronous
+     - 5 ns
+     - 10 ns
+
+Setup uncertainty is 20 ps and hold uncertainty 8 ps on every clock, with 5%
+OCV. Hold is also checked at the fast corner. ``core_clk`` enters at the middle
+of the south edge. Port registers must lie within 30 ps (under 5% of the
+period) of the mean clock arrival. SLVT cells are at most 35% of cells.
+
+In ``shift`` both ``scan_mode`` and ``scan_en`` are 1, every clock gate is
+enabled through its test pin, the SRAM chip enables are held low and the reset
+synchronizer outputs follow their pins. Scan is inserted after synthesis as
+16 chains: chains 0 to 14 on ``core_clk`` and chain 15 on ``apb_clk``. In the
+RTL, ``scan_out`` is tied low and ``scan_in`` and ``scan_en`` are unused.
+
+Clock gates come from the ``dre_clock_gate`` wrapper around the kit's ICG. The
+wrapper holds its enable on while the core reset is asserted, so that the
+synchronous reset reaches every gated flip-flop.
+
+Resets and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset pin goes to a ``dre_reset_sync`` in its own domain: two flip-flops
+with asynchronous clear, so the reset is asserted asynchronously and released
+on the second clock edge that samples the pin high. In ``scan_mode`` the output
+follows the pin. The core logic uses the synchronous active-high ``core_rst``
+from its synchronizer, so every core flip-flop is a plain D flip-flop that
+scan can replace. APB logic uses ``apb_rst`` the same way.
+
+Both clocks run during reset. Each pin must stay low for at least 32
+``apb_clk`` cycles (160 ns), which is far more than 32 ``core_clk`` cycles. It
+covers both synchronizers, the clear sequence of the crossings and the
+clock-gate hold.
+
+APB and core logic meet only in the ``dre_cdc_*`` units. No crossing flip-flop
+that feeds running logic in the other domain is cleared asynchronously while
+that logic runs. A domain that sees the other domain's reset through a
+synchronizer first blocks use of the crossing's outputs and then clears its
+own side synchronously. Pointers only move in steps that are Gray-safe as
+seen from the other side. Holding registers (bitmap data, FIFO storage, the
+configuration snapshot) have no reset.
+
+While a domain is in reset its ports accept nothing. ``in_ready``,
+``pg_ready`` and every valid output are low and snoop updates are ignored. APB
+accesses to core-bound registers get ``apb_pslverr`` while the core is seen in
+reset. A reset of either domain ends a run: ``apb_rst_n`` alone aborts and
+drains it, and ``core_rst_n`` clears the engine together with its stream and
+map peers.
+
+The cycle-by-cycle clear sequence of each crossing is added here with its
+RTL.
+
+Floorplan
+---------
+
+The outline is a rectangle with the long side east-west, 1.6:1, at 58%
+starting utilization (cells, taps and macros over the core). The macros take
+21,790 um² and the cells about 9,000 um² at the planned count, so the core
+needs (21,790 + 9,000) / 0.58 = 53,090 um². At 1.6:1 this is a core of about
+290 × 182 um. At exactly that size the cells can take 8,820 um² at 58%. The
+outline is fixed at RTL freeze from the first-synthesis area. Coordinates
+below are from the south-west corner of the core.
+
+Bank row
+~~~~~~~~
+
+The twelve 256x128 banks form one east-west row across the middle of the
+core. Their signal pins are on M4 along one 84 um side, so they are placed as
+six facing pairs: MY on the west with its pins east, R0 on the east with its
+pins west, and a 6 um channel between them. The channel holds the pair's read
+data registers, merge stage, write registers and hold buffers. The backs of
+neighbouring pairs carry no pins and abut with no halo.
+
+Row length: 12 × 16.72 + 6 × 6 = 236.6 um, which leaves 26.7 um at each end.
+The row spans y = 49.0 to 133.0 um, leaving 49 um north and south. Pair ``i``
+(0 to 5) starts at x = 26.68 + 39.44 i um. Pairs 0 and 1 are the accumulators,
+next to ingress. Pairs 2 to 5 are the page buffers. The channel of pair 2
+(x = 122.3 to 128.3 um) is the middle of the row and holds the mid-row write
+register and the middle chain register.
+
+Other macros and regions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Region
+     - Content
+   * - west end and north-west corner
+     - ingress and the CRC beside the ``in_`` pins, spilling into the
+       north-west corner, which has no macros. About 1,600 to 2,100 um² at
+       58%, against 2,240 um² beside the row and the corner above it
+   * - east end
+     - egress with the east-end chain register beside the ``out_`` pins
+   * - north, west of centre
+     - window and match array under the ``snp_`` pins
+   * - north, centre
+     - commit under the ``map_`` pins
+   * - north-east
+     - map-update queue as a facing pair at x = 225.1 to 264.6, y = 140.0
+       to 182.0, and the descriptor pair at x = 185.7 to 225.1, y = 160.4 to
+       182.0, against the north edge and clear of the east pins
+   * - south-west
+     - scanner with the four bitmap macros as two facing pairs at x = 20.0 to
+       98.9, y = 0 to 42.0, under the ``rd_`` pins at the south of the west
+       edge, and rebuild control between the scanner and ingress
+   * - south, centre
+     - register file and crossings beside the APB pins
+
+Macros keep R0, MY, MX or R180, are placed by script from their roles and
+have halos on their pin edges only. The 7 um strip between the bitmap macros
+and the bank row is a placement blockage over their width, because rows under
+14 um beside a macro get no tap cells.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 10 14 26
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span (um)
+     - Pitch
+   * - West
+     - ``in_`` 241 (north part), ``rd_`` 51 (south part)
+     - 292
+     - 182
+     - 0.62 um, M4 and M6
+   * - East
+     - ``out_`` 279, ``pg_`` 11
+     - 290
+     - 182
+     - 0.63 um, M4 and M6
+   * - North
+     - ``snp_`` 37 over the window, ``map_`` 248 over commit
+     - 285
+     - 185 (x = 0 to 185.7)
+     - 0.65 um, M5
+   * - South
+     - APB 81, ``irq``, clocks and resets 4, scan 34
+     - 120
+     - 290
+     - 2.4 um, M5
+
+The 987 signal pins fit with at least 13 routing tracks per pin on every
+edge. The north pins stay west of the north-east macros so that the map port
+registers can sit next to them. The supply pins are the M7 straps.
+
+Port budgets
+~~~~~~~~~~~~
+
+The external delays leave, after 20 ps of uncertainty, 409.6 ps inside the
+block on the west edge, 389.6 ps on the east edge, 294.6 ps on the map port,
+324.6 ps for the snoop input and 2.48 ns on APB. Port registers sit within a
+few micrometres of their pins, so an input needs only the pin wire and the
+setup. An output needs the clock insertion delay, the clock-to-output and the
+pin wire. The map port is the tightest, and its output registers take at most
+about 200 ps of insertion delay.
+
+Power grid
+----------
+
+M1 and M2 carry the rails under the cell rows. M5 and M6 carry straps. M7
+carries the top straps, which are the block's supply pins and where the supply
+is fed. M4 has no grid. The grid takes at most 20% of the tracks on each of M4
+to M7, and M7 is uniform over the whole core.
+
+Over the bank row the macros block M1 to M4, and M5 and M7 run north-south,
+so every east-west bus wire there is on M6. The buses are budgeted on M6 alone
+(about 400 of the 1,312 tracks across the 84 um row), and M6 keeps a VDD and
+VSS strap pair at least every 28 um over the row, feeding the banks through
+M5 into their M4 supply pins.
+
+A strap blocks every track whose centre lies closer than half its width plus
+the 72 nm wide-metal spacing plus half a minimum wire to its centre. Pitches
+are whole numbers of tracks, and of sites (0.054 um) on M5 and M7 or of rows
+(0.27 um) on M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 16 18 14 16
+
+   * - Layer
+     - Track pitch
+     - Strap width
+     - Pair pitch
+     - Tracks per pitch
+     - Tracks per strap
+     - Share
+   * - M4
+     - 48 nm
+     - none
+     - none
+     - 
+     - 
+     - 0%
+   * - M5
+     - 48 nm
+     - 0.120 um
+     - 10.368 um
+     - 216
+     - 5
+     - 4.6%
+   * - M6
+     - 64 nm
+     - 0.288 um
+     - 8.640 um
+     - 135
+     - 7
+     - 10.4%
+   * - M7
+     - 64 nm
+     - 0.544 um
+     - 10.368 um
+     - 162
+     - 11
+     - 13.6%
+
+Over the bank row the M6 pairs fall every 8.64 um (under 28 um) and take about
+136 of the 1,312 tracks, which leaves about 1,176 for the 400 bus tracks.
+
+Static drop
+~~~~~~~~~~~
+
+The limit is 3% per rail: 21 mV at 0.70 V, and the plan holds to 18.9 mV, 3%
+of the 0.63 V slow supply. Power is taken with the SRAMs at 2.0 mW (256x128),
+1.2 mW (256x64) and 0.8 mW (128x64), 32.8 mW for the 20 macros, and the cells
+at an estimated 60 mW until the workload's activity gives the figure. The
+cells then draw 2.77 uA/um² over the 30,990 um² outside the macros.
+
+The drop is taken along one path from a cell to the nearest M7 strap, with
+layer resistance from the flow's RC table and each segment fed from both ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 16
+
+   * - Segment
+     - Drop (mV)
+   * - M1 and M2 rails between M5 straps, 10.37 um
+     - 0.56
+   * - via stack M2 to M5, single cuts
+     - 0.72
+   * - M5 strap between M6 straps, 8.64 um
+     - 1.03
+   * - M5 to M6 power via
+     - 0.37
+   * - M6 strap between M7 straps, 10.37 um
+     - 0.42
+   * - M6 to M7 power via
+     - 0.13
+   * - total at mean density
+     - 3.2
+   * - total at three times mean density (CRC and ingress)
+     - 9.7
+
+A bank at 2.0 mW draws 2.86 mA. Fed through about 1.6 M5 straps per bank
+into its M4 pins, with M6 every 8.64 um, its M5 segments drop about 0.8 mV.
+This assumes the supply is applied along every M7 strap. Fed only at the
+strap ends, M7 alone would drop about 88 mV over 182 um, so the parent must
+connect to the straps along their length.
+
+Verification
+------------
+
+The specification and the reference model come before the RTL. The commit
+hazard is model-checked with ``make model`` before the window and commit RTL:
+one Murphi model of the messages (engine reads and writes, host updates and
+snoops, map manager) and one of the commit pipeline cycle by cycle, with the
+window table, hit flags and map-update queue, at the smallest size at which
+requests collide.
+
+The self-checking testbench is written from Feale-DRE interface by someone
+other than the RTL's author and checks every output in every cycle against
+the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - sustained clean sectors with a host update every cycle, the power
+       workload, ``FIGURE sector_cycles`` and ``FIGURE egress_latency_cycles``
+   * - ``test=rebuild``
+     - rebuild traffic, ``FIGURE rebuild_beat_cycles``
+   * - ``test=mixed``
+     - CRC and decode failures, garbage ``in_lba`` on failed primaries, random
+       ``out_ready`` stalls
+   * - ``test=races``
+     - snoop against commit at every offset, with ``map_req_ready`` stalls
+   * - ``test=abort``
+     - program failures, abort in mid-rebuild and with reads waiting on
+       ``rd_ready``, then a new run
+   * - ``test=core_reset``
+     - core reset alone in mid-traffic, first access after it
+   * - ``test=apb_reset``
+     - APB reset alone in mid-traffic, first access after it
+   * - ``test=both_reset``
+     - both resets from a random start state at the minimum length, and in
+       each cycle of a crossing transfer
+   * - ``test=apb``
+     - every register, bitmap write and read-back with the scanner running,
+       event log, interrupt
+   * - ``test=spare``
+     - spare starvation and ownership of partly used spare blocks
+   * - ``test=stalls``
+     - ``out_ready`` stalls in back-to-back clean traffic and behind rebuilt
+       sectors
+
+The project's own scripts add a four-state reset simulation (no control
+output or window state unknown after reset) and a scan shift simulation
+through every chain.
+
+Sign-off
+--------
+
+Sign-off has one level, ``feale_dre``, configured in signoff/feale_dre.toml
+with the modes ``func`` and ``shift`` against the locked limits. The project's
+own scripts measure what the command does not: utilization, aspect ratio, grid
+track share per layer and region, SLVT share, skew and insertion delay, pin
+sides, macro orientation, scan chain shift, the four-state reset check and the
+absence of any shape above M7 in the GDS. Long paths are fixed in the RTL
+until placed slow-corner timing, with scan flip-flops, clock gates, OCV and
+uncertainty, is within about 5% of the period. Every miss stands in
+signoff/pending with its figure until it is closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Budget
+     - Limit
+     - Plan
+     - Margin
+   * - clean sector latency
+     - 10 cycles
+     - 8 cycles
+     - 2 cycles
+   * - clean sector interval
+     - 256 cycles
+     - 256 cycles
+     - none, by construction
+   * - stripe member beat
+     - 2.0 cycles
+     - 2.0 cycles
+     - none, by construction
+   * - snoop compare path
+     - 669.6 ps
+     - about 370 ps
+     - about 300 ps
+   * - grid share, worst layer (M7)
+     - 20%
+     - 13.6%
+     - 6.4 points
+   * - static drop per rail
+     - 3%, 18.9 mV at 0.63 V
+     - 9.7 mV at three times mean density
+     - 9.2 mV
+   * - utilization
+     - 58%
+     - 58%
+     - set by the outline
