@@ -1,0 +1,212 @@
+Feale-DRE design review
+=======================
+
+Each row gives a case that broke the plan, worked through step by step, with
+its severity, the fix now in the Feale-DRE specification and the test or run
+that covers it. R1 to R11 come from the review of the first plan and cases 1
+to 5 from the review of the plan with those fixes.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A commit write waits in the ``map_req`` output register with
+       ``map_req_ready`` low when a host update for its LBA is shown in T.
+       In T+1 only the window and the write being prepared are compared, so
+       the held write is accepted in T+2, after the newer host write.
+     - serious
+     - The registered snoop is also compared with every commit stage holding
+       a write, the output register included. A match withdraws the write at
+       the end of T+1 whatever ``map_req_ready`` is, and the sector is logged
+       as superseded.
+     - ``test=races`` (offsets T-2 to T+2 with ready stalls), pipeline model
+       in ``make model``
+   * - R2
+     - The macros have no write mask. Egress writing the new address zeroes
+       the source fields of the descriptor, so every commit compares against
+       a wrong old address. A 32-bit APB bitmap write overwrites the other
+       half of the 64-bit word.
+     - serious
+     - Descriptor updates after the first write are read-modify-writes. APB
+       reaches a bitmap word through an address register and a 64-bit data
+       pair, and each core access moves one whole word.
+     - ``test=workload`` (every sector commits with its true old address),
+       ``test=apb`` (64-bit write and read-back with the scanner running)
+   * - R3
+     - A primary that failed decode or CRC brings a corrupted ``in_lba``.
+       Written into the window, it is matched by the snoop for the whole
+       rebuild and later used by the commit.
+     - serious
+     - The window LBA is made valid only on a CRC match. A rebuilt sector's
+       LBA is written and made valid, with the hit flag cleared, when the
+       rebuilt guard matches and before egress. Commit uses only that LBA.
+     - ``test=mixed`` (garbage ``in_lba``, host updates to the garbage and
+       to the true LBA during the rebuild)
+   * - R4
+     - A rebuilt sector starts egress in the 8-cycle gap after a clean
+       sector's last beat and holds ``out_`` for 256 cycles, so the clean
+       sector leaves about 260 cycles late.
+     - serious
+     - A rebuilt sector starts only when egress is idle and no primary lies
+       between its first accepted beat and its first egress beat.
+     - ``test=mixed``, ``test=stalls``, ``FIGURE egress_latency_cycles``
+   * - R5
+     - ``out_ready`` drops for 3 cycles in back-to-back clean traffic. Ingress
+       and egress both run at one beat per cycle, so every later sector of
+       the burst leaves 11 cycles after its last beat.
+     - serious
+     - Ingress repays every cycle of egress stall by holding ``in_ready``
+       low. The rule was moved ahead of the last beat by case 3.
+     - ``test=stalls``, ``FIGURE egress_latency_cycles``
+   * - R6
+     - A reset of one domain clears its side of a crossing while the other
+       side learns of it later. An APB reset drops the spare FIFO write
+       pointer from Gray 111 to 000 and the core takes a false, used block.
+       The event FIFO and the bitmap handshake fail the same way.
+     - serious
+     - Crossings are cleared in a defined order with holding registers
+       unreset. The scheme was changed by case 2.
+     - ``test=core_reset``, ``test=apb_reset``, ``test=both_reset``
+   * - R7
+     - After an abort or APB reset, member reads 7 to 15 of a rebuild are
+       never issued, the rebuild never ends and the drain never completes,
+       so every later start is refused.
+     - serious
+     - An aborted rebuild ends when as many members have arrived as were
+       accepted. An entry whose read was never accepted is freed at once.
+       The drain's end is defined and a start is accepted only after it.
+     - ``test=abort``, ``test=apb_reset`` (abort in mid-rebuild and with
+       reads waiting on ``rd_ready``, then a full run)
+   * - R8
+     - Twelve banks with 10 um channels take 261 of the 290 um core and leave
+       about 15 um at each end, while ingress with the CRC needs 1,600 to
+       2,100 um² at 58%.
+     - serious
+     - 6 um channels with pair backs abutted (26.7 um free at each end), the
+       north-west corner free of macros, the map-update queue and
+       descriptors at the north-east.
+     - floorplan run in runs/ (density map, distance of ingress cells from
+       the ``in_`` pins), floorplan check script
+   * - R9
+     - Over the bank row M1 to M4 are blocked and M5 and M7 run north-south,
+       so every east-west bus wire is on M6. Thinning M7 there frees nothing,
+       and without M6 straps the banks are fed through M5 alone (about 38 mV
+       at mid-row against 21 mV).
+     - serious
+     - M7 uniform over the core, buses budgeted on M6 alone, an M6 strap
+       pair at least every 28 um over the row, the bank select built as a
+       chain along the row.
+     - grid track share script per layer and region, global-route
+       congestion on M6 over the row, static drop in sign-off
+   * - R10
+     - The 8-cycle latency rests on shared stages that the plan did not
+       state, and a skid register loaded before the CRC result collides with
+       the last ingress writes on the single-port bank.
+     - minor
+     - Shared stages stated and the count derived stage by stage. No skid
+       register, and beat 0's ``out_valid`` is gated by the CRC match.
+     - ``test=workload``, ``FIGURE egress_latency_cycles``
+   * - R11
+     - Window flip-flops behind clock gates that are enabled only on a write
+       never see the synchronous reset. After release an entry's state is
+       unknown, and the free list loses entries or the run hangs.
+     - serious
+     - The clock-gate wrapper holds its enable on during the core reset, and
+       the minimum reset length counts it.
+     - four-state reset simulation, ``test=core_reset`` followed by a full
+       run at full window depth
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Snoop during the hit-flag check. A host update for a committing LBA is
+       shown in T while the commit stage reads the entry's hit flag in T+1.
+       The flag is set only at the end of T+1, so the stage reads it clear,
+       and with the R1 compare limited to the write being prepared and the
+       output register, the write is presented in T+2.
+     - serious
+     - In T+1 the registered snoop is compared with every commit stage from
+       the one that reads the hit flag through the ``map_req`` output
+       register. No write for the LBA is presented in T+2 or later.
+     - ``test=races`` (every offset against the map response and the
+       write), pipeline model in ``make model``
+   * - 2
+     - Asynchronous crossing clear. With the R6 fix a reset of one domain
+       clears crossing flip-flops asynchronously while the other domain's
+       logic reads them, so that logic can capture a changing pointer or
+       flag and take a false entry or a repeated pop.
+     - serious
+     - No crossing flip-flop that feeds running logic in the other domain is
+       cleared asynchronously. A domain that sees the other's reset through
+       a synchronizer blocks the crossing's outputs, then clears its own
+       side synchronously. Pointers move only in Gray-safe steps. Minimum
+       reset 32 ``apb_clk`` cycles.
+     - ``test=core_reset``, ``test=apb_reset``, ``test=both_reset`` (in each
+       cycle of a crossing transfer), four-state reset simulation
+   * - 3
+     - Stall repaid too late. ``out_ready`` stalls while sector n is on
+       egress and sector n+1 is arriving. The R5 repayment falls at the
+       boundary after n+1, so n+1's last beat is accepted with egress behind
+       and n+1 leaves late by the stall.
+     - serious
+     - Before it accepts beat 255 of a primary, ingress holds ``in_ready``
+       low until egress, with no further stall, will be free 8 cycles later.
+     - ``test=stalls`` (back-to-back clean traffic and behind rebuilt
+       sectors), ``FIGURE egress_latency_cycles``
+   * - 4
+     - No spare address. The scanner issues reads while the spare FIFO is
+       empty, and a sector reaches egress with no address, which stalls
+       ``out_`` and every clean sector behind it.
+     - serious
+     - The scanner reserves an address before each read from a counter of
+       addresses held and not reserved. Egress holds at most its block and
+       one more, so a sector always finds an address when it is ready.
+     - ``test=spare`` (spare starvation)
+   * - 5
+     - Ownership of a partly used spare block. After an abort or reset the
+       engine keeps the rest of its block for the next run while firmware,
+       which saw the block popped, treats it as used or reuses it, so two
+       owners write the same pages.
+     - serious
+     - Every block popped in a run belongs to that run. At every run end the
+       rest of the block in use and the block held beyond it are discarded.
+       The next run starts at offset 0 of a newly popped block.
+     - ``test=spare`` (block ownership), ``test=abort``,
+       ``test=core_reset``
+
+Commit-protocol models
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Placeholder: findings of the commit-protocol models are entered here.
+     -
+     -
+     - ``make model``
