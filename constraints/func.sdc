@@ -84,8 +84,10 @@ set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_edge -max 1250 [get_ports {scan_out[15]}]
 
 # resets
-# the reset pins are asynchronous and reach only synchronizer clears: bound them to one core_clk period
-set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}] 689.6
+# asynchronous reset pin: the two synchronizer clears of its domain stay within one core_clk period
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 689.6
+# asynchronous reset pin: the two synchronizer clears of its domain stay within one apb_clk period
+set_max_delay -ignore_clock_latency -from [get_ports apb_rst_n] 5000
 # asynchronous reset pins have no removal relation to either clock
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
