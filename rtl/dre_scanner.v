@@ -1,0 +1,408 @@
+module dre_scanner (
+    input wire core_clk,
+    input wire core_rst,
+    input wire scan_mode,
+
+    input wire start_pulse,
+    input wire abort_pulse,
+    input wire [5:0] cfg_run_blocks,
+    input wire [7:0] cfg_retire_die,
+    input wire [32*21-1:0] cfg_block_table,
+    output reg stat_busy,
+    output reg stat_draining,
+    output reg stat_done,
+    output reg stat_aborted,
+    output reg stat_scan_done,
+    output reg stat_run_end,
+    output reg run_start,
+    output reg run_aborting,
+    input wire dp_idle,
+    input wire evt_valid,
+
+    input wire acc_req,
+    input wire acc_write,
+    input wire [11:0] acc_addr,
+    input wire [63:0] acc_wdata,
+    output reg acc_ack,
+    output reg [63:0] acc_rdata,
+    input wire [5*32-1:0] counters,
+
+    output reg rd_valid,
+    input wire rd_ready,
+    output reg [39:0] rd_ppa,
+    output reg [8:0] rd_tag,
+    input wire rb_rd_valid,
+    input wire [39:0] rb_rd_ppa,
+    input wire [8:0] rb_rd_tag,
+    output wire rb_rd_ready,
+
+    input wire spare_avail,
+    output reg spare_reserve,
+
+    input wire free_valid,
+    input wire [7:0] free_entry,
+    input wire all_free,
+    output wire alloc_valid,
+    output wire [7:0] alloc_entry,
+    output wire [4:0] alloc_slot,
+    output wire [10:0] alloc_sector,
+    output reg cancel_valid,
+    output reg [7:0] cancel_entry
+);
+
+localparam [1:0] IDLE = 2'd0;
+localparam [1:0] RUN = 2'd1;
+localparam [1:0] DRAIN = 2'd2;
+
+localparam [2:0] WALK_IDLE = 3'd0;
+localparam [2:0] WALK_READ = 3'd1;
+localparam [2:0] WALK_WAIT = 3'd2;
+localparam [2:0] WALK_BITS = 3'd3;
+localparam [2:0] WALK_DONE = 3'd4;
+
+reg [1:0] run_state;
+reg [2:0] walk_state;
+reg [4:0] slot;
+reg [4:0] word;
+reg [4:0] last_slot;
+reg [20:0] block_base;
+reg [63:0] word_bits;
+reg bit_fresh;
+reg bit_found;
+reg [5:0] bit_index;
+reg [1:0] settle;
+reg reserve_recent;
+wire [5:0] first_index;
+wire first_found;
+wire alloc_now;
+wire advance;
+wire end_ready;
+
+// bitmap macros
+reg [3:0] bitmap_ce;
+reg bitmap_we;
+reg [7:0] bitmap_addr;
+reg [63:0] bitmap_wdata;
+reg [2:0] bitmap_stage;
+reg [2:0] bitmap_owner;
+reg [1:0] bitmap_macro1;
+reg [1:0] bitmap_macro2;
+reg [1:0] bitmap_macro3;
+wire [63:0] bitmap_rdata0;
+wire [63:0] bitmap_rdata1;
+wire [63:0] bitmap_rdata2;
+wire [63:0] bitmap_rdata3;
+reg [63:0] bitmap_rdata;
+
+dre_sram_256x64 u_bitmap0 (
+    .clk(core_clk),
+    .scan_mode(scan_mode),
+    .ce(bitmap_ce[0]),
+    .we(bitmap_we),
+    .addr(bitmap_addr),
+    .wdata(bitmap_wdata),
+    .rdata(bitmap_rdata0)
+);
+
+dre_sram_256x64 u_bitmap1 (
+    .clk(core_clk),
+    .scan_mode(scan_mode),
+    .ce(bitmap_ce[1]),
+    .we(bitmap_we),
+    .addr(bitmap_addr),
+    .wdata(bitmap_wdata),
+    .rdata(bitmap_rdata1)
+);
+
+dre_sram_256x64 u_bitmap2 (
+    .clk(core_clk),
+    .scan_mode(scan_mode),
+    .ce(bitmap_ce[2]),
+    .we(bitmap_we),
+    .addr(bitmap_addr),
+    .wdata(bitmap_wdata),
+    .rdata(bitmap_rdata2)
+);
+
+dre_sram_256x64 u_bitmap3 (
+    .clk(core_clk),
+    .scan_mode(scan_mode),
+    .ce(bitmap_ce[3]),
+    .we(bitmap_we),
+    .addr(bitmap_addr),
+    .wdata(bitmap_wdata),
+    .rdata(bitmap_rdata3)
+);
+
+always @* begin
+    case (bitmap_macro3)
+        2'd0: bitmap_rdata = bitmap_rdata0;
+        2'd1: bitmap_rdata = bitmap_rdata1;
+        2'd2: bitmap_rdata = bitmap_rdata2;
+        default: bitmap_rdata = bitmap_rdata3;
+    endcase
+end
+
+// core access
+reg access_pending;
+reg access_busy;
+reg access_write;
+reg [11:0] access_addr;
+reg [63:0] access_wdata;
+wire access_bitmap;
+wire access_issue;
+wire scan_issue;
+wire [2:0] counter_select;
+wire counter_hit;
+
+assign access_bitmap = (access_addr[11:10] == 2'b00);
+assign counter_select = access_addr[2:0];
+assign counter_hit = (access_addr[11:3] == 9'h100) & (counter_select < 3'd5);
+assign access_issue = access_pending & access_bitmap;
+assign scan_issue = (walk_state == WALK_READ) & ~access_issue & (run_state == RUN);
+
+always @(posedge core_clk) begin
+    if (core_rst) begin
+        access_pending <= 1'b0;
+        access_busy <= 1'b0;
+        access_write <= 1'b0;
+        access_addr <= 12'd0;
+        access_wdata <= 64'd0;
+        acc_ack <= 1'b0;
+        acc_rdata <= 64'd0;
+    end else begin
+        acc_ack <= 1'b0;
+        if (acc_req & ~access_busy) begin
+            access_pending <= 1'b1;
+            access_busy <= 1'b1;
+            access_write <= acc_write;
+            access_addr <= acc_addr;
+            access_wdata <= acc_wdata;
+        end else if (access_pending & ~access_bitmap) begin
+            access_pending <= 1'b0;
+            access_busy <= 1'b0;
+            acc_ack <= 1'b1;
+            if (~access_write) begin
+                acc_rdata <= counter_hit ? {32'd0, counters[32*counter_select +: 32]} : 64'd0;
+            end
+        end else if (access_issue & access_write) begin
+            access_pending <= 1'b0;
+            access_busy <= 1'b0;
+            acc_ack <= 1'b1;
+        end else if (access_issue) begin
+            access_pending <= 1'b0;
+        end else if (bitmap_stage[2] & bitmap_owner[2]) begin
+            access_busy <= 1'b0;
+            acc_ack <= 1'b1;
+            acc_rdata <= bitmap_rdata;
+        end
+    end
+end
+
+// bitmap port: a core access goes first, the scanner reads between them
+always @(posedge core_clk) begin
+    if (core_rst) begin
+        bitmap_ce <= 4'd0;
+        bitmap_we <= 1'b0;
+        bitmap_addr <= 8'd0;
+        bitmap_wdata <= 64'd0;
+        bitmap_stage <= 3'd0;
+        bitmap_owner <= 3'd0;
+        bitmap_macro1 <= 2'd0;
+        bitmap_macro2 <= 2'd0;
+        bitmap_macro3 <= 2'd0;
+    end else begin
+        if (access_issue) begin
+            bitmap_ce <= 4'd1 << access_addr[9:8];
+            bitmap_we <= access_write;
+            bitmap_addr <= access_addr[7:0];
+            bitmap_wdata <= access_write ? access_wdata : 64'd0;
+        end else if (scan_issue) begin
+            bitmap_ce <= 4'd1 << slot[4:3];
+            bitmap_we <= 1'b0;
+            bitmap_addr <= {slot[2:0], word};
+            bitmap_wdata <= 64'd0;
+        end else begin
+            bitmap_ce <= 4'd0;
+            bitmap_we <= 1'b0;
+            bitmap_addr <= 8'd0;
+            bitmap_wdata <= 64'd0;
+        end
+        bitmap_stage <= {bitmap_stage[1:0], (access_issue & ~access_write) | scan_issue};
+        bitmap_owner <= {bitmap_owner[1:0], access_issue};
+        bitmap_macro1 <= access_issue ? access_addr[9:8] : slot[4:3];
+        bitmap_macro2 <= bitmap_macro1;
+        bitmap_macro3 <= bitmap_macro2;
+    end
+end
+
+// lowest set bit of the word
+dre_find_first #(
+    .WIDTH(64)
+) u_first (
+    .bits(word_bits),
+    .found(first_found),
+    .index(first_index)
+);
+
+// one entry per set bit, once a free entry, a reservation and the rd_
+// register are all available and no member read wants the register
+assign alloc_now = (run_state == RUN) & (walk_state == WALK_BITS) & bit_fresh & bit_found & free_valid & spare_avail & ~reserve_recent & ~rd_valid & ~rb_rd_valid;
+assign advance = (run_state == RUN) & (walk_state == WALK_BITS) & bit_fresh & ~bit_found;
+assign alloc_valid = alloc_now;
+assign alloc_entry = free_entry;
+assign alloc_slot = slot;
+assign alloc_sector = {word, bit_index};
+assign rb_rd_ready = ~rd_valid & rb_rd_valid & ~core_rst;
+
+// walk
+always @(posedge core_clk) begin
+    if (core_rst) begin
+        walk_state <= WALK_IDLE;
+        slot <= 5'd0;
+        word <= 5'd0;
+        last_slot <= 5'd0;
+        block_base <= 21'd0;
+        word_bits <= 64'd0;
+        bit_fresh <= 1'b0;
+        bit_found <= 1'b0;
+        bit_index <= 6'd0;
+        reserve_recent <= 1'b0;
+        spare_reserve <= 1'b0;
+    end else begin
+        bit_found <= first_found;
+        bit_index <= first_index;
+        bit_fresh <= (walk_state == WALK_BITS) & ~alloc_now;
+        reserve_recent <= alloc_now;
+        spare_reserve <= alloc_now;
+
+        if ((run_state == IDLE) & start_pulse) begin
+            walk_state <= (cfg_run_blocks == 6'd0) ? WALK_DONE : WALK_READ;
+            slot <= 5'd0;
+            word <= 5'd0;
+            last_slot <= (cfg_run_blocks > 6'd32) ? 5'd31 : cfg_run_blocks[4:0] - 5'd1;
+        end else if (run_state != RUN) begin
+            walk_state <= WALK_IDLE;
+        end else if (scan_issue) begin
+            walk_state <= WALK_WAIT;
+            block_base <= cfg_block_table[21*slot +: 21];
+        end else if ((walk_state == WALK_WAIT) & bitmap_stage[2] & ~bitmap_owner[2]) begin
+            walk_state <= WALK_BITS;
+            word_bits <= bitmap_rdata;
+        end else if (alloc_now) begin
+            word_bits <= word_bits & ~(64'd1 << bit_index);
+        end else if (advance) begin
+            if (word != 5'd31) begin
+                word <= word + 5'd1;
+                walk_state <= WALK_READ;
+            end else if (slot != last_slot) begin
+                slot <= slot + 5'd1;
+                word <= 5'd0;
+                walk_state <= WALK_READ;
+            end else begin
+                walk_state <= WALK_DONE;
+            end
+        end
+    end
+end
+
+// rd_ port register; member reads take it first
+always @(posedge core_clk) begin
+    if (core_rst) begin
+        rd_valid <= 1'b0;
+        rd_ppa <= 40'd0;
+        rd_tag <= 9'd0;
+        cancel_valid <= 1'b0;
+        cancel_entry <= 8'd0;
+    end else begin
+        cancel_valid <= 1'b0;
+        cancel_entry <= 8'd0;
+        if (rd_valid) begin
+            if (rd_ready) begin
+                rd_valid <= 1'b0;
+                rd_ppa <= 40'd0;
+                rd_tag <= 9'd0;
+            end else if (run_aborting & ~rd_tag[8]) begin
+                rd_valid <= 1'b0;
+                rd_ppa <= 40'd0;
+                rd_tag <= 9'd0;
+                cancel_valid <= 1'b1;
+                cancel_entry <= rd_tag[7:0];
+            end
+        end else if (rb_rd_valid) begin
+            rd_valid <= 1'b1;
+            rd_ppa <= rb_rd_ppa;
+            rd_tag <= rb_rd_tag;
+        end else if (alloc_now) begin
+            rd_valid <= 1'b1;
+            rd_ppa <= {cfg_retire_die, block_base, word, bit_index};
+            rd_tag <= {1'b0, free_entry};
+        end
+    end
+end
+
+// run control
+// all_free lags the entry states by two cycles, so a run may only end once
+// three quiet cycles have passed after the last allocation or cancel; the
+// last event record must have left the commit as well
+assign end_ready = (settle == 2'd3) & all_free & dp_idle & ~evt_valid;
+
+always @(posedge core_clk) begin
+    if (core_rst) begin
+        run_state <= IDLE;
+        settle <= 2'd0;
+        run_start <= 1'b0;
+        run_aborting <= 1'b0;
+        stat_busy <= 1'b0;
+        stat_draining <= 1'b0;
+        stat_done <= 1'b0;
+        stat_aborted <= 1'b0;
+        stat_scan_done <= 1'b0;
+        stat_run_end <= 1'b0;
+    end else begin
+        run_start <= 1'b0;
+        stat_run_end <= 1'b0;
+        if (alloc_now | cancel_valid | (run_state == IDLE)) begin
+            settle <= 2'd0;
+        end else if (settle != 2'd3) begin
+            settle <= settle + 2'd1;
+        end
+
+        if (run_state == IDLE) begin
+            if (start_pulse) begin
+                run_state <= RUN;
+                run_start <= 1'b1;
+                stat_busy <= 1'b1;
+                stat_done <= 1'b0;
+                stat_aborted <= 1'b0;
+                stat_scan_done <= 1'b0;
+            end
+        end else if (run_state == RUN) begin
+            if (walk_state == WALK_DONE) begin
+                stat_scan_done <= 1'b1;
+            end
+            if (abort_pulse) begin
+                run_state <= DRAIN;
+                run_aborting <= 1'b1;
+                stat_draining <= 1'b1;
+                settle <= 2'd0;
+            end else if ((walk_state == WALK_DONE) & stat_scan_done & end_ready) begin
+                run_state <= IDLE;
+                stat_busy <= 1'b0;
+                stat_done <= 1'b1;
+                stat_run_end <= 1'b1;
+            end
+        end else begin
+            if (end_ready) begin
+                run_state <= IDLE;
+                run_aborting <= 1'b0;
+                stat_busy <= 1'b0;
+                stat_draining <= 1'b0;
+                stat_aborted <= 1'b1;
+                stat_run_end <= 1'b1;
+            end
+        end
+    end
+end
+
+endmodule
