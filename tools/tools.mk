@@ -1,0 +1,11 @@
+# synthesis: gatesyn; place and route: laypnr
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+
+SYNTH_EFFORT ?= medium
+
+synth_run = $(SYNTH_TOOL) tools/synth.tcl
+pnr_run = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+pnr_version = $(PNR_TOOL) -version
+synth_version = $(SYNTH_TOOL) --version
+PNR_HOOKS := $(CURDIR)/tools/pnr_hooks.tcl
