@@ -1,0 +1,122 @@
+TOP := feale_dre
+WINDOW_DEPTH ?= 160
+THREADS ?= 8
+
+KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
+TECH_DIR ?= build/tech
+BUILD_DIR ?= build
+RUNS_DIR := runs
+
+RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
+FUNC_SDC := constraints/func.sdc
+SDC_HELPER_DIR := /opt/signoff
+
+include $(wildcard tools/*.mk)
+
+export TOP WINDOW_DEPTH THREADS TECH_DIR BUILD_DIR SDC_HELPER_DIR PNR_HOOKS
+
+.PHONY: all tech synth floorplan pdn scan place ci-flow picture check-floorplan grid-share model clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Each stage has an .inputs file that holds the hashes of its inputs and its settings.
+# It is rewritten only when that content changes, so make reruns a stage on content, not on dates.
+define record_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
+endef
+
+run_stage = mkdir -p $(BUILD_DIR)/$(2) && $(pnr_run) flow/$(1).tcl > $(BUILD_DIR)/$(2)/$(1).log 2>&1 || { tail -30 $(BUILD_DIR)/$(2)/$(1).log; exit 1; }
+
+# seven-layer technology
+TECH_FILES := lef/asap7_tech_1x_201209.lef setRC.tcl openRoad/make_tracks.tcl KLayout/asap7.lyt KLayout/asap7.lyp
+TECH_STAMP := $(TECH_DIR)/derived.sha256
+
+tech: $(TECH_STAMP)
+
+$(TECH_DIR).inputs: flow/tech/derive.tcl $(addprefix $(KIT_DIR)/,$(TECH_FILES)) FORCE
+	$(call record_inputs,kit=$(KIT_DIR))
+
+$(TECH_STAMP): $(TECH_DIR).inputs
+	tclsh flow/tech/derive.tcl $(KIT_DIR) $(TECH_DIR)
+	cd $(TECH_DIR) && sha256sum $(TECH_FILES) > $(notdir $@)
+
+# synthesis
+SYNTH_DIR := $(BUILD_DIR)/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+NETLIST_SDC := $(SYNTH_DIR)/$(TOP).sdc
+
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: $(RTL_SOURCES) tools/synth.tcl $(FUNC_SDC) $(TECH_STAMP) FORCE
+	$(call record_inputs,top=$(TOP) depth=$(WINDOW_DEPTH) effort=$(SYNTH_EFFORT))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(abspath $(RTL_SOURCES))" \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(synth_run) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp $(FUNC_SDC) $(NETLIST_SDC)
+	@grep -h "cells$$" $(SYNTH_DIR)/cells.txt | head -1
+
+# floorplan, power grid, scan flops and placement, one database each
+floorplan: $(BUILD_DIR)/floorplan/floorplan.odb
+pdn: $(BUILD_DIR)/pdn/pdn.odb
+scan: $(BUILD_DIR)/scan/scan.odb
+place: $(BUILD_DIR)/place/place.odb
+
+STAGE_COMMON := flow/settings.tcl $(TECH_STAMP) $(wildcard tools/pnr_hooks.tcl)
+
+$(BUILD_DIR)/floorplan/inputs.sha256: flow/floorplan.tcl $(NETLIST) $(STAGE_COMMON) FORCE
+	$(call record_inputs,)
+$(BUILD_DIR)/floorplan/floorplan.odb: $(BUILD_DIR)/floorplan/inputs.sha256
+	$(call run_stage,floorplan,floorplan)
+
+$(BUILD_DIR)/pdn/inputs.sha256: flow/pdn.tcl $(BUILD_DIR)/floorplan/floorplan.odb $(STAGE_COMMON) FORCE
+	$(call record_inputs,)
+$(BUILD_DIR)/pdn/pdn.odb: $(BUILD_DIR)/pdn/inputs.sha256
+	$(call run_stage,pdn,pdn)
+
+$(BUILD_DIR)/scan/inputs.sha256: flow/scan_swap.tcl $(BUILD_DIR)/pdn/pdn.odb $(STAGE_COMMON) FORCE
+	$(call record_inputs,)
+$(BUILD_DIR)/scan/scan.odb: $(BUILD_DIR)/scan/inputs.sha256
+	$(call run_stage,scan_swap,scan)
+
+$(BUILD_DIR)/place/inputs.sha256: flow/place.tcl flow/scan_stitch.tcl $(BUILD_DIR)/scan/scan.odb $(NETLIST_SDC) $(STAGE_COMMON) FORCE
+	$(call record_inputs,)
+$(BUILD_DIR)/place/place.odb: $(BUILD_DIR)/place/inputs.sha256
+	$(call run_stage,place,place)
+
+# checks on the placed design and the grid
+check-floorplan: $(BUILD_DIR)/place/place.odb
+	CHECK_DEF=$(BUILD_DIR)/floorplan/$(TOP).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(BUILD_DIR)/floorplan/check.log 2>&1 || { grep -E '^(FAIL|check)' $(BUILD_DIR)/floorplan/check.log; exit 1; }
+	CHECK_DEF=$(BUILD_DIR)/place/$(TOP).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(BUILD_DIR)/place/check.log 2>&1 || { grep -E '^(FAIL|check)' $(BUILD_DIR)/place/check.log; exit 1; }
+	@grep -hE '^(FAIL|check_floorplan)' $(BUILD_DIR)/floorplan/check.log $(BUILD_DIR)/place/check.log
+
+grid-share: $(BUILD_DIR)/pdn/pdn.odb
+	GRID_DEF=$(BUILD_DIR)/pdn/$(TOP).def openroad -no_init -no_splash -exit scripts/grid_share.tcl \
+	    > $(BUILD_DIR)/pdn/grid_share.log 2>&1 || { grep -vE '^\[' $(BUILD_DIR)/pdn/grid_share.log; exit 1; }
+	@grep -E '^(M[4-7] |layer|grid_share)' $(BUILD_DIR)/pdn/grid_share.log
+
+# layout picture of the placed design
+picture: $(BUILD_DIR)/place/place.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(BUILD_DIR)/place/picture.log 2>&1
+	@ls -l $(RUNS_DIR)/placement.png
+
+# full-size flow through placement, as CI runs it: the DEF feeds the early sign-off, the netlist the equivalence check
+ci-flow:
+	$(MAKE) THREADS=8 place
+	$(MAKE) THREADS=8 check-floorplan grid-share
+	@ls -l $(BUILD_DIR)/place/$(TOP).def $(BUILD_DIR)/place/$(TOP).v
+
+model:
+	$(MAKE) -C protocol
+
+clean-flow:
+	rm -rf $(TECH_DIR) $(TECH_DIR).inputs $(addprefix $(BUILD_DIR)/,synth floorplan pdn scan place)
+
+FORCE:
