@@ -327,25 +327,20 @@ synchronous reset reaches every gated flip-flop.
 Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~
 
-Each reset pin goes to a ``dre_reset_sync`` in its own domain: two flip-flops
-with asynchronous clear, so the reset is asserted asynchronously and released
-on the second clock edge that samples the pin high. In ``scan_mode`` the output
+Each reset pin goes to a ``dre_reset_sync`` in its own domain
+(``u_core_reset_sync``, ``u_apb_reset_sync``): two flip-flops with
+asynchronous clear, so the reset is asserted at once and released on the
+second clock edge that samples the pin high. These four flip-flops are the
+only ones in the block with an asynchronous clear. In ``scan_mode`` the output
 follows the pin. The core logic uses the synchronous active-high ``core_rst``
 from its synchronizer, so every core flip-flop is a plain D flip-flop that
 scan can replace. APB logic uses ``apb_rst`` the same way.
 
 Both clocks run during reset. Each pin must stay low for at least 32
-``apb_clk`` cycles (160 ns), which is far more than 32 ``core_clk`` cycles. It
-covers both synchronizers, the clear sequence of the crossings and the
-clock-gate hold.
-
-APB and core logic meet only in the ``dre_cdc_*`` units. No crossing flip-flop
-that feeds running logic in the other domain is cleared asynchronously while
-that logic runs. A domain that sees the other domain's reset through a
-synchronizer first blocks use of the crossing's outputs and then clears its
-own side synchronously. Pointers only move in steps that are Gray-safe as
-seen from the other side. Holding registers (bitmap data, FIFO storage, the
-configuration snapshot) have no reset.
+``apb_clk`` cycles (160 ns), which is far more than 32 ``core_clk`` cycles.
+The length covers the clear sequence of the crossings (at most 28 ns, below)
+and the clock-gate hold, which needs one ``core_clk`` edge with ``core_rst``
+asserted.
 
 While a domain is in reset its ports accept nothing. ``in_ready``,
 ``pg_ready`` and every valid output are low and snoop updates are ignored. APB
@@ -354,8 +349,295 @@ reset. A reset of either domain ends a run: ``apb_rst_n`` alone aborts and
 drains it, and ``core_rst_n`` clears the engine together with its stream and
 map peers.
 
-The cycle-by-cycle clear sequence of each crossing is added here with its
-RTL.
+Reset handshake
+^^^^^^^^^^^^^^^
+
+APB and core logic meet only in the ``dre_cdc_*`` units, and no crossing
+flip-flop that feeds running logic in the other domain is ever cleared
+asynchronously. Instead ``dre_cdc_reset`` runs a handshake with one
+``dre_cdc_reset_side`` per domain (``u_cdc_reset.u_core_side`` and
+``u_cdc_reset.u_apb_side``). Each side has a ``request`` and an
+``acknowledge`` register, and sees the other domain's raw reset (the
+``stage2`` flip-flop of its reset synchronizer), request and acknowledge
+through two-flop synchronizers (``u_sync_other_rst``,
+``u_sync_other_request``, ``u_sync_other_acknowledge``). Each side gives its
+domain three levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Level
+     - High while
+   * - ``block``
+     - the domain's own reset is asserted, the side waits for the
+       acknowledge (state WAIT), or the other side's request is seen
+   * - ``clear``
+     - the other side's request is seen, or the side is in WAIT with the
+       acknowledge seen, or in HOLD
+   * - ``other_in_reset``
+     - the other domain's reset or request is seen. On the APB side this is
+       ``STATUS.CORE_RESET``. On the core side its rising edge starts the
+       abort of an APB reset (``abort_pulse``)
+
+A blocked side takes nothing new from the other side. A cleared side returns
+its crossing flip-flops to zero, and clear wins over any transfer in the same
+cycle. A reset of one domain alone runs in six steps:
+
+1. The resetting side blocks at once and raises ``request`` at its next clock
+   edge (IDLE to WAIT).
+2. The other side sees ``request``, and in that cycle blocks and clears its
+   own side. It raises ``acknowledge`` at its next edge and goes on clearing
+   for as long as it sees ``request``.
+3. The resetting side sees ``acknowledge`` and clears its own side from that
+   cycle (WAIT to HOLD) for as long as its reset is asserted.
+4. When the reset is released, the side stops blocking at once, clears once
+   more and drops ``request`` at the next edge (HOLD to RELEASE).
+5. The other side sees ``request`` fall, stops blocking and clearing, and
+   drops ``acknowledge``.
+6. The resetting side returns to IDLE when it sees ``acknowledge`` fall. A new
+   exchange can only start from IDLE.
+
+A side whose own reset is asserted while it sees the other domain's raw reset
+goes straight to HOLD. With both resets asserted this replaces the exchange,
+and it also brings the handshake to a known state at power-up, because the
+state, ``request`` and ``acknowledge`` registers have no reset.
+
+Every jump of a crossing register by more than one step, a pointer or toggle
+cleared to zero, therefore happens while the domain that reads it is blocked,
+and that domain stays blocked until the cleared value has passed its
+synchronizer. Outside a clear a FIFO pointer moves one Gray step at a time and
+a toggle changes once per transfer. A transfer already under way when a side
+becomes blocked can still take its one step (an APB access phase that began
+before the reset, or a pop of the registered spare head), which the other
+side sees as an ordinary transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 26 32
+
+   * - Unit
+     - Cleared on the APB side
+     - Cleared on the core side
+     - While blocked
+   * - ``dre_cdc_control``
+     - ``start_toggle``, ``abort_toggle``, ``start_acknowledge_hold``
+     - ``start_seen``, ``abort_seen``, ``start_acknowledge``,
+       ``start_waiting``
+     - APB: ``start_busy`` is 0. Core: no start or abort is taken
+   * - ``dre_cdc_spare``
+     - write pointer (``write_binary``, ``write_gray``), and a push in that
+       cycle is not stored
+     - read pointer (``read_binary``, ``read_gray``)
+     - APB: ``SPARE_LEVEL`` reads 0. Core: ``spare_valid`` is low from
+       the next edge
+   * - ``dre_cdc_event``
+     - read pointer (``read_binary``, ``read_gray``)
+     - write pointer (``write_binary``, ``write_gray``)
+     - APB: ``EVENT_LEVEL`` and the head read 0. Core: records are dropped,
+       with ``evt_ready`` high except in the core's own reset
+   * - ``dre_cdc_access``
+     - ``request_toggle``, ``busy_last``
+     - ``request_seen``, ``acknowledge_toggle``, ``active``
+     - APB: ``CORE_CMD.BUSY`` reads 0 and no read word is taken. Core: no
+       request is taken and ``acc_req`` is low
+   * - ``dre_cdc_status``
+     - nothing
+     - nothing (the ``stat_*`` registers are cleared by ``core_rst``)
+     - not blocked
+
+The holding registers have no reset: the spare and event FIFO storage, the
+configuration snapshot (``u_cdc_control.cfg_*``), the core access words
+(``u_regs.core_address``, ``u_regs.core_data_low``, ``u_regs.core_data_high``,
+``u_regs.access_write``, ``u_cdc_access.acc_*``) and the read word
+(``u_cdc_access.read_hold``). The synchronizer stages have no reset either.
+
+Clear times
+^^^^^^^^^^^
+
+With ``Tc`` = 689.6 ps and ``Ta`` = 5 ns, a synchronizer sees a level within
+three edges of its clock (one to sample, one more if the first stage resolves
+late, and the second stage). Times are counted from the pin falling.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 58 22
+
+   * - Reset
+     - Sequence
+     - Both sides cleared
+   * - ``core_rst_n`` alone
+     - request after 1 ``Tc``, seen by APB within 3 ``Ta`` and cleared there,
+       acknowledge 1 ``Ta`` later, seen by the core within 3 ``Tc``, core side
+       cleared at the next edge
+     - 4 ``Ta`` + 5 ``Tc`` = 23.5 ns
+   * - ``apb_rst_n`` alone
+     - the same with the clocks swapped
+     - 4 ``Tc`` + 5 ``Ta`` = 27.8 ns
+   * - both
+     - each side goes to HOLD at the edge after it sees the other's raw
+       reset, counted from the later of the two assertions
+     - 4 ``Ta`` = 20 ns
+
+The 160 ns minimum covers the longest sequence more than five times. A shorter
+reset still completes the exchange, but its domain then leaves reset while
+still blocked, which the interface does not define.
+
+Release is counted from the pin rising:
+
+* ``core_rst_n``: ``core_rst`` falls after the second ``core_clk`` edge that
+  samples the pin high, and the core side drops ``request`` at the next edge,
+  at most 4 ``Tc`` (2.8 ns) after the pin. The APB side stops blocking and
+  ``STATUS.CORE_RESET`` falls after at most the fourth ``apb_clk`` edge after
+  the pin, so a core-bound access whose setup phase starts at that edge or
+  later is taken.
+* ``apb_rst_n``: ``apb_rst`` falls after the second ``apb_clk`` edge that
+  samples the pin high. An access whose setup phase starts at that edge is
+  taken, and its write lands two edges later, when the APB side has left
+  HOLD. The core stops blocking within 3 ``Tc`` of the third edge, well before
+  that write.
+
+A core reset sets ``STATUS.CORE_RESET`` within three ``apb_clk`` edges of the
+pin falling, because it is the synchronized raw reset.
+
+Crossings
+^^^^^^^^^
+
+The source registers below are the names that the sign-off crossing check
+uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 34 28 14
+
+   * - Crossing
+     - Direction
+     - Source registers
+     - Received by
+     - Scheme
+   * - reset handshake
+     - both
+     - ``u_core_reset_sync.stage2``, ``u_apb_reset_sync.stage2``,
+       ``u_cdc_reset.u_core_side.request``,
+       ``u_cdc_reset.u_core_side.acknowledge``,
+       ``u_cdc_reset.u_apb_side.request``,
+       ``u_cdc_reset.u_apb_side.acknowledge``
+     - ``u_sync_other_rst``, ``u_sync_other_request`` and
+       ``u_sync_other_acknowledge`` of the other side
+     - levels
+   * - start
+     - APB to core
+     - ``u_cdc_control.start_toggle``, and back
+       ``u_cdc_control.start_acknowledge``
+     - ``u_cdc_control.u_sync_start_toggle``,
+       ``u_cdc_control.u_sync_start_acknowledge``
+     - toggle with acknowledge
+   * - abort
+     - APB to core
+     - ``u_cdc_control.abort_toggle``
+     - ``u_cdc_control.u_sync_abort_toggle``
+     - toggle
+   * - configuration snapshot
+     - APB to core
+     - ``u_regs.run_blocks``, ``u_regs.retire_die``, ``u_regs.log_done``,
+       ``u_regs.stripe_die_word``, ``u_regs.block_table_entry``
+     - ``u_cdc_control.cfg_*``
+     - qualified by the start toggle
+   * - spare FIFO, 8 × 29 bits
+     - APB to core
+     - ``u_cdc_spare.write_gray``, ``u_cdc_spare.storage``, and back
+       ``u_cdc_spare.read_gray``
+     - ``u_cdc_spare.u_sync_write_gray``, ``spare_block``, and
+       ``u_cdc_spare.u_sync_read_gray``
+     - Gray pointers, qualified words
+   * - event FIFO, 16 × 64 bits
+     - core to APB
+     - ``u_cdc_event.write_gray``, ``u_cdc_event.storage``, and back
+       ``u_cdc_event.read_gray``
+     - ``u_cdc_event.u_sync_write_gray``, ``u_regs.apb_prdata``, and
+       ``u_cdc_event.u_sync_read_gray``
+     - Gray pointers, qualified words
+   * - status
+     - core to APB
+     - ``u_scanner.stat_busy``, ``stat_draining``, ``stat_done``,
+       ``stat_aborted``, ``stat_scan_done``
+     - ``u_cdc_status.u_sync_status``
+     - independent levels
+   * - core access
+     - both
+     - ``u_cdc_access.request_toggle`` with ``u_regs.core_address``,
+       ``u_regs.core_data_low``, ``u_regs.core_data_high``,
+       ``u_regs.access_write``, and back ``u_cdc_access.acknowledge_toggle``
+       with ``u_cdc_access.read_hold``
+     - ``u_cdc_access.u_sync_request`` and ``u_cdc_access.acc_*``,
+       ``u_cdc_access.u_sync_acknowledge`` and ``u_regs.core_data_*``
+     - toggle with acknowledge, qualified words
+
+A qualified word is never read while it can change:
+
+* A FIFO word is written at the edge that advances the write pointer, and the
+  reader takes it only once its synchronized copy of that pointer shows it,
+  at least two of its own edges later. The writer's full test uses the
+  reader's pointer as synchronized, which lags, so a word is never overwritten
+  while it can still be read.
+* The core access words are written by APB only while ``CORE_CMD.BUSY`` is 0,
+  since writes while busy are refused, and are loaded in the core when it sees
+  the request toggle. The core loads the read word at the edge that toggles
+  the acknowledge, and APB copies it into ``CORE_DATA`` in the cycle after it
+  sees the acknowledge, while the word cannot change until the next request.
+* The configuration snapshot is described below.
+
+Start, abort and status
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A ``START`` write toggles ``start_toggle`` at the ``apb_clk`` edge that ends
+its access phase. The core sees the toggle after its second or third edge,
+loads the snapshot and ``start_pulse`` at the next edge, and the scanner takes
+the pulse at the edge after that, the fifth ``core_clk`` edge at the latest.
+The core then waits for ``stat_busy`` or ``stat_run_end`` and toggles
+``start_acknowledge``. ``STATUS.BUSY`` is the synchronized ``stat_busy`` or a
+start not yet acknowledged, held one more ``apb_clk`` cycle because the two
+synchronizers can resolve one cycle apart. An ``ABORT`` write reaches the
+scanner through ``abort_toggle`` in the same time, and the core also pulses
+``abort_pulse`` when it first sees the APB domain in reset. Two ``CTRL``
+writes are at least two ``apb_clk`` cycles apart, so an abort always arrives
+after the start written before it.
+
+The snapshot registers take the APB configuration registers without a
+synchronizer. This is safe because those registers cannot change within two
+``apb_clk`` cycles (10 ns) of the edge that ends the ``START`` access, since
+the next write needs a setup and an access phase, and the core loads the
+snapshot by the fourth ``core_clk`` edge after that edge (2.8 ns). The scheme
+therefore assumes that four ``core_clk`` periods are shorter than two
+``apb_clk`` periods, that is, ``core_clk`` at least twice as fast as
+``apb_clk``, with the clock insertion delays taken off the 7.2 ns margin. In
+``shift`` both clocks run at 10 ns and the assumption does not hold, which is
+harmless because no run is started while shifting.
+
+Spare FIFO and event log
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The core keeps the head of the spare FIFO in a register. ``spare_valid`` and
+``spare_block`` are registered, a ``spare_pop`` in a cycle with
+``spare_valid`` high takes the head, and the next head shows one cycle later.
+``SPARE_LEVEL`` is the APB write pointer minus the synchronized read pointer,
+so it shows a pop two or three ``apb_clk`` cycles late.
+
+``evt_ready`` is registered and low when the event FIFO will be full after
+this cycle's write. While the core is blocked by an APB reset, ``evt_ready``
+is high and records are dropped, so that a drain can end.
+
+Core access
+^^^^^^^^^^^
+
+A ``CORE_CMD`` write of 1 or 2 toggles ``request_toggle``. The core loads the
+command, address and data into its own registers and pulses ``acc_req`` at
+the next edge. The scanner answers with one ``acc_ack`` pulse and
+``acc_rdata`` in that cycle, also for an address that is neither a bitmap
+word nor a counter. The core loads the read word and toggles
+``acknowledge_toggle``. ``CORE_CMD.BUSY`` is the request toggle differing from
+the synchronized acknowledge. A reset of either domain abandons an access in
+flight and clears ``BUSY``.
 
 Floorplan
 ---------
