@@ -518,10 +518,33 @@ Map port and snoop
 ------------------
 
 For each queued sector, commit issues a map read of its LBA with
-``map_req_tag`` set to its entry. Reads are answered in request order, at most
-four are outstanding (accepted and not yet answered), and every response is
-accepted in the cycle it arrives. ``map_rsp_tag`` repeats the request's tag.
-Writes get no response.
+``map_req_tag`` set to its entry and, after the response, at most one write.
+Every response is accepted in the cycle it arrives. Writes get no response.
+
+The engine presents map requests under these rules:
+
+* A read, once presented, is held until it is accepted. Neither a snoop nor an
+  abort withdraws it. Only a write can be withdrawn, by a snoop as described
+  below or by an abort.
+* A write that commit has decided goes ahead of any read waiting to be
+  presented. It does not displace a read already presented.
+* An entry holds one of four read credits from the first cycle its read is
+  presented until its write is accepted or dropped (cancelled by a snoop,
+  superseded at the check or withdrawn by an abort). No read is presented
+  while all four credits are held. So at most four reads are outstanding, and responses, which are never
+  stalled, always find room behind writes that ``map_req_ready`` holds back.
+
+The map manager must meet these rules, on which the commit relies:
+
+* Every host update of the map is shown on ``snp_``.
+* Reads are answered in the order they were accepted, at least one cycle
+  after acceptance, with ``map_rsp_tag`` equal to the request's tag.
+* A write is ordered against a host update by the cycle in which it is
+  accepted. A write accepted in T+1 or earlier, where T is the cycle in which
+  the update is shown on ``snp_``, is applied before the update.
+* A read accepted in T+2 or later returns the entry with the update shown in T
+  applied. A read accepted in T+1 or earlier can return the entry from before
+  or after the update.
 
 Commit writes the entry back with the new address only when all of these
 hold:
@@ -543,18 +566,21 @@ valid, which sets the hit flag of each match at the end of T+1, and with every
 commit stage from the stage that reads the hit flag up to and including the
 ``map_req`` output register. A match in a commit stage cancels that write at
 the end of T+1, whatever ``map_req_ready`` is. A write accepted in T+1 or
-earlier stands, and the map manager applies it before the host update. A
-cancelled write is never presented again and its sector is logged as
-superseded.
+earlier stands and counts as done, not superseded. A cancelled write is never
+presented again and its sector is logged as superseded.
 
 So no write for an LBA is presented in T+2 or later when that LBA was shown on
 ``snp_`` in T. A withdrawn write can be followed in T+2 by the next request in
 the queue.
 
 A window LBA becomes valid, with its hit flag cleared, when a primary's CRC
-matches or a rebuilt guard matches. A host update shown before that has no
-effect on the window. The commit's map read comes after the update and sees
-the host's entry, whose address no longer equals the old one.
+matches or a rebuilt guard matches. The flag is cleared even when a snoop of
+that LBA is compared in the same cycle, so a host update is recorded in the
+window only if it is compared after the cycle in which the LBA is written. An
+update shown earlier is caught by the address compare instead. The sector's
+map read follows egress and the program report, so it is accepted later than
+T+1 and returns the host's entry, whose address no longer equals the old one,
+and the sector is superseded.
 
 The table gives every offset of the snoop of a sector's LBA against that
 sector's map read response (cycle R) with ``map_req_ready`` low from R on. The
@@ -610,9 +636,9 @@ The same against the first presentation P, with ``map_req_ready`` low:
      - presented in P to P+3
      - superseded
 
-If ``map_req_ready`` is high in any cycle from P to T+1 while the write is
-presented, the write is accepted there, stands, and logs sector done. A snoop
-of another LBA has no effect on the write.
+In both tables, a write presented in a cycle from P to T+1 with
+``map_req_ready`` high is accepted there and stands. A snoop of another LBA
+has no effect on the write.
 
 Latency and throughput
 ----------------------
@@ -676,9 +702,9 @@ An abort (``CTRL.ABORT`` or ``apb_rst_n`` alone) drains the engine:
 * staged sectors that have not started on ``out_`` are dropped,
 * a sector that has started on ``out_`` completes, its program report is
   accepted, and the entry is freed without a map update,
-* no map request is presented after the abort takes effect. A write presented
-  and not yet accepted is withdrawn, a read already presented is held until
-  accepted, and a write already accepted stands,
+* no new map request is presented after the abort takes effect. A write
+  presented and not yet accepted is withdrawn, and a write already accepted
+  stands,
 * outstanding map reads are awaited and their responses dropped,
 * an aborted rebuild issues no more member reads and ends when as many members
   have arrived as were accepted on ``rd_``.
@@ -973,6 +999,10 @@ Requests that meet
      - ``EVENT_HI`` returns 0 with ``apb_pslverr`` and pops nothing
    * - two window entries with one LBA
      - a snoop sets both hit flags. Their commits follow report order
+   * - map write and map read both waiting
+     - as in Map port and snoop, the write goes first
+   * - map read and host update on one LBA
+     - as in Map port and snoop, by the cycle the read is accepted
 
 Resets
 ------
@@ -1017,10 +1047,12 @@ starts earlier can get ``apb_pslverr``.
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-While the APB logic is in reset every access phase gets ``apb_pready`` 1,
-``apb_pslverr`` 1 and ``apb_prdata`` 0, and has no effect. ``irq`` is low.
-All registers take their reset values, and the spare and event FIFOs are
-emptied.
+From the first ``apb_clk`` edge after ``apb_rst_n`` falls, ``irq`` is low,
+every access phase that begins gets ``apb_pready`` 1, ``apb_pslverr`` 1 and
+``apb_prdata`` 0, and has no effect. All registers take their reset values,
+and the spare and event FIFOs are emptied. An access phase already under way
+when the pin falls ends with the response registered in its setup phase, and
+its effect is not defined.
 
 The core sees the APB reset through its synchronizer and aborts a run in
 progress as described in Run control, with the configuration snapshot kept
