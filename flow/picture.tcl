@@ -9,15 +9,14 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $layout
 
-gui::set_display_controls "Misc/Instances/*" visible true
+# macros and the placement density: single cells are below a pixel, and the grid straps would cover them
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Layers/M7" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
+gui::set_display_controls "Layers/M4" visible true
+gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+
 # the default view of save_image fails here, so the die is named as the area
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [[ord::get_db_block] getDieArea]
