@@ -1,10 +1,10 @@
-EQCHECK_NETLIST ?= build/route/feale_dre.v
-EQCHECK_STAGES ?= build/synth/stages
+EQCHECK_NETLIST ?= $(or $(FLOW_DIR),build/flow)/place.v
+EQCHECK_STAGES ?= $(or $(FLOW_DIR),build/flow)/synth/stages
 EQCHECK_WALL_S ?= 1800
 EQCHECK_THREADS ?= 4
 
-eqcheck_rtl = $(wildcard rtl/*.v)
-eqcheck_kit = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+eqcheck_rtl = $(or $(RTL_SOURCES),$(sort $(wildcard rtl/*.v)))
+eqcheck_kit = $(or $(TECH_DIR),build/tech)/lib/NLDM
 eqcheck_libs = $(foreach family,AO INVBUF OA SEQ SIMPLE,$(wildcard $(foreach vt,RVT LVT SLVT,$(eqcheck_kit)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) \
                $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(eqcheck_kit)/$(macro).lib)
 
@@ -23,8 +23,12 @@ eqcheck: $(EQCHECK_NETLIST) $(eqcheck_rtl)
 	done
 
 # reference from the RTL, without the scan outputs that only the netlist drives
-	gatesyn ref --top feale_dre $$(for lib in $(eqcheck_dir)/in/lib/*.lib; do printf ' --lib %s' $$lib; done) \
+	gatesyn ref --top feale_dre -G WINDOW_DEPTH=$(or $(WINDOW_DEPTH),160) $$(for lib in $(eqcheck_dir)/in/lib/*.lib; do printf ' --lib %s' $$lib; done) \
 	    --remove-port scan_out --findings $(eqcheck_dir)/ref.findings -o $(eqcheck_dir)/in/ref.v $(eqcheck_rtl)
+
+# an x that the RTL leaves (a read past the end of a vector, an undriven net) may be any value
+# in the netlist, so these findings are shown and make the reference's x a don't-care
+	@grep -E '^(x|undriven|full_case|parallel_case) ' $(eqcheck_dir)/ref.findings || true
 
 # netlist copy with scan_out turned into an inner wire
 	perl -0pe 's{(module\s+feale_dre\s*\()([^;]*?)(\)\s*;)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); $$ports =~ s/\s*,\s*scan_out\b//; $$ports =~ s/\bscan_out\s*,\s*//; "$$head$$ports$$tail"}e; s{\boutput(\s*\[\d+:\d+\])?\s+scan_out\s*;}{wire$$1 scan_out;}' \
@@ -43,7 +47,11 @@ eqcheck: $(EQCHECK_NETLIST) $(eqcheck_rtl)
 	    echo "verilog_design2_top: 'feale_dre'"; \
 	    echo "liberty_files: [$$(cd $(eqcheck_dir) && ls in/lib/*.lib | sed "s/.*/'&'/" | paste -sd, -)]"; \
 	    echo "mode: replace"; \
-	    echo "golden_x: free"; \
+	    if grep -qE '^(x|undriven|full_case|parallel_case) ' $(eqcheck_dir)/ref.findings; then \
+	        echo "golden_x: dont_care"; \
+	    else \
+	        echo "golden_x: free"; \
+	    fi; \
 	    echo "coarse_cells: true"; \
 	    echo "clock: ['core_clk', 'apb_clk']"; \
 	    echo "control_rule: off"; \
