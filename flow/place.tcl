@@ -33,4 +33,5 @@ puts "place: [exec cat $reports/area.rpt]"
 puts "place: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, total [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
 
 write_stage place
-write_verilog $build_dir/place/$top.v
+# tap cells carry no function, so the netlist for the equivalence check leaves them out
+write_verilog -remove_cells [list $tap_master] $build_dir/place/$top.v

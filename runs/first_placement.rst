@@ -144,6 +144,13 @@ descriptors 91, ingress CRC 68.
 The global router's estimate in placement put the top 1% of the die at 1.044
 of the target, 0.910 horizontal and 0.841 vertical over the top 5%.
 
+Equivalence
+-----------
+
+The placed netlist, scan chains stitched and tap cells left out, was proved
+equal to the RTL with the scan enable held at 0 (eqcheck: EQUIVALENT, 20 s,
+the 20 macros compared at their pins).
+
 Not checked
 -----------
 
