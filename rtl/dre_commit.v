@@ -365,10 +365,15 @@ wire stage_match;
 wire stage_load;
 wire stage_kill;
 
+// a match in this cycle only holds the head back; its cancel flag then
+// drops it in the next cycle, which keeps the compare off the slot state
+wire write_ready;
+
 assign stage_match = snoop_valid & (stage_lba == snoop_lba);
-assign write_pop = (write_count != 3'd0) & ~stage_valid;
-assign stage_kill = run_aborting | slot_cancel[write_head] | slot_match[write_head];
-assign stage_load = write_pop & ~stage_kill;
+assign write_ready = (write_count != 3'd0) & ~stage_valid;
+assign stage_kill = run_aborting | slot_cancel[write_head];
+assign stage_load = write_ready & ~stage_kill & ~slot_match[write_head];
+assign write_pop = stage_load | (write_ready & stage_kill);
 
 // map_req register
 reg [1:0] request_slot;
@@ -380,6 +385,28 @@ wire request_from_read;
 
 assign request_match = snoop_valid & (map_req_lba == snoop_lba);
 assign request_accept = map_req_valid & map_req_ready;
+
+// map_req_ready arrives late, so the slot learns of an acceptance or a
+// withdrawal one cycle later; a response can be checked two cycles after the
+// acceptance at the earliest, which is still in time
+reg outcome_accepted;
+reg outcome_withdrawn;
+reg outcome_write;
+reg [1:0] outcome_slot;
+
+always @(posedge core_clk) begin
+    if (core_rst) begin
+        outcome_accepted <= 1'b0;
+        outcome_withdrawn <= 1'b0;
+        outcome_write <= 1'b0;
+        outcome_slot <= 2'd0;
+    end else begin
+        outcome_accepted <= request_accept;
+        outcome_withdrawn <= request_withdraw & ~map_req_ready;
+        outcome_write <= map_req_write;
+        outcome_slot <= request_slot;
+    end
+end
 assign request_withdraw = map_req_valid & map_req_write & (run_aborting | request_match);
 assign request_from_stage = ~map_req_valid & stage_valid & ~run_aborting & ~stage_match;
 assign request_from_read = ~map_req_valid & ~stage_valid & ~run_aborting & (slot_phase[read_ptr] == SLOT_READ) & slot_hit_valid[read_ptr];
@@ -428,7 +455,7 @@ always @(posedge core_clk) begin
         if (run_aborting | stage_match | ~map_req_valid) begin
             stage_valid <= 1'b0;
         end
-    end else if (write_pop) begin
+    end else if (write_ready) begin
         stage_valid <= stage_load;
         stage_slot <= write_head;
         stage_tag <= slot_entry[write_head];
@@ -535,21 +562,31 @@ always @(posedge core_clk) begin
 end
 
 // counters: done, superseded, unrecoverable, program failed, rebuilds started
-reg [31:0] count_value [0:4];
+// each counter is two 16-bit halves; the carry into the upper half is known
+// a cycle ahead, so no 32-bit carry chain is needed
+reg [15:0] count_low [0:4];
+reg [15:0] count_high [0:4];
+reg [4:0] count_full;
+reg [4:0] count_step;
 
 always @(posedge core_clk) begin
     if (core_rst | run_start) begin
+        count_step <= 5'd0;
+        count_full <= 5'd0;
         for (k = 0; k < 5; k = k + 1) begin
-            count_value[k] <= 32'd0;
+            count_low[k] <= 16'd0;
+            count_high[k] <= 16'd0;
         end
     end else begin
-        for (k = 0; k < 4; k = k + 1) begin
-            if (grant_count[k]) begin
-                count_value[k] <= count_value[k] + 32'd1;
+        count_step <= {rbq_valid & rbq_ready, grant_count[3:0]};
+        for (k = 0; k < 5; k = k + 1) begin
+            if (count_step[k]) begin
+                count_low[k] <= count_low[k] + 16'd1;
+                count_full[k] <= (count_low[k] == 16'hfffe);
+                if (count_full[k]) begin
+                    count_high[k] <= count_high[k] + 16'd1;
+                end
             end
-        end
-        if (rbq_valid & rbq_ready) begin
-            count_value[4] <= count_value[4] + 32'd1;
         end
     end
 end
@@ -557,7 +594,7 @@ end
 genvar c;
 generate
     for (c = 0; c < 5; c = c + 1) begin : g_counter
-        assign counters[32*c +: 32] = count_value[c];
+        assign counters[32*c +: 32] = {count_high[c], count_low[c]};
     end
 endgenerate
 
@@ -643,17 +680,17 @@ always @(posedge core_clk) begin
             slot_phase[read_ptr] <= SLOT_REQUEST;
         end
 
-        if (request_accept) begin
-            slot_phase[request_slot] <= map_req_write ? SLOT_DONE : SLOT_WAIT;
-        end else if (request_withdraw) begin
-            slot_phase[request_slot] <= run_aborting ? SLOT_DROP : SLOT_SUPERSEDED;
+        if (outcome_accepted) begin
+            slot_phase[outcome_slot] <= outcome_write ? SLOT_DONE : SLOT_WAIT;
+        end else if (outcome_withdrawn) begin
+            slot_phase[outcome_slot] <= run_aborting ? SLOT_DROP : SLOT_SUPERSEDED;
         end
 
         if (stage_valid & (run_aborting | stage_match)) begin
             slot_phase[stage_slot] <= run_aborting ? SLOT_DROP : SLOT_SUPERSEDED;
         end
 
-        if (write_pop & stage_kill) begin
+        if (write_ready & stage_kill) begin
             slot_phase[write_head] <= run_aborting ? SLOT_DROP : SLOT_SUPERSEDED;
         end
 
