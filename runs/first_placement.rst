@@ -97,11 +97,11 @@ checks missed, exit 1).
 Scan
 ----
 
-19,243 flops became SDFH scan flops. Chains 0 to 14 hold 1,200 or 1,201
+19,258 flops became SDFH scan flops. Chains 0 to 14 hold 1,201 or 1,202
 core_clk flops, chain 15 holds the 1,231 apb_clk flops. 32 synchronizer
 first stages were found, and no chain ends on one. The four reset
 synchronizer flops, which have an asynchronous clear, stay off the chains.
-The scan enable tree has at most 45 loads a net.
+The scan enable tree has at most 46 loads a net.
 
 Timing
 ------
