@@ -1,9 +1,8 @@
 First full-size placement
 =========================
 
-The first run of the whole flow through detailed placement on the RTL at
-commit 742edfc, with the datapath units as they stood in the work tree, at
-``WINDOW_DEPTH`` 160. ``make ci-flow`` ran with 8 threads.
+The first run of the whole flow through detailed placement on the full RTL
+(commit 2a56937) at ``WINDOW_DEPTH`` 160. ``make ci-flow`` ran with 8 threads.
 
 .. image:: placement.png
 
