@@ -128,6 +128,10 @@ foreach line [split [read_file $lyp_path] "\n"] {
 }
 write_file $lyp_path [join $lines "\n"]
 
+# The extraction rules hold tables for ten metal layers that cannot be cut without rewriting
+# their counts, and no stage reads them, so the copy goes without them.
+file delete $output/rcx_patterns.rules
+
 # every file that the flow reads must be free of the removed layers
 set failures 0
 set read_by_flow [concat [glob $output/lef/*.lef] [list \
