@@ -17,6 +17,8 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
 flow_hook place_end
 
 # setup at the slow corner, ideal clocks
@@ -27,6 +29,7 @@ report_tns -digits 1 >> $reports/setup.rpt
 report_checks -path_delay max -group_path_count 20 -format end >> $reports/setup.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $reports/paths.rpt
 report_design_area > $reports/area.rpt
+check_setup -verbose > $reports/constraints.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
 puts "place: [exec cat $reports/area.rpt]"
