@@ -491,7 +491,7 @@ reg [5:0] retire_grant;
 reg [7:0] grant_entry;
 reg [63:0] grant_record;
 reg grant_has_event;
-reg [4:0] grant_count;
+reg [3:0] grant_count;
 wire event_free;
 
 assign event_free = ~evt_valid | evt_ready;
@@ -517,7 +517,7 @@ always @* begin
     grant_entry = 8'd0;
     grant_record = 64'd0;
     grant_has_event = 1'b0;
-    grant_count = 5'd0;
+    grant_count = 4'd0;
     for (k = 0; k < 4; k = k + 1) begin
         if (retire_grant[k]) begin
             grant_entry = slot_entry[k];

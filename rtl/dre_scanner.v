@@ -307,6 +307,37 @@ always @(posedge core_clk) begin
 end
 
 // rd_ port register; member reads take it first
+// rd_ready arrives late, so it only clears the register at the last gate;
+// everything else is prepared from registers
+reg [39:0] rd_ppa_prepared;
+reg [8:0] rd_tag_prepared;
+reg rd_valid_prepared;
+wire rd_taken;
+wire rd_withdraw;
+
+assign rd_taken = rd_valid & rd_ready;
+assign rd_withdraw = rd_valid & run_aborting & ~rd_tag[8];
+
+always @* begin
+    if (rd_valid) begin
+        rd_valid_prepared = ~rd_withdraw;
+        rd_ppa_prepared = rd_withdraw ? 40'd0 : rd_ppa;
+        rd_tag_prepared = rd_withdraw ? 9'd0 : rd_tag;
+    end else if (rb_rd_valid) begin
+        rd_valid_prepared = 1'b1;
+        rd_ppa_prepared = rb_rd_ppa;
+        rd_tag_prepared = rb_rd_tag;
+    end else if (alloc_now) begin
+        rd_valid_prepared = 1'b1;
+        rd_ppa_prepared = {cfg_retire_die, block_base, word, bit_index};
+        rd_tag_prepared = {1'b0, free_entry};
+    end else begin
+        rd_valid_prepared = 1'b0;
+        rd_ppa_prepared = 40'd0;
+        rd_tag_prepared = 9'd0;
+    end
+end
+
 always @(posedge core_clk) begin
     if (core_rst) begin
         rd_valid <= 1'b0;
@@ -315,29 +346,11 @@ always @(posedge core_clk) begin
         cancel_valid <= 1'b0;
         cancel_entry <= 8'd0;
     end else begin
-        cancel_valid <= 1'b0;
-        cancel_entry <= 8'd0;
-        if (rd_valid) begin
-            if (rd_ready) begin
-                rd_valid <= 1'b0;
-                rd_ppa <= 40'd0;
-                rd_tag <= 9'd0;
-            end else if (run_aborting & ~rd_tag[8]) begin
-                rd_valid <= 1'b0;
-                rd_ppa <= 40'd0;
-                rd_tag <= 9'd0;
-                cancel_valid <= 1'b1;
-                cancel_entry <= rd_tag[7:0];
-            end
-        end else if (rb_rd_valid) begin
-            rd_valid <= 1'b1;
-            rd_ppa <= rb_rd_ppa;
-            rd_tag <= rb_rd_tag;
-        end else if (alloc_now) begin
-            rd_valid <= 1'b1;
-            rd_ppa <= {cfg_retire_die, block_base, word, bit_index};
-            rd_tag <= {1'b0, free_entry};
-        end
+        rd_valid <= rd_valid_prepared & ~rd_taken;
+        rd_ppa <= rd_ppa_prepared & {40{~rd_taken}};
+        rd_tag <= rd_tag_prepared & {9{~rd_taken}};
+        cancel_valid <= rd_withdraw & ~rd_ready;
+        cancel_entry <= (rd_withdraw & ~rd_ready) ? rd_tag[7:0] : 8'd0;
     end
 end
 

@@ -44,6 +44,7 @@ module dre_window #(
 
 localparam GROUPS = (WINDOW_DEPTH + 31) / 32;
 localparam SLOTS = GROUPS * 32;
+localparam COPIES = (WINDOW_DEPTH + 15) / 16;
 
 localparam [2:0] FREE = 3'd0;
 localparam [2:0] READ = 3'd1;
@@ -53,17 +54,19 @@ localparam [2:0] STAGED = 3'd4;
 localparam [2:0] SENT = 3'd5;
 localparam [2:0] FAILED = 3'd6;
 
-// snoop port register
-reg snoop_valid;
-reg [35:0] snoop_lba;
+// snoop port registers
+// Every 16 entries have their own copy of the port register, so that one
+// copy drives 16 comparators and the compare still fits in the cycle.
+reg [COPIES-1:0] snoop_valid;
+reg [36*COPIES-1:0] snoop_lba;
 
 always @(posedge core_clk) begin
     if (core_rst) begin
-        snoop_valid <= 1'b0;
-        snoop_lba <= 36'd0;
+        snoop_valid <= {COPIES{1'b0}};
+        snoop_lba <= {(36*COPIES){1'b0}};
     end else begin
-        snoop_valid <= snp_valid;
-        snoop_lba <= snp_lba;
+        snoop_valid <= {COPIES{snp_valid}};
+        snoop_lba <= {COPIES{snp_lba}};
     end
 end
 
@@ -146,7 +149,7 @@ generate
 
             assign write_here = write_valid & (write_entry == i);
             assign alloc_here = alloc_valid & (alloc_entry == i);
-            assign match = snoop_valid & lba_valid & (lba == snoop_lba);
+            assign match = snoop_valid[i / 16] & lba_valid & (lba == snoop_lba[36*(i / 16) +: 36]);
 
             always @* begin
                 state_next = state;
