@@ -12,6 +12,7 @@ FUNC_SDC := constraints/func.sdc
 SDC_HELPER_DIR := /opt/signoff
 
 include $(wildcard tools/*.mk)
+.DEFAULT_GOAL := all
 
 export TOP WINDOW_DEPTH THREADS TECH_DIR BUILD_DIR SDC_HELPER_DIR PNR_HOOKS
 
