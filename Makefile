@@ -1,5 +1,5 @@
 TOP := feale_dre
-WINDOW_DEPTH ?= 160
+WINDOW_DEPTH ?= 192
 THREADS ?= 8
 
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7

@@ -1,5 +1,5 @@
 module feale_dre #(
-    parameter WINDOW_DEPTH = 160
+    parameter WINDOW_DEPTH = 192
 ) (
     input wire core_clk,
     input wire core_rst_n,
