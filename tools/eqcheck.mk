@@ -1,5 +1,5 @@
-EQCHECK_NETLIST ?= $(or $(FLOW_DIR),build/flow)/place.v
-EQCHECK_STAGES ?= $(or $(FLOW_DIR),build/flow)/synth/stages
+EQCHECK_NETLIST ?= $(or $(BUILD_DIR),build)/place/feale_dre.v
+EQCHECK_STAGES ?= $(or $(BUILD_DIR),build)/synth/stages
 EQCHECK_WALL_S ?= 1800
 EQCHECK_THREADS ?= 4
 
