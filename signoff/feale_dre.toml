@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/feale_dre.v"
-def = "build/route/final.def"
+def = "build/route/feale_dre.def"
 gds = "build/gds/feale_dre.gds"
 
 # seven-layer technology, derived from the kit at build time
