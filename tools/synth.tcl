@@ -46,6 +46,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# the scan-mode bypass of the reset synchronizers must stay a separate multiplexer, so that
+# case analysis on scan_mode cuts the reset pins from the synchronously reset registers
+set_keep_hierarchy -ports dre_reset_sync
+
 read_rtl -top [setting SYNTH_TOP] -parameter WINDOW_DEPTH=[setting WINDOW_DEPTH] {*}[setting SYNTH_SOURCES]
 read_sdc -read_dir [setting SDC_HELPER_DIR] [setting SYNTH_SDC]
 
