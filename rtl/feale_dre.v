@@ -81,6 +81,23 @@ dre_reset_sync u_apb_reset_sync (
     .rst(apb_rst)
 );
 
+// reset copies
+// Each core unit takes its synchronous reset from a register of its own, one cycle
+// after the synchronizer, to avoid one reset net of 20,000 loads across the core.
+reg scanner_rst;
+reg window_rst;
+reg descriptors_rst;
+reg commit_rst;
+reg datapath_rst;
+
+always @(posedge core_clk) begin
+    scanner_rst <= core_rst;
+    window_rst <= core_rst;
+    descriptors_rst <= core_rst;
+    commit_rst <= core_rst;
+    datapath_rst <= core_rst;
+end
+
 // crossing reset handshake
 wire core_block;
 wire core_clear;
@@ -319,7 +336,7 @@ wire [7:0] cancel_entry;
 
 dre_scanner u_scanner (
     .core_clk(core_clk),
-    .core_rst(core_rst),
+    .core_rst(scanner_rst),
     .scan_mode(scan_mode),
     .start_pulse(start_pulse),
     .abort_pulse(abort_pulse),
@@ -399,7 +416,7 @@ dre_window #(
     .WINDOW_DEPTH(WINDOW_DEPTH)
 ) u_window (
     .core_clk(core_clk),
-    .core_rst(core_rst),
+    .core_rst(window_rst),
     .scan_mode(scan_mode),
     .run_aborting(run_aborting),
     .snp_valid(snp_valid),
@@ -437,7 +454,7 @@ dre_window #(
 
 dre_descriptors u_descriptors (
     .core_clk(core_clk),
-    .core_rst(core_rst),
+    .core_rst(descriptors_rst),
     .scan_mode(scan_mode),
     .run_aborting(run_aborting),
     .cfg_retire_die(cfg_retire_die),
@@ -466,7 +483,7 @@ dre_descriptors u_descriptors (
 
 dre_commit u_commit (
     .core_clk(core_clk),
-    .core_rst(core_rst),
+    .core_rst(commit_rst),
     .scan_mode(scan_mode),
     .run_start(run_start),
     .run_aborting(run_aborting),
@@ -512,7 +529,7 @@ dre_commit u_commit (
 // datapath
 dre_datapath u_datapath (
     .clk(core_clk),
-    .core_rst(core_rst),
+    .core_rst(datapath_rst),
     .scan_mode(scan_mode),
     .in_valid(in_valid),
     .in_ready(in_ready),
