@@ -16,7 +16,7 @@ include $(wildcard tools/*.mk)
 
 export TOP WINDOW_DEPTH THREADS TECH_DIR BUILD_DIR SDC_HELPER_DIR PNR_HOOKS
 
-.PHONY: all tech synth floorplan pdn scan place ci-flow picture check-floorplan grid-share model clean-flow FORCE
+.PHONY: all tech synth floorplan pdn scan place ci-flow picture check-floorplan grid-share model early function-checks ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -116,6 +116,24 @@ ci-flow:
 
 model:
 	$(MAKE) -C protocol
+
+# constraints and taps of the placed design, in every mode and corner
+early: $(BUILD_DIR)/place/place.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/place/$(TOP).def --out $(BUILD_DIR)/signoff/early
+
+# function checks that CI runs on every landing
+CI_CHECKS ?= lock,design,bench
+function-checks:
+	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) -j 8 --out $(BUILD_DIR)/signoff/function
+
+# the test command: function checks, the full-size flow, the early sign-off and equivalence
+ci:
+	signoff lock
+	$(MAKE) function-checks
+	$(MAKE) ci-flow
+	$(MAKE) early
+	$(MAKE) eqcheck
+	@echo "ci: 5 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(TECH_DIR) $(TECH_DIR).inputs $(addprefix $(BUILD_DIR)/,synth floorplan pdn scan place)
