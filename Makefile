@@ -16,7 +16,7 @@ include $(wildcard tools/*.mk)
 
 export TOP WINDOW_DEPTH THREADS TECH_DIR BUILD_DIR SDC_HELPER_DIR PNR_HOOKS
 
-.PHONY: all tech synth floorplan pdn scan place ci-flow picture check-floorplan grid-share model early function-checks ci clean-flow FORCE
+.PHONY: all tech synth floorplan pdn scan place ci-flow picture check-floorplan grid-share model early function-checks ci check-async-resets clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -98,6 +98,12 @@ check-floorplan: $(BUILD_DIR)/place/place.odb
 	    > $(BUILD_DIR)/place/check.log 2>&1 || { grep -E '^(FAIL|check)' $(BUILD_DIR)/place/check.log; exit 1; }
 	@grep -hE '^(FAIL|check_floorplan)' $(BUILD_DIR)/floorplan/check.log $(BUILD_DIR)/place/check.log
 
+# only the reset synchronizers may have an asynchronous clear (second review, case 2)
+check-async-resets: $(BUILD_DIR)/place/place.odb
+	CHECK_DEF=$(BUILD_DIR)/place/$(TOP).def openroad -no_init -no_splash -exit scripts/check_async_resets.tcl \
+	    > $(BUILD_DIR)/place/async_resets.log 2>&1 || { grep -E '^(FAIL|check)' $(BUILD_DIR)/place/async_resets.log; exit 1; }
+	@grep -E '^check_async_resets' $(BUILD_DIR)/place/async_resets.log
+
 grid-share: $(BUILD_DIR)/pdn/pdn.odb
 	GRID_DEF=$(BUILD_DIR)/pdn/$(TOP).def openroad -no_init -no_splash -exit scripts/grid_share.tcl \
 	    > $(BUILD_DIR)/pdn/grid_share.log 2>&1 || { grep -vE '^\[' $(BUILD_DIR)/pdn/grid_share.log; exit 1; }
@@ -111,7 +117,7 @@ picture: $(BUILD_DIR)/place/place.odb
 # full-size flow through placement, as CI runs it: the DEF feeds the early sign-off, the netlist the equivalence check
 ci-flow:
 	$(MAKE) THREADS=8 place
-	$(MAKE) THREADS=8 check-floorplan grid-share
+	$(MAKE) THREADS=8 check-floorplan grid-share check-async-resets
 	@ls -l $(BUILD_DIR)/place/$(TOP).def $(BUILD_DIR)/place/$(TOP).v
 
 model:
