@@ -230,6 +230,7 @@ dre_rebuild u_rebuild (
 dre_egress u_egress (
     .clk(clk),
     .core_rst(core_rst),
+    .scan_mode(scan_mode),
     .run_start(run_start),
     .run_busy(run_busy),
     .run_aborting(run_aborting),

@@ -1,6 +1,7 @@
 module dre_egress (
     input wire clk,
     input wire core_rst,
+    input wire scan_mode,
     input wire run_start,
     input wire run_busy,
     input wire run_aborting,
@@ -383,27 +384,50 @@ always @(posedge clk) begin
     end
 end
 
-// out_ port register, held while out_ready is low
-always @(posedge clk) begin
+// out_ port register, held while out_ready is low. The hold is a clock gate, so that the
+// out_ready pin drives four gate enables rather than the enable of every port flop.
+wire [3:0] out_clk;
+
+genvar g;
+generate
+    for (g = 0; g < 4; g = g + 1) begin : out_gate
+        dre_clock_gate u_gate (
+            .clk(clk),
+            .enable(load_enable),
+            .test_enable(scan_mode),
+            .reset(core_rst),
+            .gated_clk(out_clk[g])
+        );
+    end
+endgenerate
+
+// payload is cleared with the valid, the bank clock runs during reset
+always @(posedge out_clk[0]) begin
     if (core_rst) begin
         out_valid <= 1'b0;
-        out_data <= 128'd0;
-        out_last <= 1'b0;
-        out_tag <= 8'd0;
-        out_ppa <= 40'd0;
-        out_lba <= 36'd0;
-        out_guard <= 64'd0;
-        out_slot_q <= 1'b0;
-    end else if (load_enable) begin
-        out_valid <= load;
-        out_data <= chain_data & {128{load}};
-        out_last <= load & (arrive_beat == 8'd255);
-        out_tag <= slot_entry_q[arrive_slot] & {8{load}};
-        out_ppa <= slot_ppa_q[arrive_slot] & {40{load}};
-        out_lba <= slot_lba_q[arrive_slot] & {36{load}};
-        out_guard <= slot_guard_q[arrive_slot] & {64{load}};
-        out_slot_q <= arrive_slot;
+    end else begin
+        out_valid <= hit;
     end
+end
+
+always @(posedge out_clk[0]) begin
+    out_last <= hit & (arrive_beat == 8'd255);
+    out_tag <= slot_entry_q[arrive_slot] & {8{hit}};
+    out_ppa <= slot_ppa_q[arrive_slot] & {40{hit}};
+    out_slot_q <= arrive_slot;
+end
+
+always @(posedge out_clk[1]) begin
+    out_lba <= slot_lba_q[arrive_slot] & {36{hit}};
+    out_guard <= slot_guard_q[arrive_slot] & {64{hit}};
+end
+
+always @(posedge out_clk[2]) begin
+    out_data[63:0] <= chain_data[63:0] & {64{hit}};
+end
+
+always @(posedge out_clk[3]) begin
+    out_data[127:64] <= chain_data[127:64] & {64{hit}};
 end
 
 // bank release after the last beat, or when a checked primary is dropped by an abort
