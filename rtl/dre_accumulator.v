@@ -226,6 +226,7 @@ end
 dre_crc64 u_crc (
     .clk(clk),
     .core_rst(core_rst),
+    .scan_mode(scan_mode),
     .beat_valid(rebuilt_valid_q),
     .beat_first(rebuilt_first_q),
     .beat_last(rebuilt_last_q),

@@ -1,6 +1,7 @@
 module dre_crc64 (
     input wire clk,
     input wire core_rst,
+    input wire scan_mode,
     input wire beat_valid,
     input wire beat_first,
     input wire beat_last,
@@ -30,33 +31,36 @@ function [127:0] step_row;
     end
 endfunction
 
-wire [63:0] high_term;
-wire [63:0] low_term;
+wire [4*64-1:0] data_term;
 wire [63:0] state_term;
-reg [63:0] high_q;
-reg [63:0] low_q;
+wire [63:0] state_masked;
+wire state_clk;
+reg [4*64-1:0] data_q;
 reg part_valid_q;
 reg part_first_q;
 reg part_last_q;
 reg [63:0] state_q;
 reg done_q;
 
+// The first beat restarts from zero by masking the state at the tree inputs, which keeps the
+// restart out of the tree output, the part of the loop with no slack.
+assign state_masked = state_q & {64{~part_first_q}};
+
 genvar r;
+genvar k;
 generate
     for (r = 0; r < 64; r = r + 1) begin : matrix
         localparam [127:0] ROW = step_row(r);
-        assign high_term[r] = ^(ROW[127:64] & beat_data[127:64]);
-        assign low_term[r] = ^(ROW[63:0] & beat_data[63:0]);
-        assign state_term[r] = ^(ROW[127:64] & state_q);
+        for (k = 0; k < 4; k = k + 1) begin : quarter
+            assign data_term[64 * k + r] = ^(ROW[32 * k +: 32] & beat_data[32 * k +: 32]);
+        end
+        assign state_term[r] = ^(ROW[127:64] & state_masked);
     end
 endgenerate
 
-// stage 1: data contribution in two halves, to keep each tree near 32 inputs
+// stage 1: data contribution in quarters, loaded every cycle and qualified by part_valid_q
 always @(posedge clk) begin
-    if (beat_valid) begin
-        high_q <= high_term;
-        low_q <= low_term;
-    end
+    data_q <= data_term;
 end
 
 always @(posedge clk) begin
@@ -73,15 +77,17 @@ always @(posedge clk) begin
     end
 end
 
-// stage 2: state update, restarted from zero on the first beat
-always @(posedge clk) begin
-    if (part_valid_q) begin
-        if (part_first_q) begin
-            state_q <= high_q ^ low_q;
-        end else begin
-            state_q <= state_term ^ high_q ^ low_q;
-        end
-    end
+// stage 2: state update, held by a clock gate between beats
+dre_clock_gate u_state_gate (
+    .clk(clk),
+    .enable(part_valid_q),
+    .test_enable(scan_mode),
+    .reset(core_rst),
+    .gated_clk(state_clk)
+);
+
+always @(posedge state_clk) begin
+    state_q <= state_term ^ data_q[63:0] ^ data_q[127:64] ^ data_q[191:128] ^ data_q[255:192];
 end
 
 assign crc = state_q;

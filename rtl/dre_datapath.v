@@ -112,6 +112,7 @@ wire [1:0] acc_release_id;
 dre_ingress u_ingress (
     .clk(clk),
     .core_rst(core_rst),
+    .scan_mode(scan_mode),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data(in_data),

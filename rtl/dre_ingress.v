@@ -1,6 +1,7 @@
 module dre_ingress (
     input wire clk,
     input wire core_rst,
+    input wire scan_mode,
 
     input wire in_valid,
     output wire in_ready,
@@ -216,6 +217,7 @@ assign crc_valid = beat_primary;
 dre_crc64 u_crc (
     .clk(clk),
     .core_rst(core_rst),
+    .scan_mode(scan_mode),
     .beat_valid(crc_valid),
     .beat_first(beat_index_q == 8'd0),
     .beat_last(beat_index_q == 8'd255),
