@@ -118,6 +118,7 @@ wire exp_ok;
 wire arrive_valid;
 wire arrive_slot;
 wire [7:0] arrive_beat;
+reg [3:0] hit_q;
 wire hit;
 wire load_enable;
 wire load;
@@ -170,7 +171,7 @@ assign exp_ok = slot_valid_q[exp_slot] & slot_confirmed_q[exp_slot] & ~slot_load
 assign arrive_valid = flight_valid_q[3];
 assign arrive_slot = flight_slot_q[3];
 assign arrive_beat = flight_beat_q[3];
-assign hit = arrive_valid & exp_ok & (arrive_slot == exp_slot) & (arrive_beat == exp_beat);
+assign hit = hit_q[0];
 assign load_enable = ~out_valid | out_ready;
 assign load = hit & load_enable;
 assign stall_drop = hit & ~load_enable;
@@ -384,6 +385,65 @@ always @(posedge clk) begin
     end
 end
 
+// Whether the beat arriving next cycle is the one expected then, from the slot state that
+// follows a load and the one that follows a stall. Only the final choice waits for out_ready,
+// and each copy of hit_q selects one group of out_ flops.
+function [9:0] expectation;
+    input [1:0] valid;
+    input [1:0] confirmed;
+    input [17:0] loaded;
+    input older;
+    reg head_slot;
+    reg slot;
+    begin
+        head_slot = (valid[0] & valid[1]) ? older : ~valid[0];
+        slot = (valid[head_slot] & ~loaded[9 * head_slot + 8]) ? head_slot : ~head_slot;
+        expectation = {valid[slot] & confirmed[slot] & ~loaded[9 * slot + 8], slot, loaded[9 * slot +: 8]};
+    end
+endfunction
+
+wire [1:0] alloc_slot;
+wire [1:0] valid_stay;
+wire [1:0] valid_move;
+wire [1:0] valid_hold;
+wire [1:0] confirmed_next;
+wire [17:0] loaded_move;
+wire [17:0] loaded_hold;
+wire older_next;
+wire [9:0] expect_move;
+wire [9:0] expect_hold;
+wire next_valid;
+wire hit_move;
+wire hit_hold;
+
+genvar n;
+generate
+    for (n = 0; n < 2; n = n + 1) begin : next
+        assign alloc_slot[n] = alloc & (free_slot == n);
+        assign valid_stay[n] = slot_valid_q[n] & ~(cancel & (pend_slot_q == n));
+        assign valid_move[n] = alloc_slot[n] | (valid_stay[n] & ~(out_valid & out_last & (out_slot_q == n)));
+        assign valid_hold[n] = alloc_slot[n] | valid_stay[n];
+        assign confirmed_next[n] = alloc_slot[n] ? start_rb : (slot_confirmed_q[n] | (confirm & (pend_slot_q == n)));
+        assign loaded_move[9 * n +: 9] = alloc_slot[n] ? 9'd0 : (slot_loaded_q[n] + {8'd0, hit & (arrive_slot == n)});
+        assign loaded_hold[9 * n +: 9] = alloc_slot[n] ? 9'd0 : slot_loaded_q[n];
+    end
+endgenerate
+
+assign older_next = alloc ? (slot_valid_q[~free_slot] ? ~free_slot : free_slot) : older_q;
+assign expect_move = expectation(valid_move, confirmed_next, loaded_move, older_next);
+assign expect_hold = expectation(valid_hold, confirmed_next, loaded_hold, older_next);
+assign next_valid = flight_valid_q[2] & ~rewind_q & ~(flush & (flight_slot_q[2] == pend_slot_q));
+assign hit_move = next_valid & expect_move[9] & (flight_slot_q[2] == expect_move[8]) & (flight_beat_q[2] == expect_move[7:0]);
+assign hit_hold = next_valid & expect_hold[9] & (flight_slot_q[2] == expect_hold[8]) & (flight_beat_q[2] == expect_hold[7:0]);
+
+always @(posedge clk) begin
+    if (core_rst) begin
+        hit_q <= 4'd0;
+    end else begin
+        hit_q <= {4{load_enable ? hit_move : hit_hold}};
+    end
+end
+
 // out_ port register, held while out_ready is low. The hold is a clock gate, so that the
 // out_ready pin drives four gate enables rather than the enable of every port flop.
 wire [3:0] out_clk;
@@ -418,16 +478,16 @@ always @(posedge out_clk[0]) begin
 end
 
 always @(posedge out_clk[1]) begin
-    out_lba <= slot_lba_q[arrive_slot] & {36{hit}};
-    out_guard <= slot_guard_q[arrive_slot] & {64{hit}};
+    out_lba <= slot_lba_q[arrive_slot] & {36{hit_q[1]}};
+    out_guard <= slot_guard_q[arrive_slot] & {64{hit_q[1]}};
 end
 
 always @(posedge out_clk[2]) begin
-    out_data[63:0] <= chain_data[63:0] & {64{hit}};
+    out_data[63:0] <= chain_data[63:0] & {64{hit_q[2]}};
 end
 
 always @(posedge out_clk[3]) begin
-    out_data[127:64] <= chain_data[127:64] & {64{hit}};
+    out_data[127:64] <= chain_data[127:64] & {64{hit_q[3]}};
 end
 
 // bank release after the last beat, or when a checked primary is dropped by an abort
