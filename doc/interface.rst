@@ -1024,7 +1024,7 @@ FIFO entry, no repeated pop and no half-written bitmap word. Holding registers
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-From the first ``core_clk`` edge after ``core_rst_n`` falls, ``in_ready``,
+From the second ``core_clk`` edge after ``core_rst_n`` falls, ``in_ready``,
 ``pg_ready``, ``rd_valid``, ``out_valid`` and ``map_req_valid`` are low, and
 snoop updates and map responses are ignored. The stream and map peers share
 this reset, so no answer to an earlier request arrives afterwards.
@@ -1036,9 +1036,9 @@ spare FIFO are lost, a core access in flight is abandoned with ``BUSY``
 cleared, and a start in flight is lost. APB registers and the bitmap contents
 are kept. ``RUN_END`` is set if a run was in progress.
 
-After ``core_rst_n`` rises, the core leaves reset at its second ``core_clk``
-edge that samples it high, so no core port transfers before the third such
-edge. ``in_ready`` and ``pg_ready`` are high by the eighth. ``CORE_RESET``
+After ``core_rst_n`` rises, the core units leave reset at the third
+``core_clk`` edge that samples it high, so no core port transfers before the
+fourth such edge. ``in_ready`` and ``pg_ready`` are high by the eighth. ``CORE_RESET``
 reads 1 by the fourth ``apb_clk`` edge after ``core_rst_n`` falls and reads 0
 by the sixth ``apb_clk`` edge after it rises. A core-bound access whose setup
 phase starts at or after that sixth edge is treated normally, and one that

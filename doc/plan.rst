@@ -334,7 +334,11 @@ second clock edge that samples the pin high. These four flip-flops are the
 only ones in the block with an asynchronous clear. In ``scan_mode`` the output
 follows the pin. The core logic uses the synchronous active-high ``core_rst``
 from its synchronizer, so every core flip-flop is a plain D flip-flop that
-scan can replace. APB logic uses ``apb_rst`` the same way.
+scan can replace. Each core unit (scanner, window, descriptors, commit,
+datapath) takes ``core_rst`` through a register of its own, so the unit's
+reset tree starts near its loads and no single reset net spans the core. A
+unit therefore enters and leaves reset one ``core_clk`` edge after the
+synchronizer output. APB logic uses ``apb_rst`` directly.
 
 Both clocks run during reset. Each pin must stay low for at least 32
 ``apb_clk`` cycles (160 ns), which is far more than 32 ``core_clk`` cycles.
