@@ -244,11 +244,10 @@ always @(posedge clk) begin
     end
 end
 
+// loaded every cycle, read only with check_valid
 always @(posedge clk) begin
-    if (crc_done) begin
-        check_acc <= rebuilt_acc_q;
-        check_ok <= (crc == guard_q[rebuilt_acc_q]);
-    end
+    check_acc <= rebuilt_acc_q;
+    check_ok <= (crc == guard_q[rebuilt_acc_q]);
 end
 
 assign acc_idle = ~op1_valid_q & ~op2_valid_q & ~op3_valid_q & ~rebuilt_valid_q & ~crc_busy & ~check_valid;

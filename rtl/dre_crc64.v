@@ -37,14 +37,20 @@ wire [63:0] state_masked;
 wire state_clk;
 reg [4*64-1:0] data_q;
 reg part_valid_q;
-reg part_first_q;
+reg [7:0] part_first_q;
 reg part_last_q;
 reg [63:0] state_q;
 reg done_q;
 
 // The first beat restarts from zero by masking the state at the tree inputs, which keeps the
-// restart out of the tree output, the part of the loop with no slack.
-assign state_masked = state_q & {64{~part_first_q}};
+// restart out of the tree output, the part of the loop with no slack. Each copy of the first
+// flag masks eight state bits.
+genvar m;
+generate
+    for (m = 0; m < 8; m = m + 1) begin : mask
+        assign state_masked[8 * m +: 8] = state_q[8 * m +: 8] & {8{~part_first_q[m]}};
+    end
+endgenerate
 
 genvar r;
 genvar k;
@@ -66,12 +72,12 @@ end
 always @(posedge clk) begin
     if (core_rst) begin
         part_valid_q <= 1'b0;
-        part_first_q <= 1'b0;
+        part_first_q <= 8'd0;
         part_last_q <= 1'b0;
         done_q <= 1'b0;
     end else begin
         part_valid_q <= beat_valid;
-        part_first_q <= beat_valid & beat_first;
+        part_first_q <= {8{beat_valid & beat_first}};
         part_last_q <= beat_valid & beat_last;
         done_q <= part_valid_q & part_last_q;
     end

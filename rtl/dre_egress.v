@@ -305,6 +305,17 @@ always @(posedge clk) begin
     flight_beat_q[3] <= flight_beat_q[2];
 end
 
+// Sideband of the staged rebuilt sector, taken from the accumulators a cycle early. A rebuilt
+// sector starts only after arm_q has seen it staged for a cycle, and the queue head does not
+// change in that cycle.
+reg [35:0] stage_lba_q;
+reg [63:0] stage_guard_q;
+
+always @(posedge clk) begin
+    stage_lba_q <= acc_lba_all[36 * stage_acc +: 36];
+    stage_guard_q <= acc_guard_all[64 * stage_acc +: 64];
+end
+
 // slots
 genvar s;
 generate
@@ -356,8 +367,8 @@ generate
                 end else begin
                     slot_bank_q[s] <= {2'b00, stage_acc};
                     slot_entry_q[s] <= acc_entry_all[8 * stage_acc +: 8];
-                    slot_lba_q[s] <= acc_lba_all[36 * stage_acc +: 36];
-                    slot_guard_q[s] <= acc_guard_all[64 * stage_acc +: 64];
+                    slot_lba_q[s] <= stage_lba_q;
+                    slot_guard_q[s] <= stage_guard_q;
                     slot_ppa_q[s] <= new_ppa;
                 end
             end else if (confirm & (pend_slot_q == s)) begin
