@@ -476,8 +476,10 @@ then issues one member read for each stripe die, with
 scanner reads on ``rd_``. Member reads of different rebuilds can interleave in
 any order.
 
-A read that has not been accepted is withdrawn by an abort. Otherwise
-``rd_valid`` holds until ``rd_ready``.
+A primary read that has not been accepted is withdrawn by an abort. A stripe
+member read already presented is not: the rebuild has counted it, so it stays
+until ``rd_ready`` and its data is awaited. Otherwise ``rd_valid`` holds until
+``rd_ready``.
 
 Egress
 ------
@@ -696,8 +698,9 @@ sets ``STATUS.DONE`` and the engine is idle.
 
 An abort (``CTRL.ABORT`` or ``apb_rst_n`` alone) drains the engine:
 
-* no new read is issued, and a read not yet accepted on ``rd_`` is withdrawn
-  and its entry freed at once,
+* no new read is issued, a primary read not yet accepted on ``rd_`` is
+  withdrawn and its entry freed at once, and a member read already presented
+  stays until accepted,
 * sectors that arrive on ``in_`` are accepted and dropped,
 * staged sectors that have not started on ``out_`` are dropped,
 * a sector that has started on ``out_`` completes, its program report is
