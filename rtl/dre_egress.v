@@ -8,7 +8,7 @@ module dre_egress (
 
     output reg out_valid,
     input wire out_ready,
-    output reg [127:0] out_data,
+    output wire [127:0] out_data,
     output reg out_last,
     output reg [7:0] out_tag,
     output reg [39:0] out_ppa,
@@ -405,11 +405,11 @@ function [9:0] expectation;
     input [17:0] loaded;
     input older;
     reg head_slot;
-    reg slot;
+    reg chosen;
     begin
         head_slot = (valid[0] & valid[1]) ? older : ~valid[0];
-        slot = (valid[head_slot] & ~loaded[9 * head_slot + 8]) ? head_slot : ~head_slot;
-        expectation = {valid[slot] & confirmed[slot] & ~loaded[9 * slot + 8], slot, loaded[9 * slot +: 8]};
+        chosen = (valid[head_slot] & ~loaded[9 * head_slot + 8]) ? head_slot : ~head_slot;
+        expectation = {valid[chosen] & confirmed[chosen] & ~loaded[9 * chosen + 8], chosen, loaded[9 * chosen +: 8]};
     end
 endfunction
 
@@ -458,6 +458,8 @@ end
 // out_ port register, held while out_ready is low. The hold is a clock gate, so that the
 // out_ready pin drives four gate enables rather than the enable of every port flop.
 wire [3:0] out_clk;
+reg [63:0] out_data_low;
+reg [63:0] out_data_high;
 
 genvar g;
 generate
@@ -494,12 +496,14 @@ always @(posedge out_clk[1]) begin
 end
 
 always @(posedge out_clk[2]) begin
-    out_data[63:0] <= chain_data[63:0] & {64{hit_q[2]}};
+    out_data_low <= chain_data[63:0] & {64{hit_q[2]}};
 end
 
 always @(posedge out_clk[3]) begin
-    out_data[127:64] <= chain_data[127:64] & {64{hit_q[3]}};
+    out_data_high <= chain_data[127:64] & {64{hit_q[3]}};
 end
+
+assign out_data = {out_data_high, out_data_low};
 
 // bank release after the last beat, or when a checked primary is dropped by an abort
 always @(posedge clk) begin
