@@ -68,7 +68,7 @@ reg rebuilt_first_q;
 reg rebuilt_last_q;
 reg [127:0] rebuilt_q;
 reg [1:0] rebuilt_acc_q;
-wire [63:0] crc;
+wire crc_match;
 wire crc_done;
 wire crc_busy;
 
@@ -231,7 +231,8 @@ dre_crc64 u_crc (
     .beat_first(rebuilt_first_q),
     .beat_last(rebuilt_last_q),
     .beat_data(rebuilt_q),
-    .crc(crc),
+    .guard(guard_q[rebuilt_acc_q]),
+    .match(crc_match),
     .crc_done(crc_done),
     .busy(crc_busy)
 );
@@ -247,7 +248,7 @@ end
 // loaded every cycle, read only with check_valid
 always @(posedge clk) begin
     check_acc <= rebuilt_acc_q;
-    check_ok <= (crc == guard_q[rebuilt_acc_q]);
+    check_ok <= crc_match;
 end
 
 assign acc_idle = ~op1_valid_q & ~op2_valid_q & ~op3_valid_q & ~rebuilt_valid_q & ~crc_busy & ~check_valid;

@@ -62,6 +62,7 @@ reg [7:0] beat_tag_q;
 reg [2:0] beat_bank_q;
 reg [7:0] beat_index_q;
 reg [127:0] beat_data_q;
+reg [127:0] crc_data_q;
 reg [35:0] beat_lba_q;
 reg [63:0] beat_guard_q;
 
@@ -87,7 +88,7 @@ wire [7:0] alloc_mask;
 wire [7:0] egress_free_mask;
 wire [7:0] fail_free_mask;
 wire crc_valid;
-wire [63:0] crc;
+wire crc_match;
 wire crc_done;
 wire crc_busy;
 wire beat_primary;
@@ -176,7 +177,7 @@ always @(posedge clk) begin
     end
 end
 
-// in_ port register
+// in_ port register, with a second copy of the data for the CRC alone
 always @(posedge clk) begin
     if (core_rst) begin
         beat_valid_q <= 1'b0;
@@ -192,6 +193,7 @@ always @(posedge clk) begin
     beat_bank_q <= bank_now;
     beat_index_q <= count_q;
     beat_data_q <= in_data;
+    crc_data_q <= in_data;
     beat_lba_q <= in_lba;
     beat_guard_q <= in_guard;
 end
@@ -221,8 +223,9 @@ dre_crc64 u_crc (
     .beat_valid(crc_valid),
     .beat_first(beat_index_q == 8'd0),
     .beat_last(beat_index_q == 8'd255),
-    .beat_data(beat_data_q),
-    .crc(crc),
+    .beat_data(crc_data_q),
+    .guard(pri_end_guard),
+    .match(crc_match),
     .crc_done(crc_done),
     .busy(crc_busy)
 );
@@ -249,7 +252,7 @@ always @(posedge clk) begin
 end
 
 // guard check, the fields above hold until the next primary ends
-assign ok_now = (crc == pri_end_guard) & ~pri_end_fail;
+assign ok_now = crc_match & ~pri_end_fail;
 
 always @(posedge clk) begin
     if (core_rst) begin
