@@ -26,6 +26,7 @@ module dre_accumulator (
 );
 
 reg pass_first_q;
+reg [3:0] fold_first_q;
 reg pass_last_q;
 wire pass_first_now;
 wire pass_last_now;
@@ -55,13 +56,15 @@ wire [127:0] new_word;
 reg [3:0] ce_q;
 reg [3:0] we_q;
 reg [7:0] addr_q [0:3];
-reg [127:0] pair_data_q [0:1];
+reg [127:0] pair_data_low_q;
+reg [127:0] pair_data_high_q;
+wire [1:0] pair_clk;
+reg [3:0] old_select_q;
+reg [1:0] hold_select_q;
 reg [3:0] egress_q;
 reg [3:0] select1_q;
 reg [3:0] select_q;
 
-reg [35:0] lba_q [0:3];
-reg [63:0] guard_q [0:3];
 
 reg rebuilt_valid_q;
 reg rebuilt_first_q;
@@ -79,9 +82,11 @@ assign pass_last_now = (mem_beat == 8'd0) ? acc_last[mem_acc] : pass_last_q;
 always @(posedge clk) begin
     if (core_rst) begin
         pass_first_q <= 1'b0;
+        fold_first_q <= 4'd0;
         pass_last_q <= 1'b0;
     end else if (mem_valid & (mem_beat == 8'd0)) begin
         pass_first_q <= acc_first[mem_acc];
+        fold_first_q <= {4{acc_first[mem_acc]}};
         pass_last_q <= acc_last[mem_acc];
     end
 end
@@ -121,8 +126,18 @@ always @(posedge clk) begin
     op3_last_q <= op2_last_q;
 end
 
-assign old_word = op3_first_q ? 128'd0 : rdata[op3_acc_q];
-assign new_word = old_word ^ hold_q[op3_beat_q[0]];
+// one-hot selects of the old word and the member word, registered with op3
+always @(posedge clk) begin
+    old_select_q[0] <= ~op2_first_q & (op2_acc_q == 2'd0);
+    old_select_q[1] <= ~op2_first_q & (op2_acc_q == 2'd1);
+    old_select_q[2] <= ~op2_first_q & (op2_acc_q == 2'd2);
+    old_select_q[3] <= ~op2_first_q & (op2_acc_q == 2'd3);
+    hold_select_q <= {op2_beat_q[0], ~op2_beat_q[0]};
+end
+
+assign old_word = (rdata[0] & {128{old_select_q[0]}}) | (rdata[1] & {128{old_select_q[1]}}) |
+                  (rdata[2] & {128{old_select_q[2]}}) | (rdata[3] & {128{old_select_q[3]}});
+assign new_word = old_word ^ (hold_q[0] & {128{hold_select_q[0]}}) ^ (hold_q[1] & {128{hold_select_q[1]}});
 
 genvar a;
 generate
@@ -168,38 +183,54 @@ generate
             .ce(ce_q[a]),
             .we(we_q[a]),
             .addr(addr_q[a]),
-            .wdata(pair_data_q[a / 2]),
+            .wdata((a < 2) ? pair_data_low_q : pair_data_high_q),
             .rdata(rdata[a])
         );
 
         assign merged[a] = rdata[a] & {128{select_q[a]}};
 
-        // stripe LBA and guard
-        always @(posedge clk) begin
-            if (mem_valid & (mem_acc == a) & (mem_beat == 8'd255)) begin
-                if (pass_first_q) begin
-                    lba_q[a] <= mem_lba;
-                    guard_q[a] <= mem_guard;
-                end else begin
-                    lba_q[a] <= lba_q[a] ^ mem_lba;
-                    guard_q[a] <= guard_q[a] ^ mem_guard;
-                end
-            end
+        // stripe LBA and guard, folded in at each member's last beat
+        wire fold_clk;
+        reg [35:0] lba_q;
+        reg [63:0] guard_q;
+
+        dre_clock_gate u_fold_gate (
+            .clk(clk),
+            .enable(mem_valid & (mem_acc == a) & (mem_beat == 8'd255)),
+            .test_enable(scan_mode),
+            .reset(core_rst),
+            .gated_clk(fold_clk)
+        );
+
+        always @(posedge fold_clk) begin
+            lba_q <= (lba_q & {36{~fold_first_q[a]}}) ^ mem_lba;
+            guard_q <= (guard_q & {64{~fold_first_q[a]}}) ^ mem_guard;
         end
 
-        assign acc_lba_all[36 * a + 35:36 * a] = lba_q[a];
-        assign acc_guard_all[64 * a + 63:64 * a] = guard_q[a];
+        assign acc_lba_all[36 * a + 35:36 * a] = lba_q;
+        assign acc_guard_all[64 * a + 63:64 * a] = guard_q;
     end
 endgenerate
 
 // write data, one register per facing pair
-always @(posedge clk) begin
-    if (op3_valid_q & ~op3_acc_q[1]) begin
-        pair_data_q[0] <= new_word;
+generate
+    for (a = 0; a < 2; a = a + 1) begin : pair
+        dre_clock_gate u_gate (
+            .clk(clk),
+            .enable(op3_valid_q & (op3_acc_q[1] == a)),
+            .test_enable(scan_mode),
+            .reset(core_rst),
+            .gated_clk(pair_clk[a])
+        );
     end
-    if (op3_valid_q & op3_acc_q[1]) begin
-        pair_data_q[1] <= new_word;
-    end
+endgenerate
+
+always @(posedge pair_clk[0]) begin
+    pair_data_low_q <= new_word;
+end
+
+always @(posedge pair_clk[1]) begin
+    pair_data_high_q <= new_word;
 end
 
 // select chain, west end of the row
@@ -231,7 +262,7 @@ dre_crc64 u_crc (
     .beat_first(rebuilt_first_q),
     .beat_last(rebuilt_last_q),
     .beat_data(rebuilt_q),
-    .guard(guard_q[rebuilt_acc_q]),
+    .guard(acc_guard_all[64 * rebuilt_acc_q +: 64]),
     .match(crc_match),
     .crc_done(crc_done),
     .busy(crc_busy)
