@@ -71,6 +71,11 @@ reg rebuilt_first_q;
 reg rebuilt_last_q;
 reg [127:0] rebuilt_q;
 reg [1:0] rebuilt_acc_q;
+reg feed_valid_q;
+reg feed_first_q;
+reg feed_last_q;
+reg [127:0] feed_data_q;
+reg [63:0] feed_guard_q;
 wire crc_match;
 wire crc_done;
 wire crc_busy;
@@ -240,8 +245,10 @@ assign chain_data = merged[0] | merged[1] | merged[2] | merged[3];
 always @(posedge clk) begin
     if (core_rst) begin
         rebuilt_valid_q <= 1'b0;
+        feed_valid_q <= 1'b0;
     end else begin
         rebuilt_valid_q <= op3_valid_q & op3_last_q;
+        feed_valid_q <= rebuilt_valid_q;
     end
 end
 
@@ -254,15 +261,25 @@ always @(posedge clk) begin
     end
 end
 
+// A second register stage carries the rebuilt data from the bank row to the CRC, and the
+// staged accumulator's guard with it. The check is only read through the rebuild handshake,
+// so the extra cycle costs nothing.
+always @(posedge clk) begin
+    feed_first_q <= rebuilt_first_q;
+    feed_last_q <= rebuilt_last_q;
+    feed_data_q <= rebuilt_q;
+    feed_guard_q <= acc_guard_all[64 * rebuilt_acc_q +: 64];
+end
+
 dre_crc64 u_crc (
     .clk(clk),
     .core_rst(core_rst),
     .scan_mode(scan_mode),
-    .beat_valid(rebuilt_valid_q),
-    .beat_first(rebuilt_first_q),
-    .beat_last(rebuilt_last_q),
-    .beat_data(rebuilt_q),
-    .guard(acc_guard_all[64 * rebuilt_acc_q +: 64]),
+    .beat_valid(feed_valid_q),
+    .beat_first(feed_first_q),
+    .beat_last(feed_last_q),
+    .beat_data(feed_data_q),
+    .guard(feed_guard_q),
     .match(crc_match),
     .crc_done(crc_done),
     .busy(crc_busy)
@@ -282,6 +299,6 @@ always @(posedge clk) begin
     check_ok <= crc_match;
 end
 
-assign acc_idle = ~op1_valid_q & ~op2_valid_q & ~op3_valid_q & ~rebuilt_valid_q & ~crc_busy & ~check_valid;
+assign acc_idle = ~op1_valid_q & ~op2_valid_q & ~op3_valid_q & ~rebuilt_valid_q & ~feed_valid_q & ~crc_busy & ~check_valid;
 
 endmodule
