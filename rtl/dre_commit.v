@@ -159,7 +159,6 @@ always @(posedge core_clk) begin
         pg_entry <= 8'd0;
         pg_failed <= 1'b0;
         pg_record <= 128'd0;
-        lookup_taken <= 1'b0;
         lba_read_entry <= 8'd0;
     end else begin
         if (pg_state == PG_IDLE) begin
@@ -167,7 +166,6 @@ always @(posedge core_clk) begin
                 pg_entry <= report_entry[report_read_ptr];
                 pg_failed <= report_fail[report_read_ptr];
                 lba_read_entry <= report_entry[report_read_ptr];
-                lookup_taken <= 1'b0;
                 if (run_aborting & ~report_fail[report_read_ptr]) begin
                     pg_state <= PG_RETIRE;
                 end else begin
@@ -175,9 +173,6 @@ always @(posedge core_clk) begin
                 end
             end
         end else if (pg_state == PG_LOOKUP) begin
-            if (lookup_ready) begin
-                lookup_taken <= 1'b1;
-            end
             // the window lba is ready two cycles after lba_read_entry, well
             // before the descriptor answer
             if (lookup_done & lookup_taken) begin
@@ -193,6 +188,14 @@ always @(posedge core_clk) begin
                 pg_state <= PG_IDLE;
             end
         end
+    end
+end
+
+always @(posedge core_clk) begin
+    if (core_rst) begin
+        lookup_taken <= 1'b0;
+    end else begin
+        lookup_taken <= ((pg_state == PG_LOOKUP) & lookup_ready) | (lookup_taken & ~((pg_state == PG_IDLE) & report_pop));
     end
 end
 
@@ -411,6 +414,45 @@ assign request_withdraw = map_req_valid & map_req_write & (run_aborting | reques
 assign request_from_stage = ~map_req_valid & stage_valid & ~run_aborting & ~stage_match;
 assign request_from_read = ~map_req_valid & ~stage_valid & ~run_aborting & (slot_phase[read_ptr] == SLOT_READ) & slot_hit_valid[read_ptr];
 
+reg request_valid_next;
+reg request_write_next;
+reg [7:0] request_tag_next;
+reg [35:0] request_lba_next;
+reg [95:0] request_entry_next;
+reg [1:0] request_slot_next;
+
+always @* begin
+    request_valid_next = map_req_valid;
+    request_write_next = map_req_write;
+    request_tag_next = map_req_tag;
+    request_lba_next = map_req_lba;
+    request_entry_next = map_req_entry;
+    request_slot_next = request_slot;
+    if (map_req_valid) begin
+        if (request_accept | request_withdraw) begin
+            request_valid_next = 1'b0;
+            request_write_next = 1'b0;
+            request_tag_next = 8'd0;
+            request_lba_next = 36'd0;
+            request_entry_next = 96'd0;
+        end
+    end else if (request_from_stage) begin
+        request_valid_next = 1'b1;
+        request_write_next = 1'b1;
+        request_tag_next = stage_tag;
+        request_lba_next = stage_lba;
+        request_entry_next = stage_entry;
+        request_slot_next = stage_slot;
+    end else if (request_from_read) begin
+        request_valid_next = 1'b1;
+        request_write_next = 1'b0;
+        request_tag_next = slot_entry[read_ptr];
+        request_lba_next = slot_lba[read_ptr];
+        request_entry_next = 96'd0;
+        request_slot_next = read_ptr;
+    end
+end
+
 always @(posedge core_clk) begin
     if (core_rst) begin
         map_req_valid <= 1'b0;
@@ -419,28 +461,13 @@ always @(posedge core_clk) begin
         map_req_lba <= 36'd0;
         map_req_entry <= 96'd0;
         request_slot <= 2'd0;
-    end else if (map_req_valid) begin
-        if (request_accept | request_withdraw) begin
-            map_req_valid <= 1'b0;
-            map_req_write <= 1'b0;
-            map_req_tag <= 8'd0;
-            map_req_lba <= 36'd0;
-            map_req_entry <= 96'd0;
-        end
-    end else if (request_from_stage) begin
-        map_req_valid <= 1'b1;
-        map_req_write <= 1'b1;
-        map_req_tag <= stage_tag;
-        map_req_lba <= stage_lba;
-        map_req_entry <= stage_entry;
-        request_slot <= stage_slot;
-    end else if (request_from_read) begin
-        map_req_valid <= 1'b1;
-        map_req_write <= 1'b0;
-        map_req_tag <= slot_entry[read_ptr];
-        map_req_lba <= slot_lba[read_ptr];
-        map_req_entry <= 96'd0;
-        request_slot <= read_ptr;
+    end else begin
+        map_req_valid <= request_valid_next;
+        map_req_write <= request_write_next;
+        map_req_tag <= request_tag_next;
+        map_req_lba <= request_lba_next;
+        map_req_entry <= request_entry_next;
+        request_slot <= request_slot_next;
     end
 end
 
@@ -451,16 +478,14 @@ always @(posedge core_clk) begin
         stage_tag <= 8'd0;
         stage_lba <= 36'd0;
         stage_entry <= 96'd0;
-    end else if (stage_valid) begin
-        if (run_aborting | stage_match | ~map_req_valid) begin
-            stage_valid <= 1'b0;
+    end else begin
+        stage_valid <= stage_valid ? ~(run_aborting | stage_match | ~map_req_valid) : (write_ready ? stage_load : 1'b0);
+        if (~stage_valid & write_ready) begin
+            stage_slot <= write_head;
+            stage_tag <= slot_entry[write_head];
+            stage_lba <= slot_lba[write_head];
+            stage_entry <= {slot_upper[write_head], slot_new[write_head]};
         end
-    end else if (write_ready) begin
-        stage_valid <= stage_load;
-        stage_slot <= write_head;
-        stage_tag <= slot_entry[write_head];
-        stage_lba <= slot_lba[write_head];
-        stage_entry <= {slot_upper[write_head], slot_new[write_head]};
     end
 end
 

@@ -189,6 +189,29 @@ always @(posedge core_clk) begin
 end
 
 // sequencer and rebuild list
+reg [2:0] state_next;
+reg [63:0] op_word_next;
+
+always @* begin
+    state_next = state;
+    op_word_next = op_word;
+    if (start_read) begin
+        state_next = WAIT;
+    end else if ((state == WAIT) & read_done) begin
+        if (op == OP_NEW) begin
+            state_next = WRITE;
+            op_word_next = {read_word[63:40], op_ppa};
+        end else if (op == OP_LINK) begin
+            state_next = WRITE;
+            op_word_next = {op_link, read_word[55:0]};
+        end else begin
+            state_next = IDLE;
+        end
+    end else if ((state == WRITE) & ~alloc_valid) begin
+        state_next = IDLE;
+    end
+end
+
 always @(posedge core_clk) begin
     if (core_rst) begin
         state <= IDLE;
@@ -204,36 +227,22 @@ always @(posedge core_clk) begin
     end else begin
         read_stage <= {read_stage[1:0], start_read};
 
+        state <= state_next;
+        op_word <= op_word_next;
         if (start_new) begin
-            state <= WAIT;
             op <= OP_NEW;
             op_entry <= egress_entry0;
             op_ppa <= egress_ppa0;
         end else if (start_lookup) begin
-            state <= WAIT;
             op <= OP_LOOKUP;
             op_entry <= lookup_entry;
         end else if (start_link) begin
-            state <= WAIT;
             op <= OP_LINK;
             op_entry <= list_tail;
             op_link <= append_head;
         end else if (start_pop) begin
-            state <= WAIT;
             op <= OP_POP;
             op_entry <= list_head;
-        end else if ((state == WAIT) & read_done) begin
-            if (op == OP_NEW) begin
-                state <= WRITE;
-                op_word <= {read_word[63:40], op_ppa};
-            end else if (op == OP_LINK) begin
-                state <= WRITE;
-                op_word <= {op_link, read_word[55:0]};
-            end else begin
-                state <= IDLE;
-            end
-        end else if ((state == WRITE) & ~alloc_valid) begin
-            state <= IDLE;
         end
 
         // the count changes when a pop is issued and when a link is written,

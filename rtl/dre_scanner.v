@@ -154,10 +154,12 @@ wire access_issue;
 wire scan_issue;
 wire [2:0] counter_select;
 wire counter_hit;
+wire [8*32-1:0] counter_table;
 
 assign access_bitmap = (access_addr[11:10] == 2'b00);
 assign counter_select = access_addr[2:0];
 assign counter_hit = (access_addr[11:3] == 9'h100) & (counter_select < 3'd5);
+assign counter_table = {96'd0, counters};
 assign access_issue = access_pending & access_bitmap;
 assign scan_issue = (walk_state == WALK_READ) & ~access_issue & (run_state == RUN);
 
@@ -183,7 +185,7 @@ always @(posedge core_clk) begin
             access_busy <= 1'b0;
             acc_ack <= 1'b1;
             if (~access_write) begin
-                acc_rdata <= counter_hit ? {32'd0, counters[32*counter_select +: 32]} : 64'd0;
+                acc_rdata <= counter_hit ? {32'd0, counter_table[32*counter_select +: 32]} : 64'd0;
             end
         end else if (access_issue & access_write) begin
             access_pending <= 1'b0;
@@ -256,6 +258,48 @@ assign alloc_sector = {word, bit_index};
 assign rb_rd_ready = ~rd_valid & rb_rd_valid & ~core_rst;
 
 // walk
+reg [2:0] walk_next;
+reg [4:0] slot_next;
+reg [4:0] word_next;
+reg [63:0] word_bits_next;
+wire walk_start;
+wire word_load;
+
+assign walk_start = (run_state == IDLE) & start_pulse;
+assign word_load = (walk_state == WALK_WAIT) & bitmap_stage[2] & ~bitmap_owner[2];
+
+always @* begin
+    walk_next = walk_state;
+    slot_next = slot;
+    word_next = word;
+    word_bits_next = word_bits;
+    if (walk_start) begin
+        walk_next = (cfg_run_blocks == 6'd0) ? WALK_DONE : WALK_READ;
+        slot_next = 5'd0;
+        word_next = 5'd0;
+    end else if (run_state != RUN) begin
+        walk_next = WALK_IDLE;
+    end else if (scan_issue) begin
+        walk_next = WALK_WAIT;
+    end else if (word_load) begin
+        walk_next = WALK_BITS;
+        word_bits_next = bitmap_rdata;
+    end else if (alloc_now) begin
+        word_bits_next = word_bits & ~(64'd1 << bit_index);
+    end else if (advance) begin
+        if (word != 5'd31) begin
+            word_next = word + 5'd1;
+            walk_next = WALK_READ;
+        end else if (slot != last_slot) begin
+            slot_next = slot + 5'd1;
+            word_next = 5'd0;
+            walk_next = WALK_READ;
+        end else begin
+            walk_next = WALK_DONE;
+        end
+    end
+end
+
 always @(posedge core_clk) begin
     if (core_rst) begin
         walk_state <= WALK_IDLE;
@@ -275,33 +319,15 @@ always @(posedge core_clk) begin
         bit_fresh <= (walk_state == WALK_BITS) & ~alloc_now;
         reserve_recent <= alloc_now;
         spare_reserve <= alloc_now;
-
-        if ((run_state == IDLE) & start_pulse) begin
-            walk_state <= (cfg_run_blocks == 6'd0) ? WALK_DONE : WALK_READ;
-            slot <= 5'd0;
-            word <= 5'd0;
+        walk_state <= walk_next;
+        slot <= slot_next;
+        word <= word_next;
+        word_bits <= word_bits_next;
+        if (walk_start) begin
             last_slot <= (cfg_run_blocks > 6'd32) ? 5'd31 : cfg_run_blocks[4:0] - 5'd1;
-        end else if (run_state != RUN) begin
-            walk_state <= WALK_IDLE;
-        end else if (scan_issue) begin
-            walk_state <= WALK_WAIT;
+        end
+        if (scan_issue) begin
             block_base <= cfg_block_table[21*slot +: 21];
-        end else if ((walk_state == WALK_WAIT) & bitmap_stage[2] & ~bitmap_owner[2]) begin
-            walk_state <= WALK_BITS;
-            word_bits <= bitmap_rdata;
-        end else if (alloc_now) begin
-            word_bits <= word_bits & ~(64'd1 << bit_index);
-        end else if (advance) begin
-            if (word != 5'd31) begin
-                word <= word + 5'd1;
-                walk_state <= WALK_READ;
-            end else if (slot != last_slot) begin
-                slot <= slot + 5'd1;
-                word <= 5'd0;
-                walk_state <= WALK_READ;
-            end else begin
-                walk_state <= WALK_DONE;
-            end
         end
     end
 end
@@ -360,6 +386,14 @@ end
 // last event record must have left the commit as well
 assign end_ready = (settle == 2'd3) & all_free & dp_idle & ~evt_valid;
 
+wire run_end;
+wire drain_end;
+wire abort_accept;
+
+assign run_end = (run_state == RUN) & ~abort_pulse & (walk_state == WALK_DONE) & stat_scan_done & end_ready;
+assign drain_end = run_state[1] & end_ready;
+assign abort_accept = (run_state == RUN) & abort_pulse;
+
 always @(posedge core_clk) begin
     if (core_rst) begin
         run_state <= IDLE;
@@ -373,48 +407,23 @@ always @(posedge core_clk) begin
         stat_scan_done <= 1'b0;
         stat_run_end <= 1'b0;
     end else begin
-        run_start <= 1'b0;
-        stat_run_end <= 1'b0;
-        if (alloc_now | cancel_valid | (run_state == IDLE)) begin
+        run_start <= walk_start;
+        stat_run_end <= run_end | drain_end;
+        if (alloc_now | cancel_valid | (run_state == IDLE) | abort_accept) begin
             settle <= 2'd0;
         end else if (settle != 2'd3) begin
             settle <= settle + 2'd1;
         end
 
-        if (run_state == IDLE) begin
-            if (start_pulse) begin
-                run_state <= RUN;
-                run_start <= 1'b1;
-                stat_busy <= 1'b1;
-                stat_done <= 1'b0;
-                stat_aborted <= 1'b0;
-                stat_scan_done <= 1'b0;
-            end
-        end else if (run_state == RUN) begin
-            if (walk_state == WALK_DONE) begin
-                stat_scan_done <= 1'b1;
-            end
-            if (abort_pulse) begin
-                run_state <= DRAIN;
-                run_aborting <= 1'b1;
-                stat_draining <= 1'b1;
-                settle <= 2'd0;
-            end else if ((walk_state == WALK_DONE) & stat_scan_done & end_ready) begin
-                run_state <= IDLE;
-                stat_busy <= 1'b0;
-                stat_done <= 1'b1;
-                stat_run_end <= 1'b1;
-            end
-        end else begin
-            if (end_ready) begin
-                run_state <= IDLE;
-                run_aborting <= 1'b0;
-                stat_busy <= 1'b0;
-                stat_draining <= 1'b0;
-                stat_aborted <= 1'b1;
-                stat_run_end <= 1'b1;
-            end
+        if (walk_start | abort_accept | run_end | drain_end) begin
+            run_state <= walk_start ? RUN : abort_accept ? DRAIN : IDLE;
         end
+        run_aborting <= abort_accept | (run_aborting & ~drain_end);
+        stat_draining <= abort_accept | (stat_draining & ~drain_end);
+        stat_busy <= walk_start | (stat_busy & ~run_end & ~drain_end);
+        stat_done <= run_end | (stat_done & ~walk_start);
+        stat_aborted <= drain_end | (stat_aborted & ~walk_start);
+        stat_scan_done <= ((run_state == RUN) & (walk_state == WALK_DONE)) | (stat_scan_done & ~walk_start);
     end
 end
 

@@ -273,6 +273,7 @@ end
 wire group_any;
 wire [5:0] group_index_any;
 wire [2:0] group_select;
+wire [5*8-1:0] group_index_table;
 
 dre_find_first #(
     .WIDTH(GROUPS)
@@ -283,6 +284,7 @@ dre_find_first #(
 );
 
 assign group_select = group_index_any[2:0];
+assign group_index_table = {{(5*(8-GROUPS)){1'b0}}, group_index};
 
 always @(posedge core_clk) begin
     if (core_rst) begin
@@ -293,7 +295,7 @@ always @(posedge core_clk) begin
     end else begin
         alloc_previous <= alloc_valid;
         free_valid <= group_any & ~alloc_valid & ~alloc_previous;
-        free_entry <= {group_select, group_index[5*group_select +: 5]};
+        free_entry <= {group_select, group_index_table[5*group_select +: 5]};
         all_free <= &group_all_free;
     end
 end
