@@ -399,17 +399,18 @@ end
 // Whether the beat arriving next cycle is the one expected then, from the slot state that
 // follows a load and the one that follows a stall. Only the final choice waits for out_ready,
 // and each copy of hit_q selects one group of out_ flops.
-function [9:0] expectation;
+function [1:0] expectation;
     input [1:0] valid;
     input [1:0] confirmed;
-    input [17:0] loaded;
+    input [1:0] complete;
+    input [1:0] beat_match;
     input older;
     reg head_slot;
     reg chosen;
     begin
         head_slot = (valid[0] & valid[1]) ? older : ~valid[0];
-        chosen = (valid[head_slot] & ~loaded[9 * head_slot + 8]) ? head_slot : ~head_slot;
-        expectation = {valid[chosen] & confirmed[chosen] & ~loaded[9 * chosen + 8], chosen, loaded[9 * chosen +: 8]};
+        chosen = (valid[head_slot] & ~complete[head_slot]) ? head_slot : ~head_slot;
+        expectation = {valid[chosen] & confirmed[chosen] & ~complete[chosen] & beat_match[chosen], chosen};
     end
 endfunction
 
@@ -418,34 +419,51 @@ wire [1:0] valid_stay;
 wire [1:0] valid_move;
 wire [1:0] valid_hold;
 wire [1:0] confirmed_next;
-wire [17:0] loaded_move;
-wire [17:0] loaded_hold;
+wire [1:0] complete_move;
+wire [1:0] complete_hold;
+wire [1:0] match_move;
+wire [1:0] match_hold;
 wire older_next;
-wire [9:0] expect_move;
-wire [9:0] expect_hold;
+wire [1:0] expect_move;
+wire [1:0] expect_hold;
 wire next_valid;
 wire hit_move;
 wire hit_hold;
 
+// beat compares per slot straight from the registers, before any slot choice
 genvar n;
 generate
     for (n = 0; n < 2; n = n + 1) begin : next
+        wire [8:0] loaded_plus;
+        wire loaded_here;
+        wire match_zero;
+        wire match_same;
+        wire match_plus;
+
+        assign loaded_plus = slot_loaded_q[n] + 9'd1;
+        assign loaded_here = hit & (arrive_slot == n);
+        assign match_zero = (flight_beat_q[2] == 8'd0);
+        assign match_same = (flight_beat_q[2] == slot_loaded_q[n][7:0]);
+        assign match_plus = (flight_beat_q[2] == loaded_plus[7:0]);
+
         assign alloc_slot[n] = alloc & (free_slot == n);
         assign valid_stay[n] = slot_valid_q[n] & ~(cancel & (pend_slot_q == n));
         assign valid_move[n] = alloc_slot[n] | (valid_stay[n] & ~(out_valid & out_last & (out_slot_q == n)));
         assign valid_hold[n] = alloc_slot[n] | valid_stay[n];
         assign confirmed_next[n] = alloc_slot[n] ? start_rb : (slot_confirmed_q[n] | (confirm & (pend_slot_q == n)));
-        assign loaded_move[9 * n +: 9] = alloc_slot[n] ? 9'd0 : (slot_loaded_q[n] + {8'd0, hit & (arrive_slot == n)});
-        assign loaded_hold[9 * n +: 9] = alloc_slot[n] ? 9'd0 : slot_loaded_q[n];
+        assign complete_move[n] = ~alloc_slot[n] & (loaded_here ? loaded_plus[8] : slot_loaded_q[n][8]);
+        assign complete_hold[n] = ~alloc_slot[n] & slot_loaded_q[n][8];
+        assign match_move[n] = alloc_slot[n] ? match_zero : (loaded_here ? match_plus : match_same);
+        assign match_hold[n] = alloc_slot[n] ? match_zero : match_same;
     end
 endgenerate
 
 assign older_next = alloc ? (slot_valid_q[~free_slot] ? ~free_slot : free_slot) : older_q;
-assign expect_move = expectation(valid_move, confirmed_next, loaded_move, older_next);
-assign expect_hold = expectation(valid_hold, confirmed_next, loaded_hold, older_next);
+assign expect_move = expectation(valid_move, confirmed_next, complete_move, match_move, older_next);
+assign expect_hold = expectation(valid_hold, confirmed_next, complete_hold, match_hold, older_next);
 assign next_valid = flight_valid_q[2] & ~rewind_q & ~(flush & (flight_slot_q[2] == pend_slot_q));
-assign hit_move = next_valid & expect_move[9] & (flight_slot_q[2] == expect_move[8]) & (flight_beat_q[2] == expect_move[7:0]);
-assign hit_hold = next_valid & expect_hold[9] & (flight_slot_q[2] == expect_hold[8]) & (flight_beat_q[2] == expect_hold[7:0]);
+assign hit_move = next_valid & expect_move[1] & (flight_slot_q[2] == expect_move[0]);
+assign hit_hold = next_valid & expect_hold[1] & (flight_slot_q[2] == expect_hold[0]);
 
 always @(posedge clk) begin
     if (core_rst) begin
@@ -588,6 +606,16 @@ always @(*) begin
     end
 end
 
+// The count is non-zero after this cycle unless it is 0 with no net change or 1 with a
+// reservation alone, so spare_avail does not wait for the adder.
+wire count_zero;
+wire count_one;
+wire avail_next;
+
+assign count_zero = (reserve_count_q == 13'd0);
+assign count_one = (reserve_count_q == 13'd1);
+assign avail_next = ~discard & (pop_take | ~((count_zero & (spare_release == spare_reserve)) | (count_one & spare_reserve & ~spare_release)));
+
 assign reserve_count_n = discard ? 13'd0 : (reserve_count_q + (pop_take ? 13'd2048 : 13'd0) + {12'd0, spare_release} - {12'd0, spare_reserve});
 
 always @(posedge clk) begin
@@ -604,7 +632,7 @@ always @(posedge clk) begin
         offset_q <= offset_n;
         next_valid_q <= next_valid_n;
         reserve_count_q <= reserve_count_n;
-        spare_avail <= (reserve_count_n != 13'd0);
+        spare_avail <= avail_next;
         spare_pop <= running & ~discard & spare_valid & ~spare_pop & ~(cur_valid_n & next_valid_n);
         run_busy_q <= run_busy;
     end
