@@ -85,7 +85,7 @@ $(BUILD_DIR)/scan/inputs.sha256: flow/scan_swap.tcl $(BUILD_DIR)/pdn/pdn.odb $(S
 $(BUILD_DIR)/scan/scan.odb: $(BUILD_DIR)/scan/inputs.sha256
 	$(call run_stage,scan_swap,scan)
 
-$(BUILD_DIR)/place/inputs.sha256: flow/place.tcl flow/scan_stitch.tcl $(BUILD_DIR)/scan/scan.odb $(NETLIST_SDC) $(STAGE_COMMON) FORCE
+$(BUILD_DIR)/place/inputs.sha256: flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl $(BUILD_DIR)/scan/scan.odb $(NETLIST_SDC) $(STAGE_COMMON) FORCE
 	$(call record_inputs,)
 $(BUILD_DIR)/place/place.odb: $(BUILD_DIR)/place/inputs.sha256
 	$(call run_stage,place,place)

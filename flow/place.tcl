@@ -9,6 +9,8 @@ flow_hook place_start
 
 global_placement -timing_driven -density $place_density
 
+source flow/port_registers.tcl
+
 source flow/scan_stitch.tcl
 
 # The scan enable is held at 0 by case analysis in the functional constraints, so its
