@@ -17,6 +17,9 @@ source flow/scan_stitch.tcl
 # net is buffered only when the case ports are named.
 estimate_parasitics -placement
 repair_design -case_ports
+
+# setup repair by sizing and buffering, before the tree
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
 check_power_grid -net VDD
