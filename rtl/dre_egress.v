@@ -492,7 +492,7 @@ generate
     end
 endgenerate
 
-// payload is cleared with the valid, the bank clock runs during reset
+// payload is cleared with the valid, and in reset, when the bank clock runs
 always @(posedge out_clk[0]) begin
     if (core_rst) begin
         out_valid <= 1'b0;
@@ -502,23 +502,23 @@ always @(posedge out_clk[0]) begin
 end
 
 always @(posedge out_clk[0]) begin
-    out_last <= hit & (arrive_beat == 8'd255);
-    out_tag <= slot_entry_q[arrive_slot] & {8{hit}};
-    out_ppa <= slot_ppa_q[arrive_slot] & {40{hit}};
+    out_last <= hit & ~core_rst & (arrive_beat == 8'd255);
+    out_tag <= slot_entry_q[arrive_slot] & {8{hit & ~core_rst}};
+    out_ppa <= slot_ppa_q[arrive_slot] & {40{hit & ~core_rst}};
     out_slot_q <= arrive_slot;
 end
 
 always @(posedge out_clk[1]) begin
-    out_lba <= slot_lba_q[arrive_slot] & {36{hit_q[1]}};
-    out_guard <= slot_guard_q[arrive_slot] & {64{hit_q[1]}};
+    out_lba <= slot_lba_q[arrive_slot] & {36{hit_q[1] & ~core_rst}};
+    out_guard <= slot_guard_q[arrive_slot] & {64{hit_q[1] & ~core_rst}};
 end
 
 always @(posedge out_clk[2]) begin
-    out_data_low <= chain_data[63:0] & {64{hit_q[2]}};
+    out_data_low <= chain_data[63:0] & {64{hit_q[2] & ~core_rst}};
 end
 
 always @(posedge out_clk[3]) begin
-    out_data_high <= chain_data[127:64] & {64{hit_q[3]}};
+    out_data_high <= chain_data[127:64] & {64{hit_q[3] & ~core_rst}};
 end
 
 assign out_data = {out_data_high, out_data_low};
