@@ -81,8 +81,14 @@ integer k;
 // port registers
 // the snoop is registered here as well as in the window, so the commit
 // compares see it straight from a flop and not through the window's tree.
+// one copy serves the slots, the other the write stage and map_req, whose
+// match clears the whole request. the log option is copied here too,
+// because it feeds the retire grant and is constant during a run.
 reg snoop_valid;
 reg [35:0] snoop_lba;
+reg request_snoop_valid;
+reg [35:0] request_snoop_lba;
+reg log_done;
 reg response_valid;
 reg [7:0] response_tag;
 reg [95:0] response_entry;
@@ -90,17 +96,22 @@ reg [95:0] response_entry;
 always @(posedge core_clk) begin
     if (core_rst) begin
         snoop_valid <= 1'b0;
-        snoop_lba <= 36'd0;
+        request_snoop_valid <= 1'b0;
         response_valid <= 1'b0;
-        response_tag <= 8'd0;
-        response_entry <= 96'd0;
+        log_done <= 1'b0;
     end else begin
         snoop_valid <= snp_valid;
-        snoop_lba <= snp_lba;
+        request_snoop_valid <= snp_valid;
         response_valid <= map_rsp_valid;
-        response_tag <= map_rsp_tag;
-        response_entry <= map_rsp_entry;
+        log_done <= cfg_log_done;
     end
+end
+
+always @(posedge core_clk) begin
+    snoop_lba <= snp_lba;
+    request_snoop_lba <= snp_lba;
+    response_tag <= map_rsp_tag;
+    response_entry <= map_rsp_entry;
 end
 
 // program reports
@@ -173,7 +184,7 @@ always @(posedge core_clk) begin
                 end
             end
         end else if (pg_state == PG_LOOKUP) begin
-            // the window lba is ready two cycles after lba_read_entry, well
+            // the window lba is ready three cycles after lba_read_entry,
             // before the descriptor answer
             if (lookup_done & lookup_taken) begin
                 pg_record <= {pg_entry, lba_read_data, lookup_old_ppa, lookup_new_ppa, pg_failed ? KIND_PROGRAM : KIND_UPDATE};
@@ -328,7 +339,8 @@ reg [1:0] response_ptr;
 reg [1:0] hit_slot1;
 reg [1:0] hit_slot2;
 reg [1:0] hit_slot3;
-reg [2:0] hit_stage;
+reg [1:0] hit_slot4;
+reg [3:0] hit_stage;
 reg [3:0] slot_match;
 
 always @* begin
@@ -338,13 +350,45 @@ always @* begin
 end
 
 wire slot_load;
-wire check_pass;
 wire check_here;
+wire check_pass;
+reg [3:0] response_low_equal;
+reg [3:0] response_high_equal;
+reg check_valid;
+reg [1:0] check_slot;
+reg [3:0] check_low_equal;
+reg [3:0] check_high_equal;
 
 assign slot_load = head_valid & (head_kind == KIND_UPDATE) & ~run_aborting & (slot_phase[alloc_ptr] == SLOT_FREE);
 assign check_here = response_valid & (slot_phase[response_ptr] == SLOT_WAIT);
-// a response whose tag is not the oldest read's entry never leads to a write
-assign check_pass = (response_entry[39:0] == slot_old[response_ptr]) & (response_tag == slot_entry[response_ptr]) & ~slot_hit[response_ptr] & ~slot_cancel[response_ptr];
+
+// check, first stage: the response is compared with every slot at once, in
+// two halves, and the second stage selects the result. a response whose tag
+// is not the oldest read's entry never leads to a write.
+always @* begin
+    for (k = 0; k < 4; k = k + 1) begin
+        response_low_equal[k] = (response_entry[19:0] == slot_old[k][19:0]) & (response_tag == slot_entry[k]);
+        response_high_equal[k] = (response_entry[39:20] == slot_old[k][39:20]);
+    end
+end
+
+always @(posedge core_clk) begin
+    if (core_rst) begin
+        check_valid <= 1'b0;
+    end else begin
+        check_valid <= check_here;
+    end
+end
+
+always @(posedge core_clk) begin
+    check_slot <= response_ptr;
+    check_low_equal <= response_low_equal;
+    check_high_equal <= response_high_equal;
+end
+
+// second stage: hit and cancel flags are sticky, so reading them a cycle
+// later only adds snoops to the decision
+assign check_pass = check_low_equal[check_slot] & check_high_equal[check_slot] & ~slot_hit[check_slot] & ~slot_cancel[check_slot];
 
 // write order
 reg [1:0] write_slot [0:3];
@@ -356,7 +400,7 @@ wire write_push;
 wire write_pop;
 
 assign write_head = write_slot[write_out_ptr];
-assign write_push = check_here & ~run_aborting & check_pass;
+assign write_push = check_valid & ~run_aborting & check_pass;
 
 // write stage between the slots and map_req, with its own compare
 reg stage_valid;
@@ -368,15 +412,36 @@ wire stage_match;
 wire stage_load;
 wire stage_kill;
 
-// a match in this cycle only holds the head back; its cancel flag then
-// drops it in the next cycle, which keeps the compare off the slot state
+// the head leaves the queue whenever the stage is free. a head that is
+// cancelled or matches the snoop in this cycle goes no further.
 wire write_ready;
+wire head_drop;
 
-assign stage_match = snoop_valid & (stage_lba == snoop_lba);
+assign stage_match = request_snoop_valid & (stage_lba == request_snoop_lba);
 assign write_ready = (write_count != 3'd0) & ~stage_valid;
 assign stage_kill = run_aborting | slot_cancel[write_head];
-assign stage_load = write_ready & ~stage_kill & ~slot_match[write_head];
-assign write_pop = stage_load | (write_ready & stage_kill);
+assign head_drop = stage_kill | slot_match[write_head];
+assign stage_load = write_ready & ~head_drop;
+assign write_pop = write_ready;
+
+// a dropped head is marked in its slot a cycle later, which keeps the
+// snoop compare off the slot state; nothing else acts on a slot in WRITE
+reg drop_valid;
+reg [1:0] drop_slot;
+reg drop_aborting;
+
+always @(posedge core_clk) begin
+    if (core_rst) begin
+        drop_valid <= 1'b0;
+    end else begin
+        drop_valid <= write_ready & head_drop;
+    end
+end
+
+always @(posedge core_clk) begin
+    drop_slot <= write_head;
+    drop_aborting <= run_aborting;
+end
 
 // map_req register
 reg [1:0] request_slot;
@@ -386,7 +451,7 @@ wire request_withdraw;
 wire request_from_stage;
 wire request_from_read;
 
-assign request_match = snoop_valid & (map_req_lba == snoop_lba);
+assign request_match = request_snoop_valid & (map_req_lba == request_snoop_lba);
 assign request_accept = map_req_valid & map_req_ready;
 
 // map_req_ready arrives late, so the slot learns of an acceptance or a
@@ -499,7 +564,7 @@ always @(posedge core_clk) begin
         end
     end else begin
         if (write_push) begin
-            write_slot[write_in_ptr] <= response_ptr;
+            write_slot[write_in_ptr] <= check_slot;
             write_in_ptr <= write_in_ptr + 2'd1;
         end
         if (write_pop) begin
@@ -524,7 +589,7 @@ assign event_free = ~evt_valid | evt_ready;
 always @* begin
     for (k = 0; k < 4; k = k + 1) begin
         retire_want[k] = (slot_phase[k] == SLOT_DONE) | (slot_phase[k] == SLOT_SUPERSEDED) | (slot_phase[k] == SLOT_DROP);
-        retire_event[k] = ((slot_phase[k] == SLOT_DONE) & cfg_log_done) | (slot_phase[k] == SLOT_SUPERSEDED);
+        retire_event[k] = ((slot_phase[k] == SLOT_DONE) & log_done) | (slot_phase[k] == SLOT_SUPERSEDED);
     end
     retire_want[4] = head_valid & ((head_kind != KIND_UPDATE) | run_aborting);
     retire_event[4] = head_valid & (head_kind != KIND_UPDATE);
@@ -623,6 +688,19 @@ generate
     end
 endgenerate
 
+// slot records
+always @(posedge core_clk) begin
+    if (slot_load) begin
+        slot_entry[alloc_ptr] <= head_entry;
+        slot_lba[alloc_ptr] <= head_lba;
+        slot_old[alloc_ptr] <= head_old;
+        slot_new[alloc_ptr] <= head_new;
+    end
+    if (check_here) begin
+        slot_upper[response_ptr] <= response_entry[95:40];
+    end
+end
+
 // slot state
 always @(posedge core_clk) begin
     if (core_rst) begin
@@ -630,17 +708,13 @@ always @(posedge core_clk) begin
         read_ptr <= 2'd0;
         response_ptr <= 2'd0;
         hit_read_entry <= 8'd0;
-        hit_stage <= 3'd0;
+        hit_stage <= 4'd0;
         hit_slot1 <= 2'd0;
         hit_slot2 <= 2'd0;
         hit_slot3 <= 2'd0;
+        hit_slot4 <= 2'd0;
         for (k = 0; k < 4; k = k + 1) begin
             slot_phase[k] <= SLOT_FREE;
-            slot_entry[k] <= 8'd0;
-            slot_lba[k] <= 36'd0;
-            slot_old[k] <= 40'd0;
-            slot_new[k] <= 40'd0;
-            slot_upper[k] <= 56'd0;
             slot_hit[k] <= 1'b0;
             slot_hit_valid[k] <= 1'b0;
             slot_cancel[k] <= 1'b0;
@@ -662,17 +736,18 @@ always @(posedge core_clk) begin
             end
         end
 
-        // hit flag read, two stages in the window
-        hit_stage <= {hit_stage[1:0], slot_load};
+        // hit flag read, three stages in the window
+        hit_stage <= {hit_stage[2:0], slot_load};
         hit_slot1 <= alloc_ptr;
         hit_slot2 <= hit_slot1;
         hit_slot3 <= hit_slot2;
+        hit_slot4 <= hit_slot3;
         if (slot_load) begin
             hit_read_entry <= head_entry;
         end
-        if (hit_stage[2]) begin
-            slot_hit[hit_slot3] <= hit_read_data;
-            slot_hit_valid[hit_slot3] <= 1'b1;
+        if (hit_stage[3]) begin
+            slot_hit[hit_slot4] <= hit_read_data;
+            slot_hit_valid[hit_slot4] <= 1'b1;
         end
 
         for (k = 0; k < 4; k = k + 1) begin
@@ -683,10 +758,6 @@ always @(posedge core_clk) begin
 
         if (slot_load) begin
             slot_phase[alloc_ptr] <= SLOT_READ;
-            slot_entry[alloc_ptr] <= head_entry;
-            slot_lba[alloc_ptr] <= head_lba;
-            slot_old[alloc_ptr] <= head_old;
-            slot_new[alloc_ptr] <= head_new;
             slot_hit[alloc_ptr] <= 1'b0;
             slot_hit_valid[alloc_ptr] <= 1'b0;
             slot_cancel[alloc_ptr] <= 1'b0;
@@ -715,18 +786,17 @@ always @(posedge core_clk) begin
             slot_phase[stage_slot] <= run_aborting ? SLOT_DROP : SLOT_SUPERSEDED;
         end
 
-        if (write_ready & stage_kill) begin
-            slot_phase[write_head] <= run_aborting ? SLOT_DROP : SLOT_SUPERSEDED;
+        if (drop_valid) begin
+            slot_phase[drop_slot] <= drop_aborting ? SLOT_DROP : SLOT_SUPERSEDED;
         end
 
-        if (check_here) begin
-            slot_upper[response_ptr] <= response_entry[95:40];
+        if (check_valid) begin
             if (run_aborting) begin
-                slot_phase[response_ptr] <= SLOT_DROP;
+                slot_phase[check_slot] <= SLOT_DROP;
             end else if (check_pass) begin
-                slot_phase[response_ptr] <= SLOT_WRITE;
+                slot_phase[check_slot] <= SLOT_WRITE;
             end else begin
-                slot_phase[response_ptr] <= SLOT_SUPERSEDED;
+                slot_phase[check_slot] <= SLOT_SUPERSEDED;
             end
         end
 

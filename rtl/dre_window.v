@@ -63,11 +63,13 @@ reg [36*COPIES-1:0] snoop_lba;
 always @(posedge core_clk) begin
     if (core_rst) begin
         snoop_valid <= {COPIES{1'b0}};
-        snoop_lba <= {(36*COPIES){1'b0}};
     end else begin
         snoop_valid <= {COPIES{snp_valid}};
-        snoop_lba <= {COPIES{snp_lba}};
     end
+end
+
+always @(posedge core_clk) begin
+    snoop_lba <= {COPIES{snp_lba}};
 end
 
 // lba write port
@@ -89,30 +91,31 @@ assign primary_ok = ing_done_valid & ing_done_ok & ~run_aborting;
 always @(posedge core_clk) begin
     if (core_rst) begin
         write_valid <= 1'b0;
-        write_entry <= 8'd0;
-        write_lba <= 36'd0;
         hold_valid <= 1'b0;
-        hold_entry <= 8'd0;
-        hold_lba <= 36'd0;
     end else begin
         write_valid <= rebuilt_ok | hold_valid | primary_ok;
-        if (rebuilt_ok) begin
-            write_entry <= rb_done_entry;
-            write_lba <= rb_done_lba;
-        end else if (hold_valid) begin
-            write_entry <= hold_entry;
-            write_lba <= hold_lba;
-        end else if (primary_ok) begin
-            write_entry <= ing_done_entry;
-            write_lba <= ing_done_lba;
-        end
         if (primary_ok & (rebuilt_ok | hold_valid)) begin
             hold_valid <= 1'b1;
-            hold_entry <= ing_done_entry;
-            hold_lba <= ing_done_lba;
         end else if (~rebuilt_ok) begin
             hold_valid <= 1'b0;
         end
+    end
+end
+
+always @(posedge core_clk) begin
+    if (rebuilt_ok) begin
+        write_entry <= rb_done_entry;
+        write_lba <= rb_done_lba;
+    end else if (hold_valid) begin
+        write_entry <= hold_entry;
+        write_lba <= hold_lba;
+    end else if (primary_ok) begin
+        write_entry <= ing_done_entry;
+        write_lba <= ing_done_lba;
+    end
+    if (primary_ok & (rebuilt_ok | hold_valid)) begin
+        hold_entry <= ing_done_entry;
+        hold_lba <= ing_done_lba;
     end
 end
 
@@ -124,14 +127,53 @@ always @(posedge core_clk) begin
     end
 end
 
+// datapath events, registered here before they fan out to every entry.
+// the conditions are taken with run_aborting of the event's own cycle.
+reg drop_valid;
+reg [7:0] drop_entry;
+reg start_valid;
+reg [7:0] start_entry;
+reg lost_valid;
+reg lost_free;
+reg [7:0] lost_entry;
+reg taken_valid;
+reg [7:0] taken_entry;
+reg done_free;
+reg done_failed;
+reg [7:0] done_entry;
+
+always @(posedge core_clk) begin
+    if (core_rst) begin
+        drop_valid <= 1'b0;
+        start_valid <= 1'b0;
+        lost_valid <= 1'b0;
+        taken_valid <= 1'b0;
+        done_free <= 1'b0;
+        done_failed <= 1'b0;
+    end else begin
+        drop_valid <= eg_drop_valid;
+        start_valid <= eg_start_valid;
+        lost_valid <= rb_done_valid & ~rb_done_ok;
+        taken_valid <= rbq_valid & rbq_ready;
+        done_free <= ing_done_valid & run_aborting;
+        done_failed <= ing_done_valid & ~ing_done_ok;
+    end
+end
+
+always @(posedge core_clk) begin
+    drop_entry <= eg_drop_entry;
+    start_entry <= eg_start_entry;
+    lost_free <= run_aborting;
+    lost_entry <= rb_done_entry;
+    taken_entry <= rbq_entry;
+    done_entry <= ing_done_entry;
+end
+
 // entries
-wire rebuild_taken;
 wire [SLOTS-1:0] entry_free;
 wire [SLOTS-1:0] entry_idle;
 wire [36*SLOTS-1:0] entry_lba;
 wire [SLOTS-1:0] entry_hit;
-
-assign rebuild_taken = rbq_valid & rbq_ready;
 
 genvar i;
 generate
@@ -155,19 +197,19 @@ generate
                 state_next = state;
                 if (retire_valid & (retire_entry == i)) begin
                     state_next = FREE;
-                end else if (eg_drop_valid & (eg_drop_entry == i)) begin
+                end else if (drop_valid & (drop_entry == i)) begin
                     state_next = FREE;
-                end else if (eg_start_valid & (eg_start_entry == i)) begin
+                end else if (start_valid & (start_entry == i)) begin
                     state_next = SENT;
-                end else if (rb_done_valid & ~rb_done_ok & (rb_done_entry == i)) begin
-                    state_next = run_aborting ? FREE : FAILED;
+                end else if (lost_valid & (lost_entry == i)) begin
+                    state_next = lost_free ? FREE : FAILED;
                 end else if (write_here & ((state == READ) | (state == REBUILD))) begin
                     state_next = STAGED;
-                end else if (rebuild_taken & (rbq_entry == i)) begin
+                end else if (taken_valid & (taken_entry == i)) begin
                     state_next = REBUILD;
-                end else if (ing_done_valid & (ing_done_entry == i) & run_aborting) begin
+                end else if (done_free & (done_entry == i)) begin
                     state_next = FREE;
-                end else if (ing_done_valid & (ing_done_entry == i) & ~ing_done_ok) begin
+                end else if (done_failed & (done_entry == i)) begin
                     state_next = REBUILD_WAIT;
                 end else if (cancel_valid & (cancel_entry == i)) begin
                     state_next = FREE;
@@ -185,7 +227,7 @@ generate
                     hit <= 1'b0;
                 end else begin
                     state <= state_next;
-                    if (alloc_here | (state_next == FREE)) begin
+                    if (alloc_here) begin
                         lba_valid <= 1'b0;
                     end else if (write_here) begin
                         lba_valid <= 1'b1;
@@ -208,11 +250,7 @@ generate
             );
 
             always @(posedge gated_clk) begin
-                if (core_rst) begin
-                    lba <= 36'd0;
-                end else begin
-                    lba <= write_lba;
-                end
+                lba <= write_lba;
             end
 
             assign entry_free[i] = (state == FREE);
@@ -300,42 +338,39 @@ always @(posedge core_clk) begin
     end
 end
 
-// lba and hit read ports, two stages each
+// lba and hit read ports, three stages each
+// the entry index is first copied once for every group of 32 entries, so
+// that each copy drives the select of its own group only
+reg [5*GROUPS-1:0] lba_select;
+reg [5*GROUPS-1:0] hit_select;
+reg [2:0] lba_group_select;
+reg [2:0] hit_group_select;
 reg [36*GROUPS-1:0] lba_stage;
-reg [2:0] lba_group;
 reg [GROUPS-1:0] hit_stage;
+reg [2:0] lba_group;
 reg [2:0] hit_group;
 
 always @(posedge core_clk) begin
-    if (core_rst) begin
-        lba_stage <= {(36*GROUPS){1'b0}};
-        lba_group <= 3'd0;
-        hit_stage <= {GROUPS{1'b0}};
-        hit_group <= 3'd0;
-    end else begin
-        for (k = 0; k < GROUPS; k = k + 1) begin
-            lba_stage[36*k +: 36] <= entry_lba[36*(32*k + {27'd0, lba_read_entry[4:0]}) +: 36];
-            hit_stage[k] <= entry_hit[32*k + {27'd0, hit_read_entry[4:0]}];
-        end
-        lba_group <= lba_read_entry[7:5];
-        hit_group <= hit_read_entry[7:5];
-    end
-end
+    lba_select <= {GROUPS{lba_read_entry[4:0]}};
+    hit_select <= {GROUPS{hit_read_entry[4:0]}};
+    lba_group_select <= lba_read_entry[7:5];
+    hit_group_select <= hit_read_entry[7:5];
 
-always @(posedge core_clk) begin
-    if (core_rst) begin
-        lba_read_data <= 36'd0;
-        hit_read_data <= 1'b0;
-    end else begin
-        lba_read_data <= 36'd0;
-        hit_read_data <= 1'b0;
-        for (k = 0; k < GROUPS; k = k + 1) begin
-            if ({29'd0, lba_group} == k) begin
-                lba_read_data <= lba_stage[36*k +: 36];
-            end
-            if ({29'd0, hit_group} == k) begin
-                hit_read_data <= hit_stage[k];
-            end
+    for (k = 0; k < GROUPS; k = k + 1) begin
+        lba_stage[36*k +: 36] <= entry_lba[36*(32*k + {27'd0, lba_select[5*k +: 5]}) +: 36];
+        hit_stage[k] <= entry_hit[32*k + {27'd0, hit_select[5*k +: 5]}];
+    end
+    lba_group <= lba_group_select;
+    hit_group <= hit_group_select;
+
+    lba_read_data <= 36'd0;
+    hit_read_data <= 1'b0;
+    for (k = 0; k < GROUPS; k = k + 1) begin
+        if ({29'd0, lba_group} == k) begin
+            lba_read_data <= lba_stage[36*k +: 36];
+        end
+        if ({29'd0, hit_group} == k) begin
+            hit_read_data <= hit_stage[k];
         end
     end
 end
