@@ -96,6 +96,8 @@ reg [7:0] list_tail;
 reg [2:0] state;
 reg [1:0] op;
 reg [7:0] op_entry;
+// copy of op_entry[0] that only selects the read bank
+reg op_bank;
 reg [39:0] op_ppa;
 reg [7:0] op_link;
 reg [63:0] op_word;
@@ -131,7 +133,7 @@ assign egress_pop = start_new;
 assign append_pop = start_link | start_first;
 
 assign read_done = read_stage[2];
-assign read_word = op_entry[0] ? bank1_rdata : bank0_rdata;
+assign read_word = op_bank ? bank1_rdata : bank0_rdata;
 assign read_slot = read_word[55:51];
 assign read_old_ppa = {cfg_retire_die, cfg_block_table[21*read_slot +: 21], read_word[50:40]};
 
@@ -232,17 +234,21 @@ always @(posedge core_clk) begin
         if (start_new) begin
             op <= OP_NEW;
             op_entry <= egress_entry0;
+            op_bank <= egress_entry0[0];
             op_ppa <= egress_ppa0;
         end else if (start_lookup) begin
             op <= OP_LOOKUP;
             op_entry <= lookup_entry;
+            op_bank <= lookup_entry[0];
         end else if (start_link) begin
             op <= OP_LINK;
             op_entry <= list_tail;
+            op_bank <= list_tail[0];
             op_link <= append_head;
         end else if (start_pop) begin
             op <= OP_POP;
             op_entry <= list_head;
+            op_bank <= list_head[0];
         end
 
         // the count changes when a pop is issued and when a link is written,

@@ -42,10 +42,10 @@ module dre_scanner (
     input wire free_valid,
     input wire [7:0] free_entry,
     input wire all_free,
-    output wire alloc_valid,
-    output wire [7:0] alloc_entry,
-    output wire [4:0] alloc_slot,
-    output wire [10:0] alloc_sector,
+    output reg alloc_valid,
+    output reg [7:0] alloc_entry,
+    output reg [4:0] alloc_slot,
+    output reg [10:0] alloc_sector,
     output reg cancel_valid,
     output reg [7:0] cancel_entry
 );
@@ -249,13 +249,36 @@ dre_find_first #(
 
 // one entry per set bit, once a free entry, a reservation and the rd_
 // register are all available and no member read wants the register
-assign alloc_now = (run_state == RUN) & (walk_state == WALK_BITS) & bit_fresh & bit_found & free_valid & spare_avail & ~reserve_recent & ~rd_valid & ~rb_rd_valid;
+reg rd_busy;
+reg rd_member;
+reg [7:0] rd_entry;
+
+assign alloc_now = (run_state == RUN) & (walk_state == WALK_BITS) & bit_fresh & bit_found & free_valid & spare_avail & ~reserve_recent & ~rd_busy & ~rb_rd_valid;
 assign advance = (run_state == RUN) & (walk_state == WALK_BITS) & bit_fresh & ~bit_found;
-assign alloc_valid = alloc_now;
-assign alloc_entry = free_entry;
-assign alloc_slot = slot;
-assign alloc_sector = {word, bit_index};
-assign rb_rd_ready = ~rd_valid & rb_rd_valid & ~core_rst;
+// the allocation is registered before it reaches the window, the
+// descriptors and the rd_ register. the window hides its free entry long
+// enough for that, and reserve_recent keeps the scanner from taking the
+// stale one. an allocation that meets the abort is cancelled, not read.
+reg [39:0] alloc_ppa;
+wire scan_load;
+
+assign scan_load = alloc_valid & ~run_aborting;
+assign rb_rd_ready = ~rd_busy & rb_rd_valid & ~scan_load & ~core_rst;
+
+always @(posedge core_clk) begin
+    if (core_rst) begin
+        alloc_valid <= 1'b0;
+    end else begin
+        alloc_valid <= alloc_now;
+    end
+end
+
+always @(posedge core_clk) begin
+    alloc_entry <= free_entry;
+    alloc_slot <= slot;
+    alloc_sector <= {word, bit_index};
+    alloc_ppa <= {cfg_retire_die, block_base, word, bit_index};
+end
 
 // walk
 reg [2:0] walk_next;
@@ -326,15 +349,14 @@ always @(posedge core_clk) begin
         if (walk_start) begin
             last_slot <= (cfg_run_blocks > 6'd32) ? 5'd31 : cfg_run_blocks[4:0] - 5'd1;
         end
-        if (scan_issue) begin
-            block_base <= cfg_block_table[21*slot +: 21];
-        end
+        block_base <= cfg_block_table[21*slot +: 21];
     end
 end
 
 // rd_ port register; member reads take it first
-// rd_ready arrives late, so it only clears the register at the last gate;
-// everything else is prepared from registers
+// rd_ready arrives late, so it only clears the register at the last gate.
+// the scanner's own logic reads copies of the port register, which leaves
+// the port flops with the pins as their only load.
 reg [39:0] rd_ppa_prepared;
 reg [8:0] rd_tag_prepared;
 reg rd_valid_prepared;
@@ -342,21 +364,21 @@ wire rd_taken;
 wire rd_withdraw;
 
 assign rd_taken = rd_valid & rd_ready;
-assign rd_withdraw = rd_valid & run_aborting & ~rd_tag[8];
+assign rd_withdraw = rd_busy & run_aborting & ~rd_member;
 
 always @* begin
     if (rd_valid) begin
         rd_valid_prepared = ~rd_withdraw;
         rd_ppa_prepared = rd_withdraw ? 40'd0 : rd_ppa;
         rd_tag_prepared = rd_withdraw ? 9'd0 : rd_tag;
+    end else if (scan_load) begin
+        rd_valid_prepared = 1'b1;
+        rd_ppa_prepared = alloc_ppa;
+        rd_tag_prepared = {1'b0, alloc_entry};
     end else if (rb_rd_valid) begin
         rd_valid_prepared = 1'b1;
         rd_ppa_prepared = rb_rd_ppa;
         rd_tag_prepared = rb_rd_tag;
-    end else if (alloc_now) begin
-        rd_valid_prepared = 1'b1;
-        rd_ppa_prepared = {cfg_retire_die, block_base, word, bit_index};
-        rd_tag_prepared = {1'b0, free_entry};
     end else begin
         rd_valid_prepared = 1'b0;
         rd_ppa_prepared = 40'd0;
@@ -369,15 +391,23 @@ always @(posedge core_clk) begin
         rd_valid <= 1'b0;
         rd_ppa <= 40'd0;
         rd_tag <= 9'd0;
+        rd_busy <= 1'b0;
+        rd_member <= 1'b0;
         cancel_valid <= 1'b0;
         cancel_entry <= 8'd0;
     end else begin
         rd_valid <= rd_valid_prepared & ~rd_taken;
         rd_ppa <= rd_ppa_prepared & {40{~rd_taken}};
         rd_tag <= rd_tag_prepared & {9{~rd_taken}};
-        cancel_valid <= rd_withdraw & ~rd_ready;
-        cancel_entry <= (rd_withdraw & ~rd_ready) ? rd_tag[7:0] : 8'd0;
+        rd_busy <= rd_valid_prepared & ~rd_taken;
+        rd_member <= rd_tag_prepared[8];
+        cancel_valid <= (rd_withdraw & ~rd_ready) | (alloc_valid & run_aborting);
+        cancel_entry <= rd_withdraw ? rd_entry : alloc_valid ? alloc_entry : 8'd0;
     end
+end
+
+always @(posedge core_clk) begin
+    rd_entry <= rd_tag_prepared[7:0];
 end
 
 // run control
@@ -409,7 +439,7 @@ always @(posedge core_clk) begin
     end else begin
         run_start <= walk_start;
         stat_run_end <= run_end | drain_end;
-        if (alloc_now | cancel_valid | (run_state == IDLE) | abort_accept) begin
+        if (alloc_valid | cancel_valid | (run_state == IDLE) | abort_accept) begin
             settle <= 2'd0;
         end else if (settle != 2'd3) begin
             settle <= settle + 2'd1;
