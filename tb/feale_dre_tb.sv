@@ -729,7 +729,10 @@ module feale_dre_tb;
         fail($sformatf("read changed from %h/%h to %h/%h while waiting", prev_rd_ppa, prev_rd_tag, rd_ppa, rd_tag));
       end
     end
-    if (rd_valid && abort_active()) fail($sformatf("read %h presented after the abort took effect", rd_ppa));
+    if (rd_valid && abort_active() && !(prev_rd_valid && !prev_rd_ready))
+      fail($sformatf("read %h tag %h presented after the abort took effect", rd_ppa, rd_tag));
+    if (rd_valid && abort_active() && prev_rd_valid && !prev_rd_ready && cyc == abort_obs_from)
+      fail($sformatf("read %h tag %h still presented %0d cycles after the abort was written", rd_ppa, rd_tag, cyc - abort_write_cyc));
     if (rd_valid && rd_ready) accept_read();
     prev_rd_valid = rd_valid;
     prev_rd_ready = rd_ready;
