@@ -497,6 +497,8 @@ module feale_dre_tb;
   // core-side state
   int core_hi;
   int core_hi_prev;
+  int core_lo;
+  int core_lo_prev;
   bit core_quiet;
   bit core_checks_on;
   bit peers_in_reset;
@@ -724,15 +726,15 @@ module feale_dre_tb;
   task automatic step_read_port();
     if (prev_rd_valid && !prev_rd_ready && !core_quiet) begin
       if (!rd_valid) begin
-        if (!abort_window()) fail($sformatf("read %h withdrawn before rd_ready", prev_rd_ppa));
+        if (!abort_window() || prev_rd_tag[8]) fail($sformatf("read %h tag %h withdrawn before rd_ready", prev_rd_ppa, prev_rd_tag));
       end else if (rd_ppa != prev_rd_ppa || rd_tag != prev_rd_tag) begin
         fail($sformatf("read changed from %h/%h to %h/%h while waiting", prev_rd_ppa, prev_rd_tag, rd_ppa, rd_tag));
       end
     end
     if (rd_valid && abort_active() && !(prev_rd_valid && !prev_rd_ready))
       fail($sformatf("read %h tag %h presented after the abort took effect", rd_ppa, rd_tag));
-    if (rd_valid && abort_active() && prev_rd_valid && !prev_rd_ready && cyc == abort_obs_from)
-      fail($sformatf("read %h tag %h still presented %0d cycles after the abort was written", rd_ppa, rd_tag, cyc - abort_write_cyc));
+    if (rd_valid && !rd_tag[8] && abort_active() && prev_rd_valid && !prev_rd_ready && cyc == abort_obs_from)
+      fail($sformatf("primary read %h still presented %0d cycles after the abort was written", rd_ppa, cyc - abort_write_cyc));
     if (rd_valid && rd_ready) accept_read();
     prev_rd_valid = rd_valid;
     prev_rd_ready = rd_ready;
@@ -1401,9 +1403,13 @@ module feale_dre_tb;
   always @(posedge core_clk) begin
     cyc = cyc + 1;
     core_hi_prev = core_hi;
+    core_lo_prev = core_lo;
     core_hi = core_rst_n ? core_hi + 1 : 0;
-    core_quiet = core_hi_prev < 2;
-    if (core_hi_prev == 0 && cyc > 1) core_checks_on = 1'b1;
+    core_lo = core_rst_n ? 0 : core_lo + 1;
+    // outputs seen now were set by the previous edge: low from the second low edge on, and no
+    // transfer until the fourth high edge
+    core_quiet = core_lo_prev >= 2 || (core_hi >= 1 && core_hi <= 3);
+    if (core_lo_prev >= 2) core_checks_on = 1'b1;
 
     if (!core_rst_n && !peers_in_reset) begin
       core_state_clear();
@@ -1413,7 +1419,7 @@ module feale_dre_tb;
 
     // the cycle in which the pin falls belongs to the reset, and the peers share it
     if (core_checks_on) check_core_outputs();
-    if (core_checks_on && core_rst_n && !core_quiet) begin
+    if (core_checks_on && core_rst_n && !core_quiet && core_lo_prev == 0) begin
       step_read_port();
       step_ingress();
       step_egress();
@@ -2118,6 +2124,8 @@ module feale_dre_tb;
     host_count = 0;
     core_hi = 0;
     core_hi_prev = 0;
+    core_lo = 0;
+    core_lo_prev = 0;
     core_quiet = 1'b1;
     core_checks_on = 1'b0;
     peers_in_reset = 1'b0;

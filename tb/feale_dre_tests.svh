@@ -229,11 +229,20 @@
     push_spare(0);
     simple_run(1, 1'b1, 0, 60000);
 
-    // abort straight after start, before any read
+    // abort with the run's first read waiting on rd_ready: it is withdrawn
     write_config(1, 1'b0, 3'b001);
     push_spare(0);
+    k_rd_hold = 1'b1;
     start_run();
+    waited = 0;
+    while (!rd_valid && waited < 3000) begin
+      core_wait(1);
+      waited = waited + 1;
+    end
+    if (!rd_valid) fail("abort: the first read never waited on rd_ready");
     abort_run();
+    core_wait(40);
+    k_rd_hold = 1'b0;
     wait_run_end(20000);
     check_run_aborted(1'b1);
   endtask
@@ -742,6 +751,7 @@
     apb_idle(4);
     apb_expect(A_SPARE_LEVEL, 0, 32'hF, "block pushed in a run popped at once");
     abort_run();
+    core_wait(40);
     k_rd_hold = 1'b0;
     wait_run_end(30000);
     check_run_aborted(1'b1);
