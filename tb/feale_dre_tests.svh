@@ -185,6 +185,9 @@
     k_rsp_min = 8;
     k_rsp_max = 20;
     k_rsp_shuffle = 1'b1;
+    k_map_ready = 700;
+    k_snoop = 300;
+    k_snoop_hit = 30;
     plan_seq = '{0, 1, 0, 2, 100, 0, 0, 0, 0, 0, 0, 0};
     bitmap_clear(0, 64);
     bitmap_random(0, 12);
@@ -658,11 +661,11 @@
       waited = waited + 1;
     end
     if (!rd_valid) fail("no read waiting before the bitmap accesses");
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 8; i++) begin
       word = apb_rand64();
-      bitmap_write(160 + 3 * i, word);
-      core_read(160 + 3 * i, back);
-      if (back != word) fail($sformatf("bitmap word %0d reads %h, written %h", 160 + 3 * i, back, word));
+      bitmap_write(160 + 3 * i + 256 * (i % 4), word);
+      core_read(160 + 3 * i + 256 * (i % 4), back);
+      if (back != word) fail($sformatf("bitmap word %0d reads %h, written %h", 160 + 3 * i + 256 * (i % 4), back, word));
     end
     word = bitmap[32 + 20] | 64'h8000_0000_0000_0101;
     bitmap_write(32 + 20, word);
