@@ -313,10 +313,11 @@ proc driver {net} {
     }
     return ""
 }
-# the scan input that a net reaches through buffers, or the port it drives
+# the scan input that a net reaches through buffers and inverters (repair may have added
+# either), or the port it drives
 proc next_in_chain {net} {
     set queue [list $net]
-    for {set depth 0} {$depth < 8 && [llength $queue]} {incr depth} {
+    for {set depth 0} {$depth < 16 && [llength $queue]} {incr depth} {
         set next {}
         foreach current $queue {
             foreach bterm [$current getBTerms] {
@@ -329,7 +330,7 @@ proc next_in_chain {net} {
                 if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
                     return [list flop [$iterm getInst]]
                 }
-                if {[string match BUF* [$master getName]]} {
+                if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
                     lappend next [[[$iterm getInst] findITerm Y] getNet]
                 }
             }
