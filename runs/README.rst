@@ -26,3 +26,11 @@ estimates.
      - not routed
      - not routed
      - 35,660 with macros
+   * - `Placement closure at depth 192 <placement_closure.rst>`_
+     - detailed placement
+     - +14.2
+     - 0.0
+     - not timed
+     - not routed
+     - not routed
+     - 37,124 with macros
