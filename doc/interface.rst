@@ -437,9 +437,11 @@ Map-update record
 ~~~~~~~~~~~~~~~~~
 
 The map-update queue is internal. Each record is 128 bits:
-``{entry[7:0], lba[35:0], old_ppa[39:0], new_ppa[39:0], 4'b0}``, with the
-entry in bits 127:120, the LBA in 119:84, the old address in 83:44, the new
-address in 43:4 and bits 3:0 zero.
+``{entry[7:0], lba[35:0], old_ppa[39:0], new_ppa[39:0], kind[3:0]}``, with
+the entry in bits 127:120, the LBA in 119:84, the old address in 83:44, the
+new address in 43:4 and the kind in bits 3:0 (0 map update, 3 unrecoverable,
+4 program failed). Program failures and unrecoverable sectors pass through
+the queue so that their entries stay held until their event record is taken.
 
 Ingress
 -------
@@ -455,10 +457,14 @@ A primary is clean when ``in_fail`` is 0 and the CRC of its payload equals
 and its ``in_lba`` and ``in_guard`` are ignored.
 
 ``in_ready`` is a register. It is low in the cycle after any accepted member
-beat, so members are taken at most every second cycle. It can also be low at
-a sector boundary while no page-buffer bank is free, and before beat 255 of a
-primary under the stall rule in Latency and throughput. Otherwise clean
-sectors are accepted back to back with ``in_ready`` high.
+beat, so members are taken at most every second cycle. It is also low three
+cycles after an accepted member beat when no beat was accepted in between,
+because the accumulator writes that beat in the cycle where a new member beat
+would be read. It can also be low at a sector boundary while no page-buffer
+bank is free, at a sector boundary while a rebuilt sector waits to start on
+``out_`` until its beat 0 is shown, and before beat 255 of a primary under the
+stall rule in Latency and throughput. Otherwise clean sectors are accepted
+back to back with ``in_ready`` high.
 
 Read requests
 -------------
@@ -467,14 +473,17 @@ The scanner walks slots 0 to ``RUN_BLOCKS - 1``, words 0 to 31 of each slot,
 and bits 0 to 63 of each word, least significant first. Bit ``b`` of word
 ``w`` is sector ``64w + b`` of the slot. For each set bit it needs a free
 window entry and a spare-address reservation, and then issues a read with
-``rd_tag = {1'b0, entry}``. Bitmap bits are never cleared by the engine.
+``rd_tag = {1'b0, entry}``. It issues at most one read every four cycles.
+Bitmap bits are never cleared by the engine.
 
 A failed primary waits for a free accumulator (four rebuilds can run at
 once, and further failed primaries wait in the order they failed). Its rebuild
 then issues one member read for each stripe die, with
 ``rd_tag = {1'b1, 6'b0, accumulator}``. Member reads have priority over
-scanner reads on ``rd_``. Member reads of different rebuilds can interleave in
-any order.
+scanner reads on ``rd_``, except that a scanner read whose entry was already
+allocated when the member read became ready goes first. At most one scanner
+read is therefore presented ahead of a waiting member read. Member reads of
+different rebuilds can interleave in any order.
 
 A primary read that has not been accepted is withdrawn by an abort. A stripe
 member read already presented is not: the rebuild has counted it, so it stays
@@ -572,8 +581,8 @@ earlier stands and counts as done, not superseded. A cancelled write is never
 presented again and its sector is logged as superseded.
 
 So no write for an LBA is presented in T+2 or later when that LBA was shown on
-``snp_`` in T. A withdrawn write can be followed in T+2 by the next request in
-the queue.
+``snp_`` in T. A withdrawn write can be followed in T+3 by the next request in
+the queue, because ``map_req`` stays empty for one cycle after a withdrawal.
 
 A window LBA becomes valid, with its hit flag cleared, when a primary's CRC
 matches or a rebuilt guard matches. The flag is cleared even when a snoop of
@@ -586,8 +595,9 @@ and the sector is superseded.
 
 The table gives every offset of the snoop of a sector's LBA against that
 sector's map read response (cycle R) with ``map_req_ready`` low from R on. The
-write is presented no earlier than R+2, and P is the first cycle in which it is
-or would be presented.
+write is presented no earlier than R+5, and P is the first cycle in which it is
+or would be presented. With the earliest write the two tables together cover
+every offset from R-2 to R+7.
 
 .. list-table::
    :header-rows: 1
@@ -597,20 +607,21 @@ or would be presented.
      - Write on ``map_req``
      - Record
    * - R-2
-     - never presented (hit flag set at the end of R-1)
+     - never presented (cancelled at the end of R-1 by the compare with the
+       commit stages, so the check in R+2 fails)
      - superseded
    * - R-1
-     - never presented (hit flag set at the end of R)
+     - never presented (cancelled at the end of R)
      - superseded
    * - R
-     - never presented (cancelled in R+1 by the compare with the commit
-       stages)
+     - never presented (cancelled at the end of R+1)
      - superseded
    * - R+1
-     - presented at most in R+2, withdrawn from R+3
+     - never presented (cancelled at the end of R+2, after the check has
+       passed, and dropped in R+3 on its way to ``map_req``)
      - superseded
    * - R+2
-     - presented at most in R+2 and R+3, withdrawn from R+4
+     - never presented (dropped in R+3 on its way to ``map_req``)
      - superseded
 
 The same against the first presentation P, with ``map_req_ready`` low:
@@ -714,7 +725,9 @@ An abort (``CTRL.ABORT`` or ``apb_rst_n`` alone) drains the engine:
 
 The drain ends when every entry is free and the datapath is idle. It sets
 ``STATUS.ABORTED`` and the engine is idle. A start is accepted only after
-that. Entries freed by an abort produce no event record, except that a program
+that. A sector whose outcome was decided before the abort took effect (write
+accepted, superseded or unrecoverable) still logs its record during the drain.
+Entries freed by the abort produce no event record, except that a program
 report with ``pg_fail = 1`` still logs a program-failed record.
 
 An abort takes effect in the core no earlier than the first ``core_clk`` edge
