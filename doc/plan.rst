@@ -78,7 +78,7 @@ Units
        rule
    * - CRC
      - ``dre_crc64``
-     - 128 bits per cycle in matrix form, used for ingress and rebuild
+     - 128 bits per cycle in two stages, used for ingress and rebuild
    * - Page buffer
      - ``dre_page_buffer``
      - eight one-sector banks
@@ -101,6 +101,26 @@ control group (scanner, window, commit, descriptors) and the datapath group
 arbitration, the ingress and rebuild results, the egress start and drop
 reports and the spare reservation. Every such signal is registered at its
 source.
+
+Read issue
+~~~~~~~~~~
+
+The scanner decides an allocation in one cycle and registers it. In the next
+cycle the window marks the entry as reading, the descriptors write its slot
+and sector, and the ``rd_`` port register takes the read, which is on the
+pins from the cycle after. An allocation that finds the abort in effect in
+that cycle is cancelled instead, so its entry is freed and its read is never
+presented. After an allocation the scanner waits one cycle, and the window
+hides its free-list candidate for the next two, because the candidate lags
+the entry states by two stages. The scanner therefore allocates at most one
+entry every four cycles.
+
+The ``rd_`` port register keeps its read until ``rd_ready``. When it is free
+it takes a registered scanner allocation before a member read. The scanner
+allocates nothing while a member read is offered, so a member read waits
+behind at most the allocation registered in the cycle before it was offered.
+The scanner's own logic reads copies of the port register, so that the port
+flip-flops drive only the pins.
 
 Sizing parameter
 ----------------
@@ -181,59 +201,69 @@ register is the last stage of the bank select. There is no skid register.
 Beat 0's ``out_valid`` is gated by the CRC match.
 
 In the table, a register loaded at the end of cycle ``k`` drives its output in
-cycle ``k+1``. Cycle 0 is the cycle in which beat 255 is accepted.
+cycle ``k+1``. Cycle 0 is the cycle in which beat 255 is accepted. The west
+banks are the accumulators and page buffers 0 and 1 (pairs 0 to 2), and the
+east banks are page buffers 2 to 7 (pairs 3 to 5).
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 52 40
+   :widths: 8 62 30
 
    * - Cycle
      - Stage
      - Place
    * - 0
      - beat 255 accepted at the pins, loaded into the ``in_`` port register
+       and into its copy for the CRC
      - west edge
    * - 1
-     - ``in_`` port register drives the west half of the write bus, where
-       pairs 0 to 2 write beat 255, and loads the mid-row write register. The
-       CRC takes beat 255 and loads its final state
-     - west end of the row, CRC beside ingress
+     - ``in_`` port register drives the write bus to the mid-row write
+       register. CRC stage 1 registers the data term of the beat
+     - west end of the row, channel of pair 2, CRC beside ingress
    * - 2
-     - mid-row write register drives the east half, where pairs 3 to 5 write
-       beat 255. The final CRC is compared with ``in_guard`` and the match is
-       registered
-     - channel of pair 2, CRC
+     - mid-row write register loads the pair input register of the bank.
+       CRC stage 2 loads the final state, and the guard is registered in the
+       CRC's basis. Egress takes a slot and loads the read sequencer with
+       beat 0
+     - pair channel, CRC, egress
    * - 3
-     - first read, word 0, enabled by the registered match. This is the first
-       cycle in which both the last write has landed and the match is known
-     - bank
+     - pair input register writes beat 255 into the macro. The CRC state is
+       compared with the guard and the result registered. The read of beat 0
+       goes into the pair input register of a west bank or into the east
+       command register
+     - bank, CRC, pair channel
    * - 4
-     - read data register next to the macro
-     - pair channel
+     - west bank: first read, in the cycle after the last write. East bank:
+       the read goes into its pair input register. Egress registers the CRC
+       result
+     - bank, egress
    * - 5
-     - pair merge and chain, loaded into the chain register in the middle of
-       the row
-     - channel of pair 2
+     - west: macro output. East: first read. Egress confirms the slot and
+       assigns the new address
+     - bank, egress
    * - 6
-     - chain east of the middle, loaded into the east-end chain register (the
-       added stage)
-     - egress, east end of the row
+     - west: read data register in the wrapper, then pairs 0 to 2 merged into
+       the middle chain register. East: macro output. Egress registers the
+       ``out_`` load select for beat 0
+     - pair channel, channel of pair 2, egress
    * - 7
-     - ``out_`` port register loaded
-     - east edge
+     - middle chain register (west) or wrapper read data register (east),
+       then pairs 3 to 5 merged into the ``out_`` port register
+     - east half of the row, east edge
    * - 8
      - ``out_valid`` high with beat 0
      - pins
 
-The shared stages alone give 7 cycles (``out_valid`` in cycle 7). One stage
-is added to reach the 8 that the write path books against. It is placed at the
-east end of the row as a second chain register in egress, where it also
-splits the longest wire of the chain, the 140 um from the middle register over
-pairs 3 to 5 to the east edge. The datapath author may place this stage
-elsewhere on the path from the first read to the ``out_`` register, provided
-the count stays 8. Banks east of the middle enter the chain after the middle
-register, so their read is issued one cycle later or their data is held one
-cycle, so that the count is the same for every bank.
+The shared stages alone give 7 cycles (``out_valid`` in cycle 7). The added
+stage is the pair input register: every macro input (chip enable, write
+enable, address and write data) comes from a register in its pair channel,
+because the write bus and the read commands fan out over the 237 um row to
+macros with 50 ps setup. The CRC takes two stages because a one-stage update
+did not fit the cycle, and the second stage costs nothing because egress first
+needs the match in cycle 5. The east banks enter the chain after the middle
+chain register, so their read passes through an east command register and
+reaches the bank one cycle later. Their data then meets the west data as it
+leaves the middle register, and the count is the same for every bank.
 
 Under back-pressure the count is kept by the ingress stall rule. Before beat
 255 of a primary is accepted, ``in_ready`` is held low until egress, with no
@@ -242,41 +272,66 @@ only when egress is idle and no primary is part-way through ingress, and a
 rebuild reports its end at least 2 cycles before it offers its sector, so that
 the window write lands first.
 
+CRC engine
+~~~~~~~~~~
+
+Both CRC instances take 128 bits per cycle in two stages. Stage 1 registers
+the data term of the beat in four 32-bit quarters. Stage 2 adds the quarters
+to the stepped state, and a clock gate holds the state between beats. The
+state is kept in a transformed basis, in which the 128-bit step is a
+Galois-form shift over bits 62:0 with feedback from bit 62 while bit 63 keeps
+its value. Each state bit then depends on at most two state bits and the four
+quarters, against up to 44 state bits in the standard form. The guard is
+mapped into the same basis and registered in the cycle before the compare,
+which is made in that basis, so the standard CRC value is never formed. The
+first beat of a sector restarts the state through a mask on the state inputs.
+The feedback taps, the data rows and the guard rows are generated from the
+polynomial by ``scripts/crc_basis.py``.
+
+Ingress feeds its instance from a second copy of the ``in_data`` port
+register. The rebuild's instance, in the accumulator, takes each rebuilt word
+from the bank row through two registers, and the second of them also takes
+the stripe guard of the accumulator being checked. The rebuild reports its end
+once this check is in, and no figure at the ports depends on that cycle.
+
 Snoop path
 ~~~~~~~~~~
 
-The snoop must resolve in the cycle after it is registered.
+The snoop must resolve in the cycle after it is registered. The window
+registers the snoop port once for every 16 entries (10 copies at
+``WINDOW_DEPTH`` 160, 12 at 192), and each copy drives the comparators of its
+own 16 entries. Commit has two copies of its own, one for its four slots and
+one for the write stage and ``map_req``, whose match clears the whole request.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 60 30
+   :widths: 10 62 28
 
    * - Cycle
      - Stage
-     - Estimate (ps)
+     - Place
    * - T
-     - ``snp_valid`` and ``snp_lba`` registered at the port (345 ps outside)
-     - 
+     - ``snp_valid`` and ``snp_lba`` registered at the port into every copy
+       (345 ps outside)
+     - window and commit, under the ``snp_`` and ``map_`` pins
    * - T+1
-     - clock-to-output of the snoop register
-     - 50
+     - each window copy drives the 36-bit comparators of its 16 entries, and
+       a match with a valid LBA sets the hit flag
+     - window
    * - T+1
-     - buffer tree from the register to 160 comparators, 36 bits each,
-       four levels over the window area
-     - 150
+     - the slot copy is compared with every busy commit slot. A match sets the
+       slot's cancel flag, or drops its write at the head of the write queue
+     - commit
    * - T+1
-     - 36-bit equality, AND with LBA valid, OR into the hit flag
-     - 120
-   * - T+1
-     - hit flag setup and uncertainty
-     - 50
+     - the request copy is compared with the write stage, which drops its
+       write on a match, and with ``map_req``, which withdraws its write
+       unless ``map_req_ready`` is high
+     - commit
 
-The estimate is 370 ps of 689.6, so the path has about 300 ps of margin before
-placement. In the same cycle the registered snoop is compared with every
-commit stage from the stage that reads the hit flag up to the ``map_req``
-output register. A match clears that stage's valid bit at the end of T+1,
-which is a short path because the commit stages sit under the ``map_`` pins
-beside the window.
+At placement at ``WINDOW_DEPTH`` 192 with ideal clocks at the slow corner, the
+worst path from a window copy to a hit flag met with 1.6 ps of slack, the
+commit compares with 50.7 ps and the input paths from the ``snp_`` pins to the
+copies with 46.9 ps. These figures are before the clock tree.
 
 SRAM hold
 ~~~~~~~~~
@@ -322,7 +377,17 @@ RTL, ``scan_out`` is tied low and ``scan_in`` and ``scan_en`` are unused.
 
 Clock gates come from the ``dre_clock_gate`` wrapper around the kit's ICG. The
 wrapper holds its enable on while the core reset is asserted, so that the
-synchronous reset reaches every gated flip-flop.
+synchronous reset reaches every gated flip-flop. The gated groups are the LBA
+register of each window entry, the state of each CRC, the accumulator's pair
+write registers and stripe LBA and guard registers, and the ``out_`` port
+register.
+
+The ``out_`` port register is split over four clock gates enabled by
+``out_ready | ~out_valid``, which hold the beat while ``out_ready`` is low.
+The ``out_ready`` pin then drives four gate enables instead of a hold
+multiplexer on each of the 278 port flip-flops. The enable arrives 280 ps into
+the cycle and the gate sees its clock earlier than the flip-flops it drives,
+so its setup is checked once the clock tree is built.
 
 Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~
@@ -660,9 +725,9 @@ Bank row
 The twelve 256x128 banks form one east-west row across the middle of the
 core. Their signal pins are on M4 along one 84 um side, so they are placed as
 six facing pairs: MY on the west with its pins east, R0 on the east with its
-pins west, and a 6 um channel between them. The channel holds the pair's read
-data registers, merge stage, write registers and hold buffers. The backs of
-neighbouring pairs carry no pins and abut with no halo.
+pins west, and a 6 um channel between them. The channel holds the pair's
+macro input registers, read data registers, merge stage and hold buffers. The
+backs of neighbouring pairs carry no pins and abut with no halo.
 
 Row length: 12 × 16.72 + 6 × 6 = 236.6 um, which leaves 26.7 um at each end.
 The row spans y = 49.0 to 133.0 um, leaving 49 um north and south. Pair ``i``
@@ -685,7 +750,7 @@ Other macros and regions
        north-west corner, which has no macros. About 1,600 to 2,100 um² at
        58%, against 2,240 um² beside the row and the corner above it
    * - east end
-     - egress with the east-end chain register beside the ``out_`` pins
+     - egress beside the ``out_`` pins
    * - north, west of centre
      - window and match array under the ``snp_`` pins
    * - north, centre
@@ -945,8 +1010,8 @@ signoff/pending with its figure until it is closed.
      - none, by construction
    * - snoop compare path
      - 669.6 ps
-     - about 370 ps
-     - about 300 ps
+     - 668.0 ps placed at depth 192
+     - 1.6 ps
    * - grid share, worst layer (M7)
      - 20%
      - 13.6%
