@@ -22,26 +22,63 @@ sector's old address, which covers host updates that the window did not record.
 Commit pipeline
 ---------------
 
-Commit issues a map read for the entry at the head of the map-update queue, checks the
-answer and presents a write. Every stage below is one core_clk register.
+Commit takes the sector at the head of the map-update queue into one of four slots, issues
+a map read for it, checks the answer and presents a write. Every stage below is one
+core_clk register. Cycle h is the cycle in which the record is the queue head and is
+loaded into a slot, and R is the cycle in which the map manager's response is on the pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 10 16 74
 
-   * - Stage
+   * - Cycle
+     - Stage
      - Content and behaviour
-   * - ``map_req``
-     - Output register, holds one read or one write. A read is held until
-       ``map_req_ready``. A write is held until ``map_req_ready`` or until it is withdrawn.
-       Writes have priority over reads when the register is loaded.
-   * - ``map_rsp``
-     - Input port register. A response is always accepted and never stalled.
-   * - check
-     - Reads the window entry's hit flag and compares ``map_rsp_entry[39:0]`` with the
-       old address from the map-update queue record. Decides write or superseded.
-   * - write queue
-     - Writes decided by the check stage, in order, waiting for ``map_req``.
+   * - h
+     - queue head
+     - The record is loaded into a free slot.
+   * - h+1
+     - slot
+     - From here until the slot is freed, its LBA is compared with every registered snoop,
+       and a match sets the slot's sticky cancel flag. The window's hit read starts.
+   * - h+2 to h+4
+     - hit read
+     - The window samples the entry's hit flag in h+2, so snoops compared up to h+1 are in
+       it, and the flag is taken into the slot at the end of h+4.
+   * - h+5
+     - ``map_req``
+     - The read is loaded at the end of h+5 at the earliest, when ``map_req`` is empty and
+       no write waits in the write stage, and is held until ``map_req_ready``.
+   * - R
+     - ``map_rsp``
+     - The response is registered at the end of R. It is always accepted and never
+       stalled.
+   * - R+1
+     - check, compare
+     - ``map_rsp_entry[39:0]`` and ``map_rsp_tag`` are compared with the old address and
+       entry of every slot at once, in halves of 20 bits, and the results are registered.
+   * - R+2
+     - check, decision
+     - The answering slot's result with its hit and cancel flags decides write or
+       superseded. A write enters the write queue.
+   * - R+3
+     - write queue
+     - Four writes in order. The head leaves whenever the write stage is free. A head whose
+       cancel flag is set or that matches the snoop in this cycle is dropped and marked
+       superseded a cycle later.
+   * - R+4
+     - write stage
+     - Holds one write until ``map_req`` is free, and drops it on a snoop match.
+   * - R+5
+     - ``map_req``
+     - The write is presented from R+5 at the earliest and held until ``map_req_ready`` or
+       until it is withdrawn.
+
+The slot compare starts in h+1, the cycle whose snoops the hit read still samples, so no
+snoop falls between the two. In rules C1 to C4 the check stage stands for both check
+cycles, and the write queue includes the write stage. A match in the decision cycle is
+kept in the slot's cancel flag and drops the write when it reaches the head of the write
+queue, with the same outcome.
 
 Rules
 -----
@@ -182,6 +219,11 @@ again while a snoop is in flight is not covered. Program failures, unrecoverable
 sectors, abort and reset are not modelled. Rule C6 is assumed by both models and shown
 to be needed by a broken variant, not checked against a map manager. The full window of
 160 entries and 4 read credits is represented by 3 entries and 2 credits.
+
+The pipeline model has one check stage, which reads the hit flag and compares the snoop,
+and has neither slots nor a write stage. The RTL takes the hit flag before the map read
+and compares the snoop with the slot from then on, which covers every cycle that the
+model's check stage stands for.
 
 Properties
 ----------
