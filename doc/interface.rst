@@ -727,8 +727,10 @@ The drain ends when every entry is free and the datapath is idle. It sets
 ``STATUS.ABORTED`` and the engine is idle. A start is accepted only after
 that. A sector whose outcome was decided before the abort took effect (write
 accepted, superseded or unrecoverable) still logs its record during the drain.
-Entries freed by the abort produce no event record, except that a program
-report with ``pg_fail = 1`` still logs a program-failed record.
+The exception is a write withdrawn by a snoop in the last cycle before the
+abort takes effect, which is dropped without a record. Entries freed by the
+abort produce no event record, except that a program report with
+``pg_fail = 1`` still logs a program-failed record.
 
 An abort takes effect in the core no earlier than the first ``core_clk`` edge
 and no later than the eighth ``core_clk`` edge after the ``apb_clk`` edge that
