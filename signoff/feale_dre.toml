@@ -141,3 +141,9 @@ reason = "core access words are held while the request is busy and taken when th
 
 [power]
 workload = "test=workload"
+
+# apb has no wait states
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "the register file answers every access in its access phase, so apb_pready is tied high"
