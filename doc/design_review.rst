@@ -206,7 +206,30 @@ Commit-protocol models
      - Fix
      - Covered by
    * - M1
-     - Placeholder: findings of the commit-protocol models are entered here.
-     -
-     -
-     - ``make model``
+     - A host update shown on ``snp_`` before an entry's LBA is valid, or in
+       the cycle it is written, sets no hit flag, so only the old-address
+       compare stops the commit. That holds only if the map manager answers
+       a later read with the update applied.
+     - serious
+     - Rule C6 of the map port: a read accepted in T+2 or later returns the
+       entry with the update shown in T applied. The map manager must meet
+       it, and the bench's map manager model does.
+     - ``make model-broken`` (variant stale), ``test=races`` scenario S3
+   * - M2
+     - Responses are always accepted but writes can be held by
+       ``map_req_ready``, so with credits returned at the response the write
+       queue overflows.
+     - serious
+     - Rule C7: each entry holds its read credit until its write is accepted
+       or dropped, and the write queue holds four.
+     - ``make model``, ``make model-broken`` (variant credit), ``test=races``
+       scenario S4
+   * - M3
+     - Comparing only window entries, or only stages that already hold a
+       write, lets a write reach ``map_req`` in T+2 or later.
+     - serious
+     - Every commit stage from the hit-flag check through the ``map_req``
+       register compares the registered snoop (same fix as R1 and second
+       review case 1).
+     - ``make model-broken`` (variants check, window and register),
+       ``test=races`` scenarios S1 and S2
