@@ -128,7 +128,7 @@ early: $(BUILD_DIR)/place/place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/place/$(TOP).def --out $(BUILD_DIR)/signoff/early
 
 # function checks that CI runs on every landing
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 function-checks:
 	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) -j 8 --out $(BUILD_DIR)/signoff/function
 
