@@ -128,14 +128,47 @@ foreach line [split [read_file $lyp_path] "\n"] {
 }
 write_file $lyp_path [join $lines "\n"]
 
-# The extraction rules hold tables for ten metal layers that cannot be cut without rewriting
-# their counts, and no stage reads them, so the copy goes without them.
-file delete $output/rcx_patterns.rules
+# Extraction rules: tables of the removed metals, and those of lower metals that count a removed
+# metal above them, are dropped; only the layer count is rewritten. Levels 8 to 10 are M8, M9 and Pad.
+set top_level 7
+set rules_path $output/rcx_patterns.rules
+set lines {}
+set drop 0
+foreach line [split [read_file $rules_path] "\n"] {
+    if {[regexp {^LayerCount\s+\d+} $line]} {
+        lappend lines "LayerCount $top_level"
+        continue
+    }
+    if {[regexp {^Metal\s+(\d+)\s+[A-Z]+(.*)$} $line -> level rest]} {
+        set drop [expr {$level > $top_level}]
+        foreach other [regexp -all -inline {\d+} $rest] {
+            if {$other > $top_level} {
+                set drop 1
+            }
+        }
+    } elseif {[string match "END DensityModel*" $line]} {
+        set drop 0
+    }
+    if {!$drop} {
+        lappend lines $line
+    }
+}
+write_file $rules_path [join $lines "\n"]
 
 # every file that the flow reads must be free of the removed layers
 set failures 0
 set read_by_flow [concat [glob $output/lef/*.lef] [list \
     $output/setRC.tcl $output/openRoad/make_tracks.tcl $lyt_path]]
+foreach line [split [read_file $rules_path] "\n"] {
+    if {[regexp {^Metal\s+(\d+)\s+[A-Z]+(.*)$} $line -> level rest]} {
+        foreach other [concat $level [regexp -all -inline {\d+} $rest]] {
+            if {$other > $top_level} {
+                puts stderr "derive: $rules_path still has a table of level $other: $line"
+                incr failures
+            }
+        }
+    }
+}
 foreach path $read_by_flow {
     set line_number 0
     foreach line [split [read_file $path] "\n"] {
