@@ -2181,6 +2181,7 @@ module feale_dre_tb;
       "races": watchdog_ns = 60000.0;
       "rebuild": watchdog_ns = 100000.0;
       "both_reset": watchdog_ns = 150000.0;
+      "apb": watchdog_ns = 160000.0;
       default: watchdog_ns = 100000.0;
     endcase
     fork

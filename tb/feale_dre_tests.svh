@@ -195,6 +195,7 @@
     load_bitmap(0, 64);
     write_config(2, 1'b0, 3'b001);
     for (int i = 0; i < 3; i++) push_spare(0);
+    k_map_force = 1;
     start_run();
 
     // hold rd_ready while a rebuild still has member reads to issue, so that one waits
@@ -221,6 +222,7 @@
     if (!status[ST_BUSY]) fail("BUSY low right after the abort");
     core_wait(400);
     k_rd_hold = 1'b0;
+    k_map_force = 0;
     apb_read(A_STATUS, status);
     if (!(status[ST_BUSY] && status[ST_DRAINING])) fail($sformatf("status %h while draining", status));
     wait_run_end(60000);
@@ -566,6 +568,8 @@
 
   // register file, bitmap access while the scanner runs, event log full, interrupt
   task automatic test_apb();
+    int issued;
+    int last_issued;
     logic [31:0] data;
     logic [31:0] pattern;
     logic [63:0] word;
@@ -702,6 +706,38 @@
     start_run_both_bits();
     wait_run_end(40000);
     check_run_normal();
+
+    // every slot of the block table and every window entry in one run
+    k_snoop = 300;
+    k_snoop_hit = 20;
+    k_pg_fail = 40;
+    k_out_stall = 20;
+    bitmap_clear(0, 1024);
+    for (int slot = 0; slot < 32; slot++) begin
+      bitmap_set(slot, (slot * 37) % 64);
+      if (slot % 8 == 3) begin
+        bitmap_set(slot, 2047);
+        bitmap_set(slot + 1, 0);
+      end
+      bitmap_random(slot, (slot % 8 == 3) ? 3 : 5);
+    end
+    load_bitmap(0, 1024);
+
+    // commits wait until the window is full, so that every entry carries a sector
+    write_config(32, 1'b1, 3'b001);
+    push_spare(0);
+    k_map_force = 1;
+    start_run();
+    issued = 0;
+    do begin
+      last_issued = issued;
+      core_wait(600);
+      issued = n_sectors - run_first_sid;
+    end while (issued != last_issued || issued == 0);
+    $display("window filled with %0d sectors", issued);
+    k_map_force = 0;
+    wait_run_end(120000);
+    check_run_normal();
   endtask
 
   task automatic start_run_both_bits();
@@ -771,13 +807,30 @@
 
   // out_ready stalls in back-to-back clean traffic and behind rebuilt sectors
   task automatic test_stalls();
+    int waited;
+    bit programmed;
     k_out_stall = 40;
     k_out_stall_max = 5;
     k_snoop = 200;
     bitmap_clear(0, 64);
-    bitmap_random(0, 20);
+    bitmap_random(0, 24);
     load_bitmap(0, 32);
-    simple_run(1, 1'b0, 1, 40000);
+
+    // map_req_ready stays low until every sector is programmed, so the map-update queue holds 24
+    k_map_force = 1;
+    write_config(1, 1'b0, 3'b001);
+    push_spare(0);
+    start_run();
+    waited = cyc;
+    do begin
+      core_wait(64);
+      programmed = n_sectors - run_first_sid == 24;
+      for (int sid = run_first_sid; sid < n_sectors; sid++) if (s_pg[sid] == 0) programmed = 1'b0;
+    end while (!programmed && cyc - waited < 40000);
+    if (!programmed) fail("stalls: the burst was never programmed");
+    k_map_force = 0;
+    wait_run_end(20000);
+    check_run_normal();
 
     knobs_default();
     k_out_stall = 40;
