@@ -16,7 +16,7 @@ include $(wildcard tools/*.mk)
 
 export TOP WINDOW_DEPTH THREADS TECH_DIR BUILD_DIR SDC_HELPER_DIR PNR_HOOKS
 
-.PHONY: all tech synth floorplan pdn scan place ci-flow picture check-floorplan grid-share model early function-checks ci check-async-resets clean-flow FORCE
+.PHONY: all tech synth floorplan pdn scan place cts global_route route gds views clock-report picture-route ci-flow picture check-floorplan grid-share model early function-checks ci check-async-resets clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -90,6 +90,71 @@ $(BUILD_DIR)/place/inputs.sha256: flow/place.tcl flow/port_registers.tcl flow/sc
 $(BUILD_DIR)/place/place.odb: $(BUILD_DIR)/place/inputs.sha256
 	$(call run_stage,place,place)
 
+# clock tree with timing repair at both corners
+cts: $(BUILD_DIR)/cts/cts.odb
+
+$(BUILD_DIR)/cts/inputs.sha256: flow/cts.tcl $(BUILD_DIR)/place/place.odb $(NETLIST_SDC) $(STAGE_COMMON) FORCE
+	$(call record_inputs,)
+$(BUILD_DIR)/cts/cts.odb: $(BUILD_DIR)/cts/inputs.sha256
+	$(call run_stage,cts,cts)
+
+# global route with repair on its parasitics; it stops on overflow
+global_route: $(BUILD_DIR)/global_route/global_route.odb
+
+$(BUILD_DIR)/global_route/inputs.sha256: flow/global_route.tcl $(BUILD_DIR)/cts/cts.odb $(NETLIST_SDC) $(STAGE_COMMON) FORCE
+	$(call record_inputs,)
+$(BUILD_DIR)/global_route/global_route.odb: $(BUILD_DIR)/global_route/inputs.sha256
+	$(call run_stage,global_route,global_route)
+
+# detailed route, fill, netlist and extraction
+route: $(BUILD_DIR)/route/route.odb
+
+$(BUILD_DIR)/route/inputs.sha256: flow/route.tcl $(BUILD_DIR)/global_route/global_route.odb $(NETLIST_SDC) $(TECH_DIR)/rcx_patterns.rules $(STAGE_COMMON) FORCE
+	$(call record_inputs,)
+$(BUILD_DIR)/route/route.odb: $(BUILD_DIR)/route/inputs.sha256
+	$(call run_stage,route,route)
+
+# GDS stream with the cells' layouts, held to the seven layers
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS := $(BUILD_DIR)/gds/$(TOP).gds
+
+gds: $(GDS)
+
+$(BUILD_DIR)/gds/inputs.sha256: flow/gds.py scripts/check_gds_layers.py $(BUILD_DIR)/route/route.odb $(TECH_STAMP) FORCE
+	$(call record_inputs,)
+$(GDS): $(BUILD_DIR)/gds/inputs.sha256
+	$(PYTHON) flow/gds.py > $(BUILD_DIR)/gds/gds.log 2>&1 || { tail -30 $(BUILD_DIR)/gds/gds.log; exit 1; }
+	$(PYTHON) scripts/check_gds_layers.py $@ $(KIT_DIR)/KLayout/asap7.lyt > $(BUILD_DIR)/gds/layers.log || { cat $(BUILD_DIR)/gds/layers.log; rm -f $@; exit 1; }
+	@tail -1 $(BUILD_DIR)/gds/layers.log
+
+# hand-off views: Liberty for each corner and SDC for each mode, each in a session of its own
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+
+views: $(VIEWS_DIR)/views.sha256
+
+$(VIEWS_DIR)/inputs.sha256: flow/views.tcl $(BUILD_DIR)/route/route.odb $(GDS) constraints/func.sdc constraints/shift.sdc $(STAGE_COMMON) FORCE
+	$(call record_inputs,corners=$(VIEW_CORNERS) modes=$(VIEW_MODES))
+$(VIEWS_DIR)/views.sha256: $(VIEWS_DIR)/inputs.sha256
+	for corner in $(VIEW_CORNERS); do \
+	    VIEWS_CORNER=$$corner $(pnr_run) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 || { tail -30 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+	for mode in $(VIEW_MODES); do \
+	    VIEWS_MODE=$$mode $(pnr_run) flow/views.tcl > $(VIEWS_DIR)/$$mode.log 2>&1 || { tail -30 $(VIEWS_DIR)/$$mode.log; exit 1; }; \
+	done
+	cp $(GDS) $(VIEWS_DIR)/$(TOP).gds
+	cd $(VIEWS_DIR) && sha256sum $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(addprefix $(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS)) $(addsuffix .sdc,$(VIEW_MODES))) > $(notdir $@)
+	@cat $@
+
+# skew and insertion delay of the routed clocks, one session for each corner
+clock-report: $(BUILD_DIR)/route/route.odb
+	for corner in slow typical fast; do \
+	    CLOCK_DEF=$(BUILD_DIR)/route/$(TOP).def CLOCK_SPEF=$(BUILD_DIR)/route/$(TOP).spef CLOCK_CORNER=$$corner \
+	    openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(BUILD_DIR)/route/clock_$$corner.rpt 2>&1 \
+	    || failed=1; grep -hE '^(clock|core_clk|apb_clk|FAIL)' $(BUILD_DIR)/route/clock_$$corner.rpt; \
+	done; exit $${failed:-0}
+
 # checks on the placed design and the grid
 check-floorplan: $(BUILD_DIR)/place/place.odb
 	CHECK_DEF=$(BUILD_DIR)/floorplan/$(TOP).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
@@ -113,6 +178,12 @@ grid-share: $(BUILD_DIR)/pdn/pdn.odb
 picture: $(BUILD_DIR)/place/place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(BUILD_DIR)/place/picture.log 2>&1
 	@ls -l $(RUNS_DIR)/placement.png
+
+# layout picture of the routed design
+picture-route: $(BUILD_DIR)/route/route.odb
+	PICTURE_ROUTED=1 PICTURE_DEF=$(BUILD_DIR)/route/$(TOP).def PICTURE_PNG=$(RUNS_DIR)/routed.png \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(BUILD_DIR)/route/picture.log 2>&1
+	@ls -l $(RUNS_DIR)/routed.png
 
 # full-size flow through placement, as CI runs it: the DEF feeds the early sign-off, the netlist the equivalence check
 ci-flow:

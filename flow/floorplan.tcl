@@ -86,10 +86,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
 set side_sum [expr {$core_margin * (1 + $aspect_ratio)}]
 set die_height [expr {($side_sum + sqrt($side_sum * $side_sum \
     - $aspect_ratio * (4 * $core_margin * $core_margin - $core_area))) / $aspect_ratio}]
-set rows [expr {round(($die_height - 2 * $core_margin) / $row_height)}]
+# The core is a whole number of macro grid steps high, so that the macros flush with its north
+# edge stand on the grid too. The width then restores the core area, within 0.8% of the aspect ratio.
+set grid_rows [expr {round($macro_grid / $row_height)}]
+set rows [expr {$grid_rows * round(($die_height - 2 * $core_margin) / $row_height / $grid_rows)}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-set die_width [expr {$die_height * $aspect_ratio}]
+set die_width [expr {$core_area / $core_height + 2 * $core_margin}]
+set die_width [expr {min(max($die_width, 0.992 * $aspect_ratio * $die_height), 1.008 * $aspect_ratio * $die_height)}]
 set sites [expr {int(($die_width - 2 * $core_margin) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -127,7 +131,7 @@ foreach index {0 1 2 3 4 5 6 7} {
 }
 set row_length [expr {6 * $pair_width}]
 set row_west [snap [expr {($core_width - $row_length) / 2}] $site_width]
-set row_south [snap [expr {($core_height - $bank_height) / 2}] $row_height]
+set row_south [snap [expr {($core_height - $bank_height) / 2}] $macro_grid]
 set row_north [expr {$row_south + $bank_height}]
 set row_east [expr {$row_west + $row_length}]
 if {$row_west < $end_space_min - 2.0} {
