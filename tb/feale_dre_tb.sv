@@ -875,12 +875,43 @@ module feale_dre_tb;
     end
   endtask
 
+  // page-buffer banks that may still be held, with slack for the release pipeline
+  function automatic int banks_maybe_held();
+    int held;
+    held = 0;
+    for (int sid = run_first_sid; sid < n_sectors; sid++) begin
+      if (s_in_first[sid] < 0) continue;
+      if (s_in_last[sid] < 0) held = held + 1;
+      else if (s_clean[sid] && (s_eg_end[sid] < 0 || s_eg_end[sid] >= cyc - 6)) held = held + 1;
+      else if (!s_clean[sid] && s_in_last[sid] >= cyc - 12) held = held + 1;
+    end
+    return held;
+  endfunction
+
+  // in_ready may be low only after a member beat, at a sector boundary, or before beat 255 of a primary
+  task automatic check_in_ready();
+    bit rebuilt_near;
+    if (!in_valid || in_ready || !cur_on || abort_window()) return;
+    if (cur_beat == 0) begin
+      rebuilt_near = rebuilt_q.size() > 0 || (eg_on && eg_sid >= 0 && s_failed[eg_sid]);
+      for (int sid = run_first_sid; sid < n_sectors && !rebuilt_near; sid++)
+        if (s_failed[sid] && s_eg_end[sid] >= cyc - 8) rebuilt_near = 1'b1;
+      if (!(last_member_cyc >= cyc - 3 || rebuilt_near || banks_maybe_held() >= 8))
+        fail($sformatf("in_ready low at a sector boundary with a page-buffer bank free (%0d held)", banks_maybe_held()));
+    end else if (cur_member < 0) begin
+      if (cur_beat != BEATS - 1) fail($sformatf("in_ready low on beat %0d of a primary", cur_beat));
+    end else if (!(last_accept_member && last_member_cyc == cyc - 1)) begin
+      fail($sformatf("in_ready low on beat %0d of a member after a free cycle", cur_beat));
+    end
+  endtask
+
   task automatic step_ingress();
     bit accepted;
     int pick;
     accepted = in_valid && in_ready;
     if (last_accept_member && last_member_cyc == cyc - 1 && in_ready && !core_quiet)
       fail("in_ready high in the cycle after a member beat");
+    check_in_ready();
     if (!in_valid) in_gap = 1'b1;
     if (accepted) begin
       if (!cur_on) begin
