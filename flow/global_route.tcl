@@ -21,7 +21,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/global_route.rpt
 report_worst_slack -min -digits 1 >> $reports/global_route.rpt
 report_tns -digits 1 >> $reports/global_route.rpt
-repair_design -case_ports -slew_margin $slew_margin
+# The timer reads no true slew through nets that case analysis holds constant, so the scan
+# enable and test mode trees are freed for the electrical repair.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
