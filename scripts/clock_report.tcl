@@ -174,8 +174,10 @@ foreach clock [all_clocks] {
 
 # clock gates: arrival at their clock pin, ahead of the registers behind them
 set gate_latencies {}
-foreach pin [get_pins -hierarchical -quiet */u_icg/CLK] {
-    lappend gate_latencies [latency $pin]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gate_latencies [latency [get_pins [$inst getName]/CLK]]
+    }
 }
 if {[llength $gate_latencies]} {
     puts [format "clock gates: %d, latency %.1f to %.1f ps" [llength $gate_latencies] \
