@@ -34,3 +34,35 @@ estimates.
      - not routed
      - not routed
      - 37,124 with macros
+   * - `Clock tree and SRAM clock taps <clock_tree.rst>`_
+     - clock tree, setup and hold repair
+     - +13.2
+     - 0.0
+     - +10.0 at FF
+     - not routed
+     - not routed
+     - 37,382 with macros
+   * - `First routed layouts, run 1 <first_route.rst>`_
+     - global route; detailed route stopped on macro pins
+     - +8.7
+     - 0.0
+     - +10.1 at FF
+     - none (69 edges over the derated capacity)
+     - not reached
+     - 37,786 with macros
+   * - `First routed layouts, run 3 <first_route.rst>`_
+     - routed, fill, extraction
+     - +4.4 (sign-off)
+     - 0.0
+     - -38.0 in shift (sign-off)
+     - none
+     - 0
+     - 37,893 with macros
+   * - `First routed layouts, run 6 <first_route.rst>`_
+     - routed, fill, extraction, GDS, views
+     - +12.6 (sign-off)
+     - 0.0
+     - +8.0 (sign-off)
+     - none (91 edges over the derated capacity)
+     - 0
+     - 37,801 with macros
