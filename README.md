@@ -15,18 +15,19 @@ entries.
 ## Targets and results
 
 Figures are from commit a8113dd unless the row says otherwise; run records
-are in [runs/](runs/README.rst). The design is **not signed off**: no run of
-the sign-off command has yet covered the layout, which is placed but not
-routed.
+are in [runs/](runs/README.rst). The design is **not signed off**: the layout
+is routed to a GDS, but of the sign-off command's layout checks only the
+`slack` and `electrical` groups have been run on it, and the mutant draw is
+below its bar.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 689.6 ps | placed, ideal clocks: WNS +14.2 ps, TNS 0 (estimate, typical-only macro views) | [placement closure](runs/placement_closure.rst) |
-| Hold at FF, 8 ps uncertainty | met | not run (no clock tree yet) | |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 689.6 ps | routed, sign-off `slack`: +12.6 ps setup (estimate, typical-only macro views); placed with ideal clocks: +14.2 ps | [first routed layouts, run 6](runs/first_route.rst); [placement closure](runs/placement_closure.rst) |
+| Hold at FF, 8 ps uncertainty, both modes | met | routed, sign-off `slack`: +8.0 ps | [first routed layouts, run 6](runs/first_route.rst) |
 | APB clock | 5 ns | placed: +1,470 ps | [placement closure](runs/placement_closure.rst) |
 | Port budgets (west 260 ps, east 280 ps, north 375/345 ps, south 2.5 ns) | in SDC | `signoff --early` sdc, constrained, exceptions: PASS | `make early` |
 | Outline | rectangle, 1.6:1, 58% starting utilization | 316.22 x 197.64 um, 1.600:1, 57.85% | `make check-floorplan` |
-| Routing layers | M1 to M7 | flow limited to M1 to M7; not routed yet | |
+| Routing layers | M1 to M7, no shape above M7 in the GDS | routed on M1 to M7 with 0 router markers; `check_gds_layers.py` finds no shape above M7 | [first routed layouts, run 6](runs/first_route.rst) |
 | Power grid share, M4 to M7 | at most 20% each | 0, 5.8, 10.1, 14.8% | `make grid-share` |
 | SLVT cells | at most 35% | 3.5% | placed netlist |
 | Static IR drop | 3% per rail | not run | |
@@ -41,12 +42,15 @@ routed.
 Closed: the specification and review table ([doc/](doc/)), the commit-protocol
 models, the full RTL, the testbench (11 runs, all passing, with coverage),
 the seven-layer technology, synthesis, the floorplan, power grid, scan
-insertion (16 chains) and placement at full size with slow-corner timing met
-at placement.
+insertion (16 chains), placement with slow-corner timing met, and a first
+routed layout (clock tree with the SRAMs on an early tap, routing, fill,
+extraction, GDS and hand-off views) whose sign-off `slack` and `electrical`
+groups pass.
 
-Open: clock tree, routing, GDS and hand-off views, hold, IR drop, the whole
-sign-off run, the scan shift simulation and the four-state reset simulation.
-Items that sign-off checks and that fail are listed in
+Open: the mutant draw over all modules (21 of 30 caught, 26 needed), the
+whole sign-off run with DRC, LVS, grid, power and IR drop, CI through
+detailed routing, the scan shift simulation, the four-state reset simulation,
+and RTL freeze. Items that sign-off checks and that fail are listed in
 [signoff/pending](signoff/pending).
 
 ## Building and testing
