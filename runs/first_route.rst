@@ -165,11 +165,23 @@ for them. ``scripts/check_gds_layers.py`` found no shape above M7 in it. The
 check was seen to fail on a GDS made in ``build/`` with one shape each on M7,
 M8 and M9 (two layers above M7, exit 1).
 
+Layout checks
+-------------
+
+Sign-off's layout groups were then run on the sixth run's DEF, in 25 minutes::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 74 s
+    PASS  grid         7 of 7 items passed, 131 s
+    PASS  macros       15 of 15 items passed, 437 s
+    PASS  routing      6 of 6 items passed, 943 s
+    PASS  clocks       16 of 16 items passed, 1504 s
+
 Not checked
 -----------
 
-Only sign-off's ``slack`` and ``electrical`` groups were run. DRC with the
-kit's deck, LVS, the routing, antenna, grid, power and IR checks were not.
-The kit's LEF gives no antenna rules, so the flow's antenna check finds
-nothing by construction. The hand-off views were written (``make views``) but
+DRC with the flow's KLayout deck, LVS, power and IR drop were not run, nor
+were the function, equivalence and constraint groups on this netlist. The kit's
+LEF gives no antenna rules, so the flow's antenna check finds nothing by
+construction. The hand-off views were written (``make views``) but
 not read back at a top.
