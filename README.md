@@ -16,9 +16,10 @@ entries.
 
 Figures are from commit a8113dd unless the row says otherwise; run records
 are in [runs/](runs/README.rst). The design is **not signed off**: the layout
-is routed to a GDS, but of the sign-off command's layout checks only the
-`slack` and `electrical` groups have been run on it, and the mutant draw is
-below its bar.
+is routed to a GDS, on which the sign-off command's `slack`, `electrical`,
+`placement`, `grid`, `macros`, `routing` and `clocks` groups pass, but DRC,
+LVS, power, IR drop and the function and logic groups have not been run on it,
+and the mutant draw is below its bar.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,8 +45,9 @@ models, the full RTL, the testbench (11 runs, all passing, with coverage),
 the seven-layer technology, synthesis, the floorplan, power grid, scan
 insertion (16 chains), placement with slow-corner timing met, and a first
 routed layout (clock tree with the SRAMs on an early tap, routing, fill,
-extraction, GDS and hand-off views) whose sign-off `slack` and `electrical`
-groups pass.
+extraction, GDS and hand-off views) whose sign-off `slack`, `electrical`,
+`placement`, `grid`, `macros`, `routing` and `clocks` groups pass
+([first routed layouts](runs/first_route.rst)).
 
 Open: the mutant draw over all modules (21 of 30 caught, 26 needed), the
 whole sign-off run with DRC, LVS, grid, power and IR drop, CI through
