@@ -22,9 +22,10 @@
     k_snoop_rebuild = 40;
     k_rsp_min = 8;
     k_rsp_max = 16;
-    plan_seq = '{1, 0, 2, 3, 11, 0, 22, 1, 0};
+    // eight rebuilds, so that every accumulator is taken twice
+    plan_seq = '{1, 2, 0, 3, 1, 11, 0, 2, 22, 3, 0};
     bitmap_clear(0, 32);
-    for (int i = 0; i < 9; i++) bitmap_set(0, 40 + 67 * i);
+    for (int i = 0; i < 11; i++) bitmap_set(0, 40 + 67 * i);
     load_bitmap(0, 32);
     simple_run(1, 1'b0, 1, 90000);
   endtask
@@ -821,6 +822,14 @@
     write_config(1, 1'b0, 3'b001);
     push_spare(0);
     start_run();
+
+    // out_ready held low for a while fills all eight page-buffer banks
+    waited = cyc;
+    while (!(run_first_sid + 3 < n_sectors && s_in_last[run_first_sid + 3] >= 0) && cyc - waited < 20000) core_wait(16);
+    k_out_hold = 1'b1;
+    core_wait(2600);
+    k_out_hold = 1'b0;
+
     waited = cyc;
     do begin
       core_wait(64);
