@@ -49,7 +49,9 @@ extraction, GDS and hand-off views) whose sign-off `slack`, `electrical`,
 `placement`, `grid`, `macros`, `routing` and `clocks` groups pass
 ([first routed layouts](runs/first_route.rst)).
 
-Open: the mutant draw over all modules (21 of 30 caught, 26 needed), the
+Open: the page buffer's sizing (the stall rule admits at most about three
+sectors at once, so five of its eight banks are never taken), the mutant draw
+over all modules (21 of 30 caught, 26 needed), the
 whole sign-off run with DRC, LVS, grid, power and IR drop, CI through
 detailed routing, the scan shift simulation, the four-state reset simulation,
 and RTL freeze. Items that sign-off checks and that fail are listed in
