@@ -87,6 +87,17 @@ proc port_net {name} {
     return $net
 }
 
+# chain list in shift order, read by the scan shift simulation
+set chain_file [open $::env(BUILD_DIR)/place/scan_chains.txt w]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set names {}
+    foreach entry [lindex $chains $chain] {
+        lappend names [[lindex $entry 0] getName]
+    }
+    puts $chain_file "$chain [llength $names] [join $names { }]"
+}
+close $chain_file
+
 # The RTL ties scan_out low; the tie cell goes, and a buffer from the last flop drives the port.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
