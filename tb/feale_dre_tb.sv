@@ -230,6 +230,7 @@ module feale_dre_tb;
   int k_map_lat_max;
   bit k_pg_hold;
   bit k_out_hold;
+  int k_rd_release;
   int plan_seq[$];
 
   task automatic knobs_default();
@@ -258,6 +259,7 @@ module feale_dre_tb;
     k_map_lat_max = 10;
     k_pg_hold = 1'b0;
     k_out_hold = 1'b0;
+    k_rd_release = NEVER;
     plan_seq.delete();
   endtask
 
@@ -741,7 +743,9 @@ module feale_dre_tb;
     prev_rd_ppa = rd_ppa;
     prev_rd_tag = rd_tag;
 
-    if (k_rd_hold) begin
+    if (cyc + 1 >= k_rd_release) begin
+      d_rd_ready = 1'b1;
+    end else if (k_rd_hold) begin
       d_rd_ready = 1'b0;
     end else if (rd_hold_left > 0) begin
       rd_hold_left = rd_hold_left - 1;
@@ -1806,6 +1810,20 @@ module feale_dre_tb;
     run_state = 2;
   endtask
 
+  // a drain ends only when every entry is free, so nothing accepted in the run may still be owed
+  task automatic check_drain_complete();
+    for (int i = 0; i < rq_sid.size(); i++) begin
+      if (s_run[rq_sid[i]] == run_id)
+        fail($sformatf("drain ended with the sector of accepted read %h tag %h still to arrive", rq_ppa[i], rq_tag[i]));
+    end
+    if (cur_on && s_run[cur_sid] == run_id) fail($sformatf("drain ended while sector %h was arriving on in_", cur_ppa));
+    if (eg_on) fail("drain ended inside a sector on out_");
+    if (pg_cur >= 0 && s_run[pg_cur] == run_id) fail($sformatf("drain ended before the program report of %h", s_src[pg_cur]));
+    foreach (pg_sid[i]) begin
+      if (s_run[pg_sid[i]] == run_id) fail($sformatf("drain ended before the program report of %h", s_src[pg_sid[i]]));
+    end
+  endtask
+
   // wait for BUSY to fall while draining events
   task automatic wait_run_end_body(input int timeout_cycles);
     logic [31:0] status;
@@ -1818,6 +1836,7 @@ module feale_dre_tb;
       apb_read(A_STATUS, status);
       if (!status[ST_BUSY]) begin
         ended = 1'b1;
+        if (run_state == 2) check_drain_complete();
         break;
       end
     end

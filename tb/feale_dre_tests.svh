@@ -251,6 +251,36 @@
     k_rd_hold = 1'b0;
     wait_run_end(20000);
     check_run_aborted(1'b1);
+
+    // rd_ready rises in a different cycle around the abort each time, so that one read is taken
+    // in its last cycle before the withdrawal; an accepted read is awaited by the drain
+    k_rsp_min = 300;
+    k_rsp_max = 320;
+    for (int offset = -1; offset < 11; offset++) begin
+      write_config(1, 1'b0, 3'b001);
+      push_spare(0);
+      k_rd_hold = 1'b1;
+      start_run();
+      waited = 0;
+      while (!rd_valid && waited < 3000) begin
+        core_wait(1);
+        waited = waited + 1;
+      end
+      if (!rd_valid) fail("abort: the first read never waited on rd_ready");
+      fork
+        abort_run();
+        begin
+          wait (apb_psel && apb_penable && apb_pwrite && apb_paddr == A_CTRL);
+          @(posedge apb_clk);
+          k_rd_release = cyc + offset;
+        end
+      join
+      core_wait(40);
+      k_rd_hold = 1'b0;
+      k_rd_release = NEVER;
+      wait_run_end(20000);
+      check_run_aborted(1'b1);
+    end
   endtask
 
   // core reset in mid-traffic, checks during and right after it, then a full run
