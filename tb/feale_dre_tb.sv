@@ -231,6 +231,7 @@ module feale_dre_tb;
   bit k_pg_hold;
   bit k_out_hold;
   int k_rd_release;
+  int k_snoop_keep;
   int plan_seq[$];
 
   task automatic knobs_default();
@@ -260,6 +261,7 @@ module feale_dre_tb;
     k_pg_hold = 1'b0;
     k_out_hold = 1'b0;
     k_rd_release = NEVER;
+    k_snoop_keep = 0;
     plan_seq.delete();
   endtask
 
@@ -597,8 +599,11 @@ module feale_dre_tb;
   bit snp_ring_v [8];
   logic [35:0] snp_ring_lba [8];
   bit apply_pending;
+  bit apply_keep;
   logic [35:0] apply_lba;
+  bit snp_keep;
   bit d_snp_valid;
+  bit d_snp_keep;
   logic [35:0] d_snp_lba;
 
   task automatic core_state_clear();
@@ -1358,13 +1363,25 @@ module feale_dre_tb;
     return -1;
   endfunction
 
+  // a sector already on out_ whose map read is still to come, so its lba is valid in the window
+  function automatic int pick_sent();
+    int sid;
+    if (n_sectors <= run_first_sid) return -1;
+    for (int tries = 0; tries < 6; tries++) begin
+      sid = run_first_sid + core_rand(n_sectors - run_first_sid);
+      if (sector_live(sid) && s_eg_start[sid] >= 0 && s_mrd[sid] < 0) return sid;
+    end
+    return -1;
+  endfunction
+
   task automatic step_snoop();
     int slot;
     int sid;
     int r;
     bit found;
     if (apply_pending) begin
-      l2p[apply_lba] = {entry_attributes(apply_lba), host_address(host_count)};
+      if (apply_keep) l2p[apply_lba] = {56'(mix64(64'(host_count))), l2p_read(apply_lba)[39:0]};
+      else l2p[apply_lba] = {entry_attributes(apply_lba), host_address(host_count)};
       host_count = host_count + 1;
       apply_pending = 1'b0;
     end
@@ -1378,11 +1395,13 @@ module feale_dre_tb;
         if (!snp_first.exists(snp_lba)) snp_first[snp_lba] = cyc;
         snp_last[snp_lba] = cyc;
         apply_pending = 1'b1;
+        apply_keep = snp_keep;
         apply_lba = snp_lba;
       end
     end
 
     found = 1'b0;
+    d_snp_keep = 1'b0;
     for (int i = 0; i < sched_cyc.size(); i++) begin
       if (sched_cyc[i] == cyc + 1) begin
         d_snp_valid = 1'b1;
@@ -1391,6 +1410,17 @@ module feale_dre_tb;
         sched_lba.delete(i);
         found = 1'b1;
         break;
+      end
+    end
+
+    // an update that keeps the address can only be seen through the window's hit flag
+    if (!found && k_snoop_keep > 0 && core_rst_n && core_chance(k_snoop_keep)) begin
+      sid = pick_sent();
+      if (sid >= 0) begin
+        d_snp_valid = 1'b1;
+        d_snp_lba = s_lba[sid];
+        d_snp_keep = 1'b1;
+        found = 1'b1;
       end
     end
     if (!found) begin
@@ -1466,6 +1496,7 @@ module feale_dre_tb;
       d_pg_valid = 1'b0;
       d_rsp_valid = 1'b0;
       d_snp_valid = 1'b0;
+      d_snp_keep = 1'b0;
       d_rd_ready = core_chance(512);
       d_out_ready = core_chance(512);
       d_map_ready = core_chance(512);
@@ -1491,6 +1522,7 @@ module feale_dre_tb;
     map_rsp_tag <= d_rsp_tag;
     map_rsp_entry <= d_rsp_entry;
     snp_valid <= d_snp_valid;
+    snp_keep <= d_snp_keep;
     snp_lba <= d_snp_lba;
   end
 

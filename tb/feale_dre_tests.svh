@@ -47,6 +47,7 @@
     k_snoop_hit = 30;
     k_snoop_garbage = 30;
     k_snoop_rebuild = 10;
+    k_snoop_keep = 8;
     plan_seq = '{0, 0, 3, 0, 0, 100, 0};
     bitmap_clear(0, 64);
     bitmap_set(0, 2046);
