@@ -231,8 +231,11 @@ module feale_dre_tb;
   bit k_pg_hold;
   bit k_out_hold;
   int k_rd_release;
+  bit k_rsp_script;
+  bit k_member_last_hold;
   int k_snoop_keep;
   int plan_seq[$];
+  int rsp_script[$];
 
   task automatic knobs_default();
     k_rd_ready = 1024;
@@ -261,8 +264,11 @@ module feale_dre_tb;
     k_pg_hold = 1'b0;
     k_out_hold = 1'b0;
     k_rd_release = NEVER;
+    k_rsp_script = 1'b0;
+    k_member_last_hold = 1'b0;
     k_snoop_keep = 0;
     plan_seq.delete();
+    rsp_script.delete();
   endtask
 
   // firmware view: registers as written, run snapshot, bitmap and spare blocks
@@ -317,6 +323,7 @@ module feale_dre_tb;
   int s_plan [MAX_SECTORS];
   int s_unrec [MAX_SECTORS];
   bit s_pgfail [MAX_SECTORS];
+  bit s_late [MAX_SECTORS];
   logic [63:0] s_guard [MAX_SECTORS];
   int s_in_first [MAX_SECTORS];
   int s_in_last [MAX_SECTORS];
@@ -476,7 +483,8 @@ module feale_dre_tb;
     s_mrd_shown[sid] = -1;
 
     // fault plan: digit 0 primary (1 decode, 2 crc data, 3 crc guard), digit 1 rebuild
-    // (1 member corrupt, 2 member decode fail), digit 2 program failure
+    // (1 member corrupt, 2 member decode fail), digit 2 program failure, digit 3 answer held
+    // until every member read of the rebuilds in flight is answered
     if (run_primaries < plan_seq.size()) begin
       code = plan_seq[run_primaries];
     end else begin
@@ -491,6 +499,7 @@ module feale_dre_tb;
     s_plan[sid] = code % 10;
     s_unrec[sid] = (code / 10) % 10;
     s_pgfail[sid] = ((code / 100) % 10) != 0;
+    s_late[sid] = ((code / 1000) % 10) != 0;
 
     src_sid[src] = sid;
     entry_sid[entry] = sid;
@@ -808,9 +817,27 @@ module feale_dre_tb;
     end
   endtask
 
+  // every failed primary has had all its member reads accepted and none is left to answer
+  function automatic bit members_answered();
+    for (int i = 0; i < rq_member.size(); i++) if (rq_member[i] >= 0) return 1'b0;
+    for (int sid = run_first_sid; sid < n_sectors; sid++)
+      if (s_failed[sid] && !s_dropped[sid] && s_rb_issued[sid] < member_k.size()) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit response_held(input int i);
+    int sid;
+    sid = rq_sid[i];
+    if (rq_member[i] >= 0) return k_member_last_hold && s_rb_arrived[sid] >= member_k.size() - 1;
+    if (k_rsp_script && !(rsp_script.size() > 0 && rq_tag[i][7:0] == rsp_script[0])) return 1'b1;
+    return s_late[sid] && !members_answered();
+  endfunction
+
   task automatic start_sector(input int i);
     int sid;
     sid = rq_sid[i];
+    if (rq_member[i] < 0 && k_rsp_script && rsp_script.size() > 0 && rsp_script[0] == rq_tag[i][7:0])
+      void'(rsp_script.pop_front());
     cur_on = 1'b1;
     cur_sid = sid;
     cur_member = rq_member[i];
@@ -967,10 +994,14 @@ module feale_dre_tb;
       pick = -1;
       if (core_rst_n && !(k_in_gap > 0 && core_chance(k_in_gap))) begin
         if (!k_rsp_shuffle) begin
-          if (rq_due.size() > 0 && rq_due[0] <= cyc + 1) pick = 0;
+          for (int i = 0; i < rq_due.size(); i++) begin
+            if (response_held(i)) continue;
+            if (rq_due[i] <= cyc + 1) pick = i;
+            break;
+          end
         end else begin
           for (int i = 0; i < rq_due.size(); i++) begin
-            if (rq_due[i] <= cyc + 1) begin
+            if (rq_due[i] <= cyc + 1 && !response_held(i)) begin
               pick = i;
               if (core_chance(512)) break;
             end

@@ -28,6 +28,15 @@
     for (int i = 0; i < 11; i++) bitmap_set(0, 40 + 67 * i);
     load_bitmap(0, 32);
     simple_run(1, 1'b0, 1, 90000);
+
+    // a clean primary right behind the last member goes first, and the rebuilt sector follows
+    // with in_ quiet
+    plan_seq = '{1, 1000};
+    bitmap_clear(0, 32);
+    bitmap_set(0, 300);
+    bitmap_set(0, 900);
+    load_bitmap(0, 32);
+    simple_run(1, 1'b0, 1, 30000);
   endtask
 
   // random traffic: failures, program failures, stalls on every port, reordered answers
