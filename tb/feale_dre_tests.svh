@@ -684,6 +684,21 @@
     apb_expect(A_CORE_CMD, 0, 32'h1, "CORE_CMD ignores other values");
     core_data_known = 1'b0;
 
+    // test mode holds every memory chip enable low, so a bitmap write in it is lost
+    word = apb_rand64();
+    bitmap_write(300, word);
+    scan_mode = 1'b1;
+    apb_idle(2);
+    apb_write(A_CORE_ADDR, 300, 0);
+    apb_write(A_CORE_DATA_LO, ~word[31:0], 0);
+    apb_write(A_CORE_DATA_HI, ~word[63:32], 0);
+    apb_write(A_CORE_CMD, 32'd2, 0);
+    core_cmd_wait("bitmap write in test mode");
+    scan_mode = 1'b0;
+    apb_idle(2);
+    core_read(300, back);
+    if (back != word) fail($sformatf("bitmap word 300 reads %h after a write in test mode, held %h", back, word));
+
     // spare fifo fills at eight
     for (int i = 0; i < 8; i++) push_spare(0);
     apb_idle(4);
