@@ -77,7 +77,8 @@
       "+test=both_reset +seed=1",
       "+test=apb",
       "+test=spare",
-      "+test=stalls +seed=1"
+      "+test=stalls +seed=1",
+      "+test=window"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2328,6 +2328,7 @@ module feale_dre_tb;
       "apb": test_apb();
       "spare": test_spare();
       "stalls": test_stalls();
+      "window": test_window();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

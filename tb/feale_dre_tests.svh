@@ -908,3 +908,82 @@
     load_bitmap(0, 32);
     simple_run(1, 1'b0, 1, 60000);
   endtask
+
+  // every window entry taken, failed primaries waiting for an accumulator in almost all of them,
+  // a rebuilt sector staged behind a stalled clean one, then an abort
+  task automatic test_window();
+    int clean_sid;
+    int clean_entry;
+    int staged_entry;
+    int staged_sid;
+    int last_sid;
+    int waited;
+    k_rsp_min = 4;
+    k_rsp_max = 12;
+    k_rsp_script = 1'b1;
+    k_member_last_hold = 1'b1;
+    k_snoop = 100;
+    plan_seq.push_back(0);
+    for (int i = 1; i < ENTRY_LIMIT; i++) plan_seq.push_back(1);
+    bitmap_clear(0, 32);
+    bitmap_random(0, ENTRY_LIMIT);
+    load_bitmap(0, 32);
+    write_config(1, 1'b0, 3'b001);
+    push_spare(0);
+    start_run();
+
+    // every read is accepted before any sector is answered
+    waited = cyc;
+    while (n_sectors - run_first_sid < ENTRY_LIMIT && cyc - waited < 4000) core_wait(8);
+    if (n_sectors - run_first_sid < ENTRY_LIMIT) fail($sformatf("window: %0d reads issued, not %0d", n_sectors - run_first_sid, ENTRY_LIMIT));
+    clean_sid = run_first_sid;
+    clean_entry = s_entry[clean_sid];
+    staged_entry = clean_entry == 65 ? 66 : 65;
+    staged_sid = entry_sid[staged_entry];
+
+    // the staged sector's rebuild first, with all its member reads taken; the next three
+    // rebuilds then keep their member reads waiting on rd_ready
+    rsp_script.push_back(staged_entry);
+    waited = cyc;
+    while (s_rb_issued[staged_sid] < member_k.size() && cyc - waited < 4000) core_wait(4);
+    if (s_rb_issued[staged_sid] < member_k.size()) fail("window: member reads of the first rebuild not all issued");
+    k_rd_hold = 1'b1;
+
+    // every other primary fails and waits for an accumulator
+    last_sid = -1;
+    for (int e = 0; e < ENTRY_LIMIT; e++) begin
+      if (e == staged_entry || e == clean_entry) continue;
+      rsp_script.push_back(e);
+      last_sid = entry_sid[e];
+    end
+    waited = cyc;
+    while (s_in_last[last_sid] < 0 && cyc - waited < 60000) core_wait(64);
+    if (s_in_last[last_sid] < 0) fail("window: failed primaries not all answered");
+
+    // a clean sector stalled on out_ after its first beat keeps the rebuilt one staged
+    rsp_script.push_back(clean_entry);
+    waited = cyc;
+    while (s_eg_start[clean_sid] < 0 && cyc - waited < 4000) core_wait(1);
+    if (s_eg_start[clean_sid] < 0) fail("window: clean sector never started on out_");
+    k_out_hold = 1'b1;
+    k_member_last_hold = 1'b0;
+    waited = cyc;
+    while (s_rb_end[staged_sid] < 0 && cyc - waited < 20000) core_wait(8);
+    if (s_rb_end[staged_sid] < 0) fail("window: last member of the first rebuild never arrived");
+    core_wait(40);
+    if (s_eg_shown[staged_sid] >= 0) fail("window: rebuilt sector started while out_ was stalled");
+
+    abort_run();
+    core_wait(40);
+    k_out_hold = 1'b0;
+    k_rd_hold = 1'b0;
+    wait_run_end(40000);
+    check_run_aborted(1'b1);
+
+    // the window is free again
+    knobs_default();
+    bitmap_clear(0, 32);
+    bitmap_random(0, 6);
+    load_bitmap(0, 32);
+    simple_run(1, 1'b1, 1, 30000);
+  endtask
