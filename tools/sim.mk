@@ -1,7 +1,7 @@
 # testbench runs: Verilator as sign-off builds it, Poppy for four-state values
 # make sim                      every run in both simulators
 # make sim TEST=races SIM=poppy one run in one simulator
-SIM_TESTS := workload rebuild mixed races abort core_reset apb_reset both_reset apb spare stalls
+SIM_TESTS := workload rebuild mixed races abort core_reset apb_reset both_reset apb spare stalls window
 TEST ?= $(SIM_TESTS)
 SIM ?= verilator poppy
 SEED ?= 1
