@@ -98,8 +98,10 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 }
 close $chain_file
 
-# The RTL ties scan_out low; the tie cell goes, and a buffer from the last flop drives the port.
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+# The RTL ties scan_out low; the tie cell goes, and a gate from the last flop drives the port.
+# The gate passes the chain only in test mode, so that scan_out stays 0 in functional operation.
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set test_mode_net [port_net scan_mode]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set flops [lindex $chains $chain]
     set previous [port_net "scan_in\[$chain\]"]
@@ -125,11 +127,12 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
             odb::dbInst_destroy $tie
         }
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $out_net
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm Y] connect $out_net
     lassign [lrange [lindex $flops end] 1 2] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     puts "scan_stitch: chain $chain, [llength $flops] flops"
 }

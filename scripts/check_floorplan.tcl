@@ -313,8 +313,33 @@ proc driver {net} {
     }
     return ""
 }
-# the scan input that a net reaches through buffers and inverters (repair may have added
-# either), or the port it drives
+# an AND gate whose other input is scan_mode, as at the end of each chain
+proc test_mode_gate {inst} {
+    if {![string match AND2* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+            continue
+        }
+        for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq "scan_mode"} {
+                    return 1
+                }
+            }
+            set source [driver $net]
+            if {$source eq "" || ![regexp {^(BUF|HB)} [[[$source getInst] getMaster] getName]]} {
+                break
+            }
+            set net [[[$source getInst] findITerm A] getNet]
+        }
+    }
+    return 0
+}
+# the scan input that a net reaches through buffers, inverters and the test mode gate
+# (repair may have added either of the first two), or the port it drives
 proc next_in_chain {net} {
     set queue [list $net]
     for {set depth 0} {$depth < 16 && [llength $queue]} {incr depth} {
@@ -330,7 +355,7 @@ proc next_in_chain {net} {
                 if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
                     return [list flop [$iterm getInst]]
                 }
-                if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                if {[regexp {^(BUF|INV|HB)} [$master getName]] || [test_mode_gate [$iterm getInst]]} {
                     lappend next [[[$iterm getInst] findITerm Y] getNet]
                 }
             }
