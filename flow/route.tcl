@@ -15,8 +15,9 @@ flow_hook route_start
 set antenna_violations [check_antennas]
 puts "route: $antenna_violations antenna violations after global route"
 
-# detailed route, signals and clocks on M1 to M7 only
-detailed_route -bottom_routing_layer M1 -top_routing_layer $max_routing_layer \
+# Detailed route on M2 to M7. M1 keeps only the cells' pins, because a router patch on an M1
+# pin widens it over the cell's V0 cut, which the kit's deck flags (V0.M1.AUX.3).
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -output_drc $reports/drc.rpt -verbose 1
 flow_hook detailed_route_end
 set report [open $reports/drc.rpt r]
