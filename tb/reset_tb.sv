@@ -7,6 +7,7 @@ module reset_tb;
   localparam real RESET_NS = 160.0;
   localparam int SETTLE_CYCLES = 4;
   localparam int READY_CYCLES = 8;
+  localparam int WINDOW_ENTRIES = 192;
 
   // clocks and resets
   logic core_clk = 1'b0;
@@ -194,6 +195,15 @@ module reset_tb;
       end
       zero("apb_prdata", apb_prdata, "outside a read access");
       zero("scan_out", scan_out, "in functional operation");
+
+`ifdef RESET_TB_WINDOW
+      // every window entry is free and known once the core is out of reset
+      if (core_rst_n && core_high_edges >= READY_CYCLES)
+        for (int entry = 0; entry < WINDOW_ENTRIES; entry++)
+          if (dut.u_window.entry_free[entry] !== 1'b1)
+            fail("window entry not free", $sformatf("window entry %0d free flag %b after core reset", entry,
+                 dut.u_window.entry_free[entry]));
+`endif
     end
 
     // values during a core reset, from its second edge
