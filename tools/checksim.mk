@@ -52,7 +52,7 @@ scan-sim: $(SCAN_CHAIN_INCLUDE) $(CHECKSIM_DIR)/cells/flavours.done tb/scan_shif
 	echo "scan-sim: $${summary:-no result, see $$log}"; \
 	exit $$status
 
-reset_sim_sources_rtl = $(RTL_SOURCES) $(CHECKSIM_MACROS) $(addprefix -v ,$(CHECKSIM_KIT_CELLS))
+reset_sim_sources_rtl = +define+RESET_TB_WINDOW $(RTL_SOURCES) $(CHECKSIM_MACROS) $(addprefix -v ,$(CHECKSIM_KIT_CELLS))
 reset_sim_sources_netlist = -nospecify $(ROUTED_NETLIST) $(CHECKSIM_MACROS) $(addprefix -v ,$(CHECKSIM_KIT_CELLS) $(CHECKSIM_FLAVOUR_CELLS))
 
 reset-sim: tb/reset_tb.sv $(if $(filter netlist,$(RESET_SIM_RUNS)),$(ROUTED_NETLIST) $(CHECKSIM_DIR)/cells/flavours.done)
