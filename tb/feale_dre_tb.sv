@@ -1487,7 +1487,7 @@ module feale_dre_tb;
                      out_data, out_last, out_tag, out_ppa, out_lba, out_guard));
     if (!map_req_valid && (map_req_write || map_req_tag != 0 || map_req_lba != 0 || map_req_entry != 0))
       fail("map_req payload not zero with map_req_valid low");
-    if (scan_out != 0) fail("scan_out not zero in functional mode");
+    if (!scan_mode && scan_out != 0) fail("scan_out not zero in functional mode");
     if ($isunknown({in_ready, rd_valid, out_valid, pg_ready, map_req_valid}))
       fail($sformatf("unknown value on a core control output: in_ready %b rd_valid %b out_valid %b pg_ready %b map_req_valid %b",
                      in_ready, rd_valid, out_valid, pg_ready, map_req_valid));
