@@ -16,7 +16,7 @@ include $(wildcard tools/*.mk)
 
 export TOP WINDOW_DEPTH THREADS TECH_DIR BUILD_DIR SDC_HELPER_DIR PNR_HOOKS
 
-.PHONY: all tech synth floorplan pdn scan place cts global_route route gds views clock-report picture-route ci-flow picture check-floorplan grid-share model early function-checks ci check-async-resets clean-flow FORCE
+.PHONY: all tech synth floorplan pdn scan place cts global_route route gds views clock-report picture-route ci-flow route-checks vt-share signoff picture check-floorplan grid-share model early function-checks ci check-async-resets clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -169,6 +169,12 @@ check-async-resets: $(BUILD_DIR)/place/place.odb
 	    > $(BUILD_DIR)/place/async_resets.log 2>&1 || { grep -E '^(FAIL|check)' $(BUILD_DIR)/place/async_resets.log; exit 1; }
 	@grep -E '^check_async_resets' $(BUILD_DIR)/place/async_resets.log
 
+# threshold flavours of the routed logic cells, SLVT against the specification's limit
+vt-share: $(BUILD_DIR)/route/route.odb
+	VT_DEF=$(BUILD_DIR)/route/$(TOP).def tclsh scripts/check_vt_share.tcl > $(BUILD_DIR)/route/vt_share.log \
+	    || { cat $(BUILD_DIR)/route/vt_share.log; exit 1; }
+	@cat $(BUILD_DIR)/route/vt_share.log
+
 grid-share: $(BUILD_DIR)/pdn/pdn.odb
 	GRID_DEF=$(BUILD_DIR)/pdn/$(TOP).def openroad -no_init -no_splash -exit scripts/grid_share.tcl \
 	    > $(BUILD_DIR)/pdn/grid_share.log 2>&1 || { grep -vE '^\[' $(BUILD_DIR)/pdn/grid_share.log; exit 1; }
@@ -185,11 +191,18 @@ picture-route: $(BUILD_DIR)/route/route.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(BUILD_DIR)/route/picture.log 2>&1
 	@ls -l $(RUNS_DIR)/routed.png
 
-# full-size flow through placement, as CI runs it: the DEF feeds the early sign-off, the netlist the equivalence check
+# full-size flow through detailed routing and the GDS, as CI runs it, with the floorplan, grid, reset and threshold checks
 ci-flow:
-	$(MAKE) THREADS=8 place
-	$(MAKE) THREADS=8 check-floorplan grid-share check-async-resets
-	@ls -l $(BUILD_DIR)/place/$(TOP).def $(BUILD_DIR)/place/$(TOP).v
+	$(MAKE) THREADS=8 gds
+	$(MAKE) THREADS=8 check-floorplan grid-share check-async-resets vt-share
+	@ls -l $(BUILD_DIR)/place/$(TOP).def $(BUILD_DIR)/route/$(TOP).def $(BUILD_DIR)/route/$(TOP).v $(GDS)
+
+# sign-off groups that judge the routed layout without the decks: router markers, opens and shorts,
+# macros, supplies, slack in both modes at both corners, slews and loads, unconstrained endpoints,
+# constraints that match nothing, and exceptions
+ROUTE_CHECKS ?= routing,macros,grid,slack,electrical,clocks,constrained,sdc,exceptions
+route-checks: $(GDS)
+	signoff run signoff/$(TOP).toml --only $(ROUTE_CHECKS) -j 8 --out $(BUILD_DIR)/signoff/route
 
 model:
 	$(MAKE) -C protocol
@@ -208,9 +221,20 @@ ci:
 	signoff lock
 	$(MAKE) function-checks
 	$(MAKE) ci-flow
+	$(MAKE) route-checks
 	$(MAKE) early
-	$(MAKE) eqcheck
-	@echo "ci: 5 passed, 0 failed"
+	$(MAKE) EQCHECK_NETLIST=$(BUILD_DIR)/route/$(TOP).v eqcheck
+	$(MAKE) scan-sim reset-sim
+	@echo "ci: every step passed"
+
+# every result from the committed files: the flow to the GDS and the hand-off views, the own checks,
+# the simulations of the scan chains and of the reset, then the whole sign-off run
+# (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+signoff:
+	$(MAKE) THREADS=8 gds views
+	$(MAKE) THREADS=8 check-floorplan grid-share check-async-resets vt-share clock-report
+	$(MAKE) scan-sim reset-sim
+	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(TOP)
 
 clean-flow:
 	rm -rf $(TECH_DIR) $(TECH_DIR).inputs $(addprefix $(BUILD_DIR)/,synth floorplan pdn scan place)

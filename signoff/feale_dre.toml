@@ -1,10 +1,14 @@
 include = "signoff/feale_dre.limits.toml"
 design = "design.json"
 
+# build folder of the flow; -D build=FOLDER judges another build
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/feale_dre.v"
-def = "build/route/feale_dre.def"
-gds = "build/gds/feale_dre.gds"
+synth = "$build/synth/feale_dre.v"
+def = "$build/route/feale_dre.def"
+gds = "$build/gds/feale_dre.gds"
 
 # seven-layer technology, derived from the kit at build time
 [platform]
