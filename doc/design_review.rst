@@ -122,7 +122,9 @@ First review
      - serious
      - The clock-gate wrapper holds its enable on during the core reset, and
        the minimum reset length counts it.
-     - four-state reset simulation, ``test=core_reset`` followed by a full
+     - ``make reset-sim`` (four-state, on the RTL and the routed netlist:
+       no control output unknown, and on the RTL every window entry free
+       and known, after each reset), ``test=core_reset`` followed by a full
        run at full window depth
 
 Second review

@@ -193,13 +193,33 @@ Scan and test modes
      - chain outputs
 
 The block is timed in two modes. In ``func`` the chip holds ``scan_mode``,
-``scan_en`` and ``scan_in`` at 0, and ``scan_out`` carries no function. In
+``scan_en`` and ``scan_in`` at 0, and ``scan_out`` is 0, because each chain
+reaches its port through an AND gate with ``scan_mode``. In
 ``shift`` both ``scan_mode`` and ``scan_en`` are 1 and both clocks run at
 10 ns. Capture (``scan_mode`` 1, ``scan_en`` 0) has no timed mode of its own.
 Because the chip enables are held low in test mode, the SRAM macros are not
 exercised by scan, and the block has no memory test of its own.
-**Placeholder:** the chain lengths are entered from the first scan stitch of
-the routed block.
+The chains are stitched by location after placement. Every scan flip-flop
+has only an inverted output, so a chain of odd length inverts its stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+   * - 0, 2, 4, 6, 8, 10, 12
+     - ``core_clk``
+     - 1,391
+   * - 1, 3, 5, 7, 9, 11, 13, 14
+     - ``core_clk``
+     - 1,392
+   * - 15
+     - ``apb_clk``
+     - 1,231
+
+A shift therefore needs 1,392 cycles to load or unload every chain. The
+flow writes the order of each chain to ``build/place/scan_chains.txt``.
 
 Port timing
 -----------

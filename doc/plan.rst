@@ -719,6 +719,31 @@ needs (21,790 + 9,000) / 0.58 = 53,090 um². At 1.6:1 this is a core of about
 outline is fixed at RTL freeze from the first-synthesis area. Coordinates
 below are from the south-west corner of the core.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 262c09c, and the outline below is fixed with it.
+It was set from the synthesized area at ``WINDOW_DEPTH`` 192 (82,479 cells,
+12,805 um² of cells and 21,790 um² of macros) at 58% starting utilization,
+with the core height a whole number of 2.16 um macro grid steps. From the
+freeze on, an RTL change needs a reason from a report, a review finding or a
+failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Size
+   * - die
+     - 315.36 × 198.72 um (1.587:1)
+   * - core
+     - 311.04 × 194.40 um, 2.16 um margin on every side
+   * - starting utilization
+     - 57.69% (cells, taps and macros over the core)
+
+The die is 0.8% short of 1.6:1, because the core height steps in 2.16 um and
+the width then follows from the core area. The floorplan check allows 1%.
+
 Bank row
 ~~~~~~~~
 
