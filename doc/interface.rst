@@ -342,7 +342,8 @@ in the shift mode only and must be held at 0 in functional operation
      - in
      - shift
      - test mode: SRAM chip enables low, reset synchronizers bypassed,
-       clock gates on
+       clock gates on. A memory write made in test mode is lost, and what
+       a read returns is unspecified
    * - ``scan_in``
      - 16
      - in
@@ -451,6 +452,8 @@ A sector arrives as exactly 256 contiguous beats with ``in_last`` on beat 255.
 sampled with ``in_last``. A sector whose ``in_last`` is on any other beat, a
 primary for an entry with no read outstanding and a member for an accumulator
 with no rebuild are peer errors, and the behaviour is then unspecified.
+Sectors may return in any order relative to the order of their reads on
+``rd_``, primaries and members mixed, because each carries its own tag.
 
 A primary is clean when ``in_fail`` is 0 and the CRC of its payload equals
 ``in_guard``. Only then is its ``in_lba`` used. Any other primary is rebuilt,
@@ -723,7 +726,9 @@ An abort (``CTRL.ABORT`` or ``apb_rst_n`` alone) drains the engine:
 * an aborted rebuild issues no more member reads and ends when as many members
   have arrived as were accepted on ``rd_``.
 
-The drain ends when every entry is free and the datapath is idle. It sets
+The drain ends when every entry is free and the datapath is idle, so it
+waits for the sector of every read already accepted on ``rd_`` and for the
+program report of every sector started on ``out_``. It sets
 ``STATUS.ABORTED`` and the engine is idle. A start is accepted only after
 that. A sector whose outcome was decided before the abort took effect (write
 accepted, superseded or unrecoverable) still logs its record during the drain.
