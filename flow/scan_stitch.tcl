@@ -98,9 +98,11 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 }
 close $chain_file
 
-# The RTL ties scan_out low; the tie cell goes, and a gate from the last flop drives the port.
-# The gate passes the chain only in test mode, so that scan_out stays 0 in functional operation.
+# The RTL ties scan_out low; the tie cell goes, and a gate and a port buffer from the last flop
+# drive the port. The gate passes the chain only in test mode, so that scan_out stays 0 in
+# functional operation.
 set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set test_mode_net [port_net scan_mode]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set flops [lindex $chains $chain]
@@ -128,11 +130,17 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
         }
     }
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $test_mode_net
-    [$gate findITerm Y] connect $out_net
+    [$gate findITerm Y] connect $gated_net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $out_net
     lassign [lrange [lindex $flops end] 1 2] x y
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
+    foreach inst [list $gate $buffer] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
     puts "scan_stitch: chain $chain, [llength $flops] flops"
 }
