@@ -106,7 +106,8 @@ First review
        pair at least every 28 um over the row, the bank select built as a
        chain along the row.
      - grid track share script per layer and region, global-route
-       congestion on M6 over the row, static drop in sign-off
+       congestion on M6 over the row, static drop in sign-off (2.39% in
+       the whole sign-off run 3)
    * - R10
      - The 8-cycle latency rests on shared stages that the plan did not
        state, and a skid register loaded before the CRC result collides with

@@ -66,3 +66,19 @@ estimates.
      - none (91 edges over the derated capacity)
      - 0
      - 37,801 with macros
+   * - `Whole sign-off, run 1 <whole_signoff.rst>`_
+     - routed, whole sign-off (FAIL: gate-level bench, power, drop, DRC)
+     - +12.6 (sign-off)
+     - 0.0
+     - +8.0 (sign-off)
+     - none
+     - 0 router, 2 deck (V0.M1.AUX.3)
+     - 15,725 without macros
+   * - `Whole sign-off, run 3 <whole_signoff.rst>`_
+     - routed, whole sign-off (OPEN: mutants only)
+     - +19.3 (sign-off)
+     - 0.0
+     - +4.8 (sign-off)
+     - none
+     - 0 router, 0 deck
+     - 15,675 without macros
