@@ -169,5 +169,10 @@ and the routed netlist. The clock report per corner:
 Open after this run: the mutant draw (23 of 30 caught, 26 needed), whose
 seven survivors change nothing at the ports, and the page-buffer sizing,
 which leaves five banks without traffic. Hold at the fast corner has 4.8 ps
-left, which a top level must not take from. The DRC deck saw a fifth of the
-die, drawn at random.
+left, which a top level must not take from.
+
+The DRC deck sees 128 of the die's 640 windows of 10 um in each run, drawn at
+random. Three more draws on the same GDS (``signoff run ... --only drc --seed
+N`` for N = 2, 3 and 4) were clean too, with 53,172, 50,758 and 52,540
+markers in the rules that stock blocks also break, so about three fifths of
+the die has been checked. The rest has not.

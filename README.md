@@ -67,7 +67,8 @@ Open, each in [signoff/pending](signoff/pending):
   sectors at once, so five of its eight banks never take traffic. Changing
   that is an architecture change that needs its own review.
 
-Not judged: the DRC deck runs on a fifth of the die's 10 um windows, and the
+Not judged: the DRC deck runs on a fifth of the die's 10 um windows in a run;
+four draws of the same GDS were clean, about three fifths of the die. The
 SRAMs are black boxes with typical-only timing. Hold at the fast corner has
 4.8 ps left.
 
