@@ -104,3 +104,8 @@ max = 2.0
 [[goal]]
 figure = "bench_max_egress_latency_cycles"
 max = 10
+
+# outline fixed at rtl freeze: die 315.36 x 198.72 um, 1.6:1 to the macro grid, 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 62669
