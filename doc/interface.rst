@@ -451,7 +451,7 @@ A sector arrives as exactly 256 contiguous beats with ``in_last`` on beat 255.
 ``in_fail`` is constant over the sector, and ``in_lba`` and ``in_guard`` are
 sampled with ``in_last``. A sector whose ``in_last`` is on any other beat, a
 primary for an entry with no read outstanding and a member for an accumulator
-with no rebuild are peer errors, and the behaviour is then unspecified.
+with no member read outstanding are peer errors, and the behaviour is then unspecified.
 Sectors may return in any order relative to the order of their reads on
 ``rd_``, primaries and members mixed, because each carries its own tag.
 
@@ -487,6 +487,15 @@ scanner reads on ``rd_``, except that a scanner read whose entry was already
 allocated when the member read became ready goes first. At most one scanner
 read is therefore presented ahead of a waiting member read. Member reads of
 different rebuilds can interleave in any order.
+
+Each member read is answered by exactly one sector. A rebuild counts the
+answers for its accumulator and ends only when all 15 have arrived. The guard
+cannot stand in for the count, because the CRC is linear: the XOR of 14 or 16
+members matches the XOR of their guards as well. While an answer is missing,
+nothing is sent or logged for the entry and its accumulator stays busy, and a
+drain after an abort waits for the answer as for any accepted read. A late
+answer then completes the rebuild as usual. A 16th answer for an accumulator
+is a member with no read outstanding, which is a peer error (see Ingress).
 
 A primary read that has not been accepted is withdrawn by an abort. A stripe
 member read already presented is not: the rebuild has counted it, so it stays

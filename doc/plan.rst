@@ -272,6 +272,35 @@ only when egress is idle and no primary is part-way through ingress, and a
 rebuild reports its end at least 2 cycles before it offers its sector, so that
 the window write lands first.
 
+Page-buffer banks
+~~~~~~~~~~~~~~~~~
+
+A primary takes a page-buffer bank when its beat 0 is accepted. Banks are
+taken in rotation: the first free bank after the one taken last, wrapping from
+bank 7 to bank 0, with bank 0 first after a core reset. A bank is returned in
+the cycle after egress sends the sector's beat 255, when egress drops the
+sector in an abort drain, or when the primary's CRC result reports a failure.
+A return and a new allocation can fall in the same cycle, and egress and the
+CRC check can return two banks in one cycle. Returning a bank does not move
+the rotation.
+
+The stall rule bounds the occupancy. A clean primary's beat 255 is accepted
+only when egress will be free 8 cycles later, so when it is accepted at most
+one older sector is still on egress, and the next primary can start in the
+following cycle. At most three banks therefore hold a sector at once: the
+sector finishing on egress, the sector that has just arrived, and the primary
+arriving behind it. A failed primary holds its bank only until its CRC result,
+about five cycles after its beat 255, and a rebuilt sector is sent from its
+accumulator, so neither adds to the three. With ``out_ready`` low the bound
+still holds, because ingress then waits before the arriving primary's beat
+255.
+
+The latency rule leaves the capacity of five of the eight banks unused. The
+requirements fix eight banks, and the rotation puts every bank into service:
+eight consecutive primaries use all eight, so a fault in any bank shows within
+eight sectors of a run. The latency count is the same for every bank (see the
+table above), so the rotation changes no figure at the ports.
+
 CRC engine
 ~~~~~~~~~~
 
