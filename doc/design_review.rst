@@ -236,3 +236,83 @@ Commit-protocol models
        review case 1).
      - ``make model-broken`` (variants check, window and register),
        ``test=races`` scenarios S1 and S2
+
+Page-buffer rotation
+--------------------
+
+The change that takes page-buffer banks in rotation, and the rule that a
+rebuild counts its member answers, were reviewed against the requirements and
+the changed specification alone. The review worked through bank occupancy
+under back-pressure, west and east bank transitions, banks returned in one
+cycle, aborts and resets in mid-sector, and wrong member counts. The bound of
+three banks, the 8-cycle count across west and east banks, the rotation's
+choice when two banks return in one cycle, and the state after each reset
+held. The cases below did not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A primary with ``in_fail`` set and a matching CRC. The specification
+       returned a bank only on a CRC failure and gated beat 0 on the CRC
+       match alone, so the bank would never return and eight such primaries
+       would stop ingress.
+     - serious
+     - One ingress result, clean when ``in_fail`` is 0 and the CRC matches,
+       gates beat 0 and returns the bank when it is not clean. The design
+       already used it; the specification now says so.
+     - ``test=mixed`` (nine or more decode-failed primaries with matching
+       guards in one run: one sector per tag, run end)
+   * - A2
+     - A stripe of 14 or 16 members. The specification both promised an
+       unrecoverable record through a guard mismatch and said the rebuild
+       ends only after 15 answers, while the linear CRC matches for any count
+       and 14 answers never make 15.
+     - serious
+     - A rebuild ends when every member read it issued is answered. A stripe
+       with other than 15 members is logged unrecoverable by its count, and
+       nothing is sent. An answer beyond the reads issued is a peer error.
+     - ``test=stripe`` (14 and 16 members: reads per failed primary,
+       unrecoverable record, nothing sent, normal run end; a withheld answer
+       holds the rebuild until it arrives)
+   * - A3
+     - A rebuilt sector waiting while a clean primary's beat 255 is accepted
+       with egress idle. Read literally, the start rule let the rebuilt sector
+       take egress in the next cycle and delay the clean sector by 256.
+     - minor
+     - A rebuilt sector starts only when egress is idle with no clean sector
+       staged and no primary lies between its first beat and its ingress
+       result. This is what the design does.
+     - ``test=stalls``, ``test=mixed``, ``FIGURE egress_latency_cycles``
+   * - A4
+     - Primaries arriving in an abort drain with ``out_ready`` low. The
+       specification did not say whether the stall rule holds in a drain or
+       when a dropped sector returns its bank.
+     - minor
+     - In a drain the stall rule still applies and egress drops each clean
+       arrival at its ingress result, which returns its bank, so the bound of
+       three holds.
+     - ``test=abort`` (``out_ready`` low across the abort while more than
+       eight primaries arrive, drain end)
+   * - A5
+     - ``in_ready`` low while no bank is free can never happen under the
+       bound, and the egress restart time after a stall is not given, so the
+       exact cycle in which beat 255 is taken cannot be predicted.
+     - clarification
+     - The specification states that the no-free-bank case does not arise
+       in operation. The restart time stays unspecified; the bench checks the
+       8-cycle count after every stall instead of ``in_ready`` cycle by cycle.
+     - ``test=stalls``, ``FIGURE egress_latency_cycles``
+   * - A6
+     - Alternating clean and failed primaries use only the even banks for
+       sectors that are sent, so the claim that a bank fault shows within
+       eight sectors was too broad.
+     - clarification
+     - The claim now counts eight consecutive clean sectors.
+     - ``test=workload`` (every bank takes a sector)

@@ -381,8 +381,12 @@ bits 31:11, sector within the block in bits 10:0.
      - ``{spare_block[28:0], offset[10:0]}``, offsets 0 to 2047 in order
 
 Firmware must program exactly 15 stripe dies that differ from the retiring
-die. With any other number, one read is still issued for each such ``k``, and
-the rebuilt guard will not match, so the sector is logged as unrecoverable.
+die. With any other number, one read is still issued for each such ``k`` and
+every answer is awaited, and the sector is then logged as unrecoverable and
+nothing is sent. The rebuilt guard cannot show a wrong member count, because
+the CRC is linear: the XOR of 14 or 16 members matches the XOR of their guards
+as well. The engine therefore counts the members. Duplicate stripe dies are a
+firmware error that the engine does not detect.
 
 .. list-table::
    :header-rows: 1
@@ -489,13 +493,13 @@ read is therefore presented ahead of a waiting member read. Member reads of
 different rebuilds can interleave in any order.
 
 Each member read is answered by exactly one sector. A rebuild counts the
-answers for its accumulator and ends only when all 15 have arrived. The guard
-cannot stand in for the count, because the CRC is linear: the XOR of 14 or 16
-members matches the XOR of their guards as well. While an answer is missing,
-nothing is sent or logged for the entry and its accumulator stays busy, and a
-drain after an abort waits for the answer as for any accepted read. A late
-answer then completes the rebuild as usual. A 16th answer for an accumulator
-is a member with no read outstanding, which is a peer error (see Ingress).
+member reads it issues and the answers for its accumulator, and ends when
+every issued read has been answered. While an answer is missing, nothing is
+sent or logged for the entry and its accumulator stays busy, and a drain after
+an abort waits for the answer as for any accepted read. A late answer then
+completes the rebuild as usual. An answer beyond the reads issued is a peer
+error (see Ingress), and the engine cannot tell it from an answer for a later
+rebuild in the same accumulator.
 
 A primary read that has not been accepted is withdrawn by an abort. A stripe
 member read already presented is not: the rebuild has counted it, so it stays
@@ -518,8 +522,8 @@ each later sector the next offset, and after offset 2047 the next block popped
 from the spare FIFO at offset 0.
 
 Clean sectors leave in the order of their last ingress beat. A rebuilt sector
-starts only when egress is idle and no primary lies between its first accepted
-beat and its first egress beat. Rebuilt sectors leave in the order their
+starts only when egress is idle with no clean sector staged, and no primary
+lies between its first accepted beat and its ingress result. Rebuilt sectors leave in the order their
 rebuilds end. Apart from these rules the order on ``out_`` is free, and the
 testbench matches sectors by ``out_tag``.
 
@@ -724,7 +728,8 @@ An abort (``CTRL.ABORT`` or ``apb_rst_n`` alone) drains the engine:
 * no new read is issued, a primary read not yet accepted on ``rd_`` is
   withdrawn and its entry freed at once, and a member read already presented
   stays until accepted,
-* sectors that arrive on ``in_`` are accepted and dropped,
+* sectors that arrive on ``in_`` are accepted and dropped, under the same
+  ``in_ready`` rules as in a run,
 * staged sectors that have not started on ``out_`` are dropped,
 * a sector that has started on ``out_`` completes, its program report is
   accepted, and the entry is freed without a map update,

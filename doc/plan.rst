@@ -198,7 +198,8 @@ ingress beat was accepted, against a limit of 10. The count uses shared
 stages: the ``in_`` port register is the west end of the write bus, the bank
 is first read in the cycle after its last write, and the ``out_`` port
 register is the last stage of the bank select. There is no skid register.
-Beat 0's ``out_valid`` is gated by the CRC match.
+Beat 0's ``out_valid`` is gated by the ingress result, which is clean when
+``in_fail`` is 0 and the CRC matches the guard.
 
 In the table, a register loaded at the end of cycle ``k`` drives its output in
 cycle ``k+1``. Cycle 0 is the cycle in which beat 255 is accepted. The west
@@ -268,7 +269,8 @@ leaves the middle register, and the count is the same for every bank.
 Under back-pressure the count is kept by the ingress stall rule. Before beat
 255 of a primary is accepted, ``in_ready`` is held low until egress, with no
 further stall, will be free 8 cycles later. A rebuilt sector starts egress
-only when egress is idle and no primary is part-way through ingress, and a
+only when egress is idle and no primary lies between its first accepted beat
+and its ingress result, and a
 rebuild reports its end at least 2 cycles before it offers its sector, so that
 the window write lands first.
 
@@ -279,7 +281,8 @@ A primary takes a page-buffer bank when its beat 0 is accepted. Banks are
 taken in rotation: the first free bank after the one taken last, wrapping from
 bank 7 to bank 0, with bank 0 first after a core reset. A bank is returned in
 the cycle after egress sends the sector's beat 255, when egress drops the
-sector in an abort drain, or when the primary's CRC result reports a failure.
+sector in an abort drain, or when the primary's ingress result is not clean
+(``in_fail`` set or a CRC mismatch).
 A return and a new allocation can fall in the same cycle, and egress and the
 CRC check can return two banks in one cycle. Returning a bank does not move
 the rotation.
@@ -289,16 +292,21 @@ only when egress will be free 8 cycles later, so when it is accepted at most
 one older sector is still on egress, and the next primary can start in the
 following cycle. At most three banks therefore hold a sector at once: the
 sector finishing on egress, the sector that has just arrived, and the primary
-arriving behind it. A failed primary holds its bank only until its CRC result,
-about five cycles after its beat 255, and a rebuilt sector is sent from its
-accumulator, so neither adds to the three. With ``out_ready`` low the bound
-still holds, because ingress then waits before the arriving primary's beat
-255.
+arriving behind it. A failed primary holds its bank only until its ingress
+result, about five cycles after its beat 255, and a rebuilt sector is sent
+from its accumulator, so neither adds to the three. With ``out_ready`` low the
+bound still holds, because ingress then waits before the arriving primary's
+beat 255. In an abort drain the stall rule still applies and egress drops each
+clean arrival at its ingress result, which returns its bank, so the bound
+holds there too. A primary therefore always finds a free bank, and the
+interface's clause for ``in_ready`` low while no bank is free never applies in
+operation.
 
 The latency rule leaves the capacity of five of the eight banks unused. The
 requirements fix eight banks, and the rotation puts every bank into service:
-eight consecutive primaries use all eight, so a fault in any bank shows within
-eight sectors of a run. The latency count is the same for every bank (see the
+eight consecutive clean primaries use all eight and send each one out, so a
+fault in any bank shows within eight clean sectors of a run. A failed
+primary's bank is written and never read. The latency count is the same for every bank (see the
 table above), so the rotation changes no figure at the ports.
 
 CRC engine
