@@ -52,6 +52,7 @@ reg sector_fail_q;
 reg [7:0] sector_tag_q;
 reg [2:0] sector_bank_q;
 reg [7:0] bank_free_q;
+reg [2:0] last_bank_q;
 reg member_seen1_q;
 reg member_seen2_q;
 
@@ -103,13 +104,15 @@ assign fail_now = first ? in_fail : sector_fail_q;
 assign tag_now = first ? in_tag[7:0] : sector_tag_q;
 assign bank_now = first ? free_bank : sector_bank_q;
 
-// lowest free page-buffer bank
+// first free page-buffer bank after the one taken last
 integer i;
+reg [2:0] candidate;
 always @(*) begin
     free_bank = 3'd0;
-    for (i = 7; i >= 0; i = i - 1) begin
-        if (bank_free_q[i]) begin
-            free_bank = i[2:0];
+    for (i = 8; i >= 1; i = i - 1) begin
+        candidate = last_bank_q + i[2:0];
+        if (bank_free_q[candidate]) begin
+            free_bank = candidate;
         end
     end
 end
@@ -172,8 +175,12 @@ assign fail_free_mask = (ing_done_valid & ~ing_done_ok) ? (8'd1 << pri_end_bank)
 always @(posedge clk) begin
     if (core_rst) begin
         bank_free_q <= 8'hFF;
+        last_bank_q <= 3'd7;
     end else begin
         bank_free_q <= (bank_free_q & ~alloc_mask) | egress_free_mask | fail_free_mask;
+        if (accept & first & ~in_tag[8]) begin
+            last_bank_q <= free_bank;
+        end
     end
 end
 
