@@ -759,12 +759,25 @@ below are from the south-west corner of the core.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 262c09c, and the outline below is fixed with it.
-It was set from the synthesized area at ``WINDOW_DEPTH`` 192 (82,479 cells,
-12,805 um² of cells and 21,790 um² of macros) at 58% starting utilization,
-with the core height a whole number of 2.16 um macro grid steps. From the
-freeze on, an RTL change needs a reason from a report, a review finding or a
-failing test.
+The RTL was first frozen at commit 262c09c, and the outline below was fixed
+with it. It is frozen again at commit 11d8540, whose one change takes the
+page-buffer banks in rotation (see Page-buffer banks) because the stall rule
+left five banks without traffic. The change was reviewed first (Feale-DRE
+design review, section Page-buffer rotation). The outline did not move. From
+the freeze on, an RTL change needs a reason from a report, a review finding or
+a failing test.
+
+The outline was set from the first-synthesis area at ``WINDOW_DEPTH`` 192
+(82,479 cells, 12,805 um² of cells, 21,790 um² of macros and about 290 um² of
+taps and end caps) at 58% starting utilization, so the core needed
+34,885 / 0.58 = 60,147 um². At 1.6:1 with a 2.16 um margin on every side,
+that is a die about 198.3 um high. The core height is rounded to a whole
+number of 2.16 um macro grid steps (90 steps, 194.40 um), so that the macros
+flush with its north edge stand on the grid. The width would then restore the
+core area, but it is held within 0.8% of 1.6:1 and rounded down to whole
+0.054 um sites: 5,760 sites, 311.04 um. The die and core boxes are fixed
+numbers in the flow's settings, and the floorplan check holds every
+floorplanned and placed design to them.
 
 .. list-table::
    :header-rows: 1
@@ -772,14 +785,14 @@ failing test.
    * - Outline
      - Size
    * - die
-     - 315.36 × 198.72 um (1.587:1)
+     - 315.36 × 198.72 um (1.587:1), 62,669 um²
    * - core
      - 311.04 × 194.40 um, 2.16 um margin on every side
    * - starting utilization
-     - 57.69% (cells, taps and macros over the core)
+     - 57.69% at the first freeze (cells, taps and macros over the core)
 
-The die is 0.8% short of 1.6:1, because the core height steps in 2.16 um and
-the width then follows from the core area. The floorplan check allows 1%.
+The die is 0.8% short of 1.6:1 for the reasons above, and the floorplan check
+allows 1%.
 
 Bank row
 ~~~~~~~~

@@ -58,7 +58,17 @@ dict for {role count_master} $expected {
     }
 }
 
-# outline from the synthesized area
+# outline fixed at RTL freeze
+lassign $die_box die_x0 die_y0 die_x1 die_y1
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
+initialize_floorplan -site asap7sc7p5t -die_area $die_box -core_area $core_box
+source $tech_dir/openRoad/make_tracks.tcl
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -69,41 +79,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + [master_area $master]}]
     }
 }
-set tap_area [master_area [[ord::get_db] findMaster $tap_master]]
-
-# The taps depend on the core, so the core is sized twice: once without them and once with
-# one tap per tap distance and two end caps in every row.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-    set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-    set core_width [expr {$core_height * $aspect_ratio}]
-    set rows [expr {$core_height / $row_height}]
-    set taps [expr {$rows * (ceil($core_width / $tap_distance) + 2 + 4)}]
-    set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $core_utilization}]
-}
-
-# The die keeps 1.6:1, the core sits inside it with an equal margin on every side.
-set side_sum [expr {$core_margin * (1 + $aspect_ratio)}]
-set die_height [expr {($side_sum + sqrt($side_sum * $side_sum \
-    - $aspect_ratio * (4 * $core_margin * $core_margin - $core_area))) / $aspect_ratio}]
-# The core is a whole number of macro grid steps high, so that the macros flush with its north
-# edge stand on the grid too. The width then restores the core area, within 0.8% of the aspect ratio.
-set grid_rows [expr {round($macro_grid / $row_height)}]
-set rows [expr {$grid_rows * round(($die_height - 2 * $core_margin) / $row_height / $grid_rows)}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set die_width [expr {$core_area / $core_height + 2 * $core_margin}]
-set die_width [expr {min(max($die_width, 0.992 * $aspect_ratio * $die_height), 1.008 * $aspect_ratio * $die_height)}]
-set sites [expr {int(($die_width - 2 * $core_margin) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_width [expr {round($die_width * 1000) / 1000.0}]
-set die_height [expr {round($die_height * 1000) / 1000.0}]
-
-initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
-source $tech_dir/openRoad/make_tracks.tcl
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, macros %.1f um2" \
     $die_width $die_height $core_width $core_height $cell_area $macro_area]
 

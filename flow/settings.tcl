@@ -38,6 +38,9 @@ set slow_libs [corner_libraries SS]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 # floorplan
+# The outline is fixed at RTL freeze (die and core boxes in um); the specification derives it.
+set die_box {0 0 315.36 198.72}
+set core_box {2.16 2.16 313.20 196.56}
 set core_utilization 0.58
 set aspect_ratio 1.6
 set core_margin 2.16

@@ -47,6 +47,16 @@ set core_x1 [$core xMax]
 set core_y1 [$core yMax]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
+set die_now [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_now [list [um $core_x0] [um $core_y0] [um $core_x1] [um $core_y1]]
+set outline_held 1
+foreach now [concat $die_now $core_now] fixed [concat $die_box $core_box] {
+    if {abs($now - $fixed) > 0.0005} {
+        set outline_held 0
+    }
+}
+check {$outline_held} [format "die {%s} and core {%s} um as fixed at RTL freeze (settings: die {%s}, core {%s})" \
+    [join [lmap value $die_now {format %.3f $value}]] [join [lmap value $core_now {format %.3f $value}]] $die_box $core_box]
 set ratio [expr {$die_width / $die_height}]
 check {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio} \
     [format "outline %.2f x %.2f um, %.3f:1 with the long side east-west (target %.1f:1)" $die_width $die_height $ratio $aspect_ratio]
@@ -71,8 +81,8 @@ if {$placed} {
     check {$utilization <= $core_utilization + 0.12} \
         [format "placed utilization %.1f%% (starting %.0f%%, at most 12 points of growth)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 } else {
-    check {abs($utilization - $core_utilization) <= 0.005} \
-        [format "starting utilization %.2f%% (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+    check {$utilization <= $core_utilization + 0.02} \
+        [format "starting utilization %.2f%% (outline sized for %.0f%%, at most 2 points over)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 }
 
 # macros: count, orientation, grid and halos on pin edges only
