@@ -1,4 +1,4 @@
-EQCHECK_NETLIST ?= $(or $(BUILD_DIR),build)/place/feale_dre.v
+EQUIVALENCE_NETLIST ?= $(or $(BUILD_DIR),build)/place/feale_dre.v
 EQCHECK_STAGES ?= $(or $(BUILD_DIR),build)/synth/stages
 EQCHECK_WALL_S ?= 1800
 EQCHECK_THREADS ?= 4
@@ -12,8 +12,8 @@ eqcheck_libs = $(foreach family,AO INVBUF OA SEQ SIMPLE,$(wildcard $(foreach vt,
 # so it runs in the real folder with everything it reads copied into in/
 eqcheck_dir = $(or $(realpath build),$(error build/ is missing))/eqcheck
 
-.PHONY: eqcheck
-eqcheck: $(EQCHECK_NETLIST) $(eqcheck_rtl)
+.PHONY: equivalence
+equivalence: $(EQUIVALENCE_NETLIST) $(eqcheck_rtl)
 	rm -rf $(eqcheck_dir)
 	mkdir -p $(eqcheck_dir)/in/lib
 
@@ -32,7 +32,7 @@ eqcheck: $(EQCHECK_NETLIST) $(eqcheck_rtl)
 
 # netlist copy with scan_out turned into an inner wire
 	perl -0pe 's{(module\s+feale_dre\s*\()([^;]*?)(\)\s*;)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); $$ports =~ s/\s*,\s*scan_out\b//; $$ports =~ s/\bscan_out\s*,\s*//; "$$head$$ports$$tail"}e; s{\boutput(\s*\[\d+:\d+\])?\s+scan_out\s*;}{wire$$1 scan_out;}' \
-	    $(EQCHECK_NETLIST) > $(eqcheck_dir)/in/netlist.v
+	    $(EQUIVALENCE_NETLIST) > $(eqcheck_dir)/in/netlist.v
 	! grep -q '^\s*output.*\bscan_out\b' $(eqcheck_dir)/in/netlist.v
 
 # synthesis stages guide the search when the synthesis run kept them
