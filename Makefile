@@ -198,9 +198,10 @@ ci-flow:
 	@ls -l $(BUILD_DIR)/place/$(TOP).def $(BUILD_DIR)/route/$(TOP).def $(BUILD_DIR)/route/$(TOP).v $(GDS)
 
 # sign-off groups that judge the routed layout without the decks: router markers, opens and shorts,
-# macros, supplies, slack in both modes at both corners, slews and loads, unconstrained endpoints,
-# constraints that match nothing, and exceptions
-ROUTE_CHECKS ?= routing,macros,grid,slack,electrical,clocks,constrained,sdc,exceptions
+# macros, supplies, slack in both modes at both corners, slews and loads, and the clocks.
+# Unconstrained endpoints, constraints that match nothing and exceptions are judged by the
+# early run on the placed design.
+ROUTE_CHECKS ?= routing,macros,grid,slack,electrical,clocks
 route-checks: $(GDS)
 	signoff run signoff/$(TOP).toml --only $(ROUTE_CHECKS) -j 8 --out $(BUILD_DIR)/signoff/route
 
@@ -223,7 +224,7 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) route-checks
 	$(MAKE) early
-	$(MAKE) EQCHECK_NETLIST=$(BUILD_DIR)/route/$(TOP).v eqcheck
+	$(MAKE) EQUIVALENCE_NETLIST=$(BUILD_DIR)/route/$(TOP).v equivalence
 	$(MAKE) scan-sim reset-sim
 	@echo "ci: every step passed"
 
