@@ -148,8 +148,7 @@ Equivalence
 
 The placed netlist, scan chains stitched and tap cells left out, was proved
 equal to the RTL with the scan enable held at 0 (equivalence check:
-EQUIVALENT, 20 s,
-the 20 macros compared at their pins).
+EQUIVALENT, 20 s, the 20 macros compared at their pins).
 
 Not checked
 -----------
