@@ -804,12 +804,28 @@ pins west, and a 6 um channel between them. The channel holds the pair's
 macro input registers, read data registers, merge stage and hold buffers. The
 backs of neighbouring pairs carry no pins and abut with no halo.
 
-Row length: 12 × 16.72 + 6 × 6 = 236.6 um, which leaves 26.7 um at each end.
-The row spans y = 49.0 to 133.0 um, leaving 49 um north and south. Pair ``i``
-(0 to 5) starts at x = 26.68 + 39.44 i um. Pairs 0 and 1 are the accumulators,
-next to ingress. Pairs 2 to 5 are the page buffers. The channel of pair 2
-(x = 122.3 to 128.3 um) is the middle of the row and holds the mid-row write
-register and the middle chain register.
+A pair is 2 × 16.72 + 6.304 = 39.744 um wide, four M5 strap pitches of
+9.936 um, so that a VDD and VSS strap pair lands in every channel. The row is
+6 × 39.744 = 238.464 um long and is centred in the core, which leaves
+36.288 um at each end. It spans y = 56.16 to 140.16 um, on the 2.16 um macro
+grid, leaving 56.16 um south and 54.24 um north. Pair ``i`` (0 to 5) starts
+at x = 36.288 + 39.744 i um. Pairs 0 and 1 are the accumulators, next to
+ingress. Pairs 2 to 5 are the page buffers. The middle of the row
+(x = 155.52 um) is where the backs of pairs 2 and 3 meet, and the channel of
+pair 2 (x = 132.50 to 138.80 um) is the channel nearest to it. It holds the
+mid-row write register and the middle chain register.
+
+The row stays centred although the east end is sparse. The back of the last
+page buffer carries no pins, so the east end holds only the ``out_`` and
+``pg_`` port registers along the edge, part of egress and the spare-address
+crossing, about 17% of its row area at placement against 56% in the west end.
+Shifting the row and the north-east macros 15.12 um east (21.2 um left at the
+east end) gave the window more room in the west end, but lengthened the paths
+from commit to the ``pg_`` pins and from rebuild to the ``rd_`` pins, and cost
+about 6 ps of setup slack and 2.4% of wirelength at global route. The cells
+take about 15,700 um² of the 38,000 um² of rows, so about 40% of the rows stay
+empty wherever the macros stand, and the east end is where empty rows cost
+least.
 
 Other macros and regions
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -821,30 +837,48 @@ Other macros and regions
    * - Region
      - Content
    * - west end and north-west corner
-     - ingress and the CRC beside the ``in_`` pins, spilling into the
-       north-west corner, which has no macros. About 1,600 to 2,100 um² at
-       58%, against 2,240 um² beside the row and the corner above it
+     - the ``in_`` port registers along the edge and the part of the window
+       that does not fit north of the row, about 1,600 um² beside the row
+       (56% of its row area at placement). Ingress and its CRC sit mostly in
+       the accumulator channels and south of them
    * - east end
-     - egress beside the ``out_`` pins
+     - ``out_`` and ``pg_`` port registers along the edge, part of egress
+       and the spare-address crossing. The register file and the control
+       crossings fill its southern part
    * - north, west of centre
      - window and match array under the ``snp_`` pins
    * - north, centre
      - commit under the ``map_`` pins
    * - north-east
-     - map-update queue as a facing pair at x = 225.1 to 264.6, y = 140.0
-       to 182.0, and the descriptor pair at x = 185.7 to 225.1, y = 160.4 to
-       182.0, against the north edge and clear of the east pins
+     - map-update queue as a facing pair at x = 235.01 to 274.75,
+       y = 152.40 to 194.40, and the descriptor pair at x = 195.26 to 235.01,
+       y = 172.80 to 194.40, against the north edge with the queue's east end
+       in line with the bank row, clear of the east pins
    * - south-west
-     - scanner with the four bitmap macros as two facing pairs at x = 20.0 to
-       98.9, y = 0 to 42.0, under the ``rd_`` pins at the south of the west
-       edge, and rebuild control between the scanner and ingress
+     - scanner with the four bitmap macros as two facing pairs under the
+       accumulators at x = 36.29 to 115.78, y = 0 to 42.00, and rebuild
+       control between the scanner and ingress. The corner west of the
+       bitmaps holds only the ``rd_`` pins at the south of the west edge and
+       stays nearly empty
    * - south, centre
      - register file and crossings beside the APB pins
 
 Macros keep R0, MY, MX or R180, are placed by script from their roles and
-have halos on their pin edges only. The 7 um strip between the bitmap macros
-and the bank row is a placement blockage over their width, because rows under
-14 um beside a macro get no tap cells.
+have halos on their pin edges only. Rows under 14 um high between a macro and
+the bank row get no tap cells, so such a strip is a placement blockage over
+the macro pair's width. This applies to the 12.24 um strip under the
+map-update queue (x = 235.01 to 274.75, y = 140.16 to 152.40). The strip
+between the bitmaps and the bank row is 14.16 um high and keeps its rows.
+
+The bitmaps stay under the accumulators although the corner west of them is
+nearly empty. The ``rd_`` outputs are driven from rebuild and scanner
+registers through their arbitration, not from port registers, so nothing
+else needs that corner. With the bitmaps moved 27.6 um west, into the corner,
+the congestion south of the accumulators moved under the page buffers, the
+worst setup and hold slack were unchanged at global route and the wirelength
+grew by 4.9%. Letting the APB pins follow the bitmaps west as well gained
+setup slack but raised the global-route overflow by 60%, the wirelength by
+7.7% and the hold buffers by 12%.
 
 Pins
 ~~~~
@@ -861,26 +895,28 @@ Pins
    * - West
      - ``in_`` 241 (north part), ``rd_`` 51 (south part)
      - 292
-     - 182
-     - 0.62 um, M4 and M6
+     - 194 (``rd_`` y = 0 to 56.2, ``in_`` above)
+     - 0.67 um, M4 and M6
    * - East
      - ``out_`` 279, ``pg_`` 11
      - 290
-     - 182
-     - 0.63 um, M4 and M6
+     - 194
+     - 0.67 um, M4 and M6
    * - North
-     - ``snp_`` 37 over the window, ``map_`` 248 over commit
+     - ``snp_`` 37 over the window (x = 62.2 to 108.9), ``map_`` 248 over
+       commit (x = 108.9 to 193.3)
      - 285
-     - 185 (x = 0 to 185.7)
-     - 0.65 um, M5
+     - 131 (x = 62.2 to 193.3)
+     - 0.46 um, M5
    * - South
      - APB 81, ``irq``, clocks and resets 4, scan 34
      - 120
-     - 290
-     - 2.4 um, M5
+     - 181 (x = 119.8 to 301.0)
+     - 1.5 um, M5
 
-The 987 signal pins fit with at least 13 routing tracks per pin on every
-edge. The north pins stay west of the north-east macros so that the map port
+The 987 signal pins fit with at least 9 routing tracks per pin on every
+edge, the fewest on the north edge (0.46 um on the 0.048 um M5 pitch). The
+north pins stay west of the north-east macros so that the map port
 registers can sit next to them. The supply pins are the M7 straps.
 
 Port budgets
