@@ -33,9 +33,9 @@ bitmaps holds only the pins and tap cells. The west end is filled by the part
 of the window that does not fit north of the row, at the placement density
 target, not beyond it. The worst setup paths (commit to ``map_req_lba`` from
 ``map_req_ready``, the event record, the accumulator CRC and the window's
-snoop register) do not pass through the west end. 56 of the 96 overflowed
-global-route edges lie in the 14.16 um strip between the bitmaps and the
-accumulators.
+snoop register) do not pass through the west end. 56 of the 96 tracks over
+the derated capacity after repair lie in the 14.16 um strip between the
+bitmaps and the accumulators.
 
 Runs
 ----
@@ -79,8 +79,9 @@ Runs
      - 4,669
      - +4.9%
 
-Slack is the flow's own at global route. Overflow counts edges over the
-derated capacity; none of the runs overflowed the true capacity.
+Slack is the flow's own at global route. Overflow counts tracks over the
+derated capacity at the end of the router's first pass and after the repair
+that follows; every run ended with no gcell edge short of tracks.
 
 Result
 ------

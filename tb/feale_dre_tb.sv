@@ -233,6 +233,8 @@ module feale_dre_tb;
   int k_rd_release;
   bit k_rsp_script;
   bit k_member_last_hold;
+  int k_probe_from;
+  int k_serial_from;
   int k_snoop_keep;
   int plan_seq[$];
   int rsp_script[$];
@@ -267,6 +269,8 @@ module feale_dre_tb;
     k_rsp_script = 1'b0;
     k_member_last_hold = 1'b0;
     k_snoop_keep = 0;
+    k_probe_from = NEVER;
+    k_serial_from = NEVER;
     plan_seq.delete();
     rsp_script.delete();
   endtask
@@ -393,6 +397,124 @@ module feale_dre_tb;
   longint fig_rebuild_sum;
   int fig_rebuild_n;
 
+  // page-buffer banks as the rotation hands them out, followed from the ports. A bank is held
+  // surely until pb_maybe_at and free surely from pb_free_at; between the two the model cannot
+  // tell, and an allocation that meets such a bank first loses the bank numbering (pb_sync)
+  int pb_last;
+  bit pb_sync;
+  int pb_sid [8];
+  int pb_maybe_at [8];
+  int pb_free_at [8];
+  int pb_run_taken [8];
+  int pb_bound;
+  int pb_held_max;
+  logic [127:0] pb_data [8][256];
+  bit pb_known [8][256];
+  int s_bank [MAX_SECTORS];
+
+  // test-mode writes: beats probe_lo to probe_hi of every primary from run index k_probe_from
+  // are written with scan_mode high, and egress must show the bank's previous contents there
+  int probe_lo;
+  int probe_hi;
+  bit probe_drive;
+  int probe_scan_from;
+  int probe_scan_to;
+  int probe_count;
+  int probe_banks [8];
+  bit s_probe [MAX_SECTORS];
+  logic [127:0] probe_old [int];
+
+  // page-buffer bank model
+  task automatic pb_reset();
+    pb_last = 7;
+    pb_sync = 1'b1;
+    for (int b = 0; b < 8; b++) begin
+      pb_sid[b] = -1;
+      pb_maybe_at[b] = 0;
+      pb_free_at[b] = 0;
+      for (int i = 0; i < BEATS; i++) pb_known[b][i] = 1'b0;
+    end
+  endtask
+
+  task automatic pb_release(input int sid, input int maybe_at, input int free_at);
+    int b;
+    b = s_bank[sid];
+    if (b < 0 || pb_sid[b] != sid) return;
+    if (maybe_at < pb_maybe_at[b]) pb_maybe_at[b] = maybe_at;
+    pb_free_at[b] = free_at;
+  endtask
+
+  // every bank free at a run end or drain end
+  task automatic pb_all_free();
+    for (int b = 0; b < 8; b++) begin
+      pb_sid[b] = -1;
+      if (pb_maybe_at[b] > cyc) pb_maybe_at[b] = cyc;
+      if (pb_free_at[b] > cyc) pb_free_at[b] = cyc;
+    end
+  endtask
+
+  function automatic int pb_held();
+    int held;
+    held = 0;
+    for (int b = 0; b < 8; b++) if (cyc < pb_maybe_at[b]) held = held + 1;
+    return held;
+  endfunction
+
+  // beat 0 of a primary accepted: the first free bank after the one taken last
+  task automatic pb_take(input int sid);
+    int pick;
+    bit unsure;
+    int b;
+    pick = -1;
+    unsure = 1'b0;
+    for (int i = 1; i <= 8 && pick < 0; i++) begin
+      b = (pb_last + i) % 8;
+      if (pb_free_at[b] <= cyc) pick = b;
+      else if (pb_maybe_at[b] <= cyc && !unsure) begin
+        unsure = 1'b1;
+        pb_sync = 1'b0;
+        pick = b;
+      end
+    end
+    if (pick < 0) begin
+      fail($sformatf("primary %h accepted with all eight page-buffer banks held", s_src[sid]));
+      pick = (pb_last + 1) % 8;
+    end
+    s_bank[sid] = pick;
+    pb_sid[pick] = sid;
+    pb_maybe_at[pick] = NEVER;
+    pb_free_at[pick] = NEVER;
+    pb_last = pick;
+    pb_run_taken[pick] = pb_run_taken[pick] + 1;
+    if (verbose) $display("%0d bank %0d for %h%s", cyc, pick, s_src[sid], pb_sync ? "" : " (numbering lost)");
+
+    // a probe needs the bank's earlier contents around the probed beats
+    s_probe[sid] = 1'b0;
+    if (run_primaries_of(sid) >= k_probe_from) begin
+      if (!pb_sync) fail($sformatf("test-mode probe of %h: page-buffer bank numbering lost", s_src[sid]));
+      for (int i = probe_lo - 1; i <= probe_hi + 1; i++)
+        if (!pb_known[pick][i]) fail($sformatf("test-mode probe of %h: bank %0d beat %0d never written", s_src[sid], pick, i));
+      for (int i = probe_lo - 1; i <= probe_hi + 1; i++) probe_old[sid * BEATS + i] = pb_data[pick][i];
+      s_probe[sid] = 1'b1;
+      probe_count = probe_count + 1;
+      probe_banks[pick] = probe_banks[pick] + 1;
+    end
+  endtask
+
+  function automatic int run_primaries_of(input int sid);
+    return sid - run_first_sid;
+  endfunction
+
+  // a probed beat inside the test-mode window keeps the old contents; the beat at each edge of
+  // the window may go either way
+  function automatic bit probe_lost(input int sid, input int beat);
+    return s_probe[sid] && beat > probe_lo && beat < probe_hi;
+  endfunction
+
+  function automatic bit probe_edge(input int sid, input int beat);
+    return s_probe[sid] && (beat == probe_lo - 1 || beat == probe_lo || beat == probe_hi || beat == probe_hi + 1);
+  endfunction
+
   function automatic bit sector_live(input int sid);
     if (sid < 0) return 1'b0;
     if (s_dropped[sid]) return 1'b0;
@@ -500,6 +622,8 @@ module feale_dre_tb;
     s_unrec[sid] = (code / 10) % 10;
     s_pgfail[sid] = ((code / 100) % 10) != 0;
     s_late[sid] = ((code / 1000) % 10) != 0;
+    s_bank[sid] = -1;
+    s_probe[sid] = 1'b0;
 
     src_sid[src] = sid;
     entry_sid[entry] = sid;
@@ -817,11 +941,21 @@ module feale_dre_tb;
     end
   endtask
 
-  // every failed primary has had all its member reads accepted and none is left to answer
+  // every failed primary has had all its member reads accepted and none is left to answer,
+  // apart from answers that the bench withholds
   function automatic bit members_answered();
-    for (int i = 0; i < rq_member.size(); i++) if (rq_member[i] >= 0) return 1'b0;
+    for (int i = 0; i < rq_member.size(); i++)
+      if (rq_member[i] >= 0 && !(k_member_last_hold && s_rb_arrived[rq_sid[i]] >= member_k.size() - 1)) return 1'b0;
     for (int sid = run_first_sid; sid < n_sectors; sid++)
       if (s_failed[sid] && !s_dropped[sid] && s_rb_issued[sid] < member_k.size()) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // every earlier sector of the run committed a while ago and nothing left on out_, pg_ or map_
+  function automatic bit engine_settled(input int sid);
+    if (eg_on || pg_cur >= 0 || pg_sid.size() > 0 || mo_sid.size() > 0 || out_valid || map_req_valid) return 1'b0;
+    for (int s = run_first_sid; s < sid; s++)
+      if (s_written[s] < 0 || s_written[s] > cyc - 40) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -829,6 +963,7 @@ module feale_dre_tb;
     int sid;
     sid = rq_sid[i];
     if (rq_member[i] >= 0) return k_member_last_hold && s_rb_arrived[sid] >= member_k.size() - 1;
+    if (run_primaries_of(sid) >= k_serial_from && !engine_settled(sid)) return 1'b1;
     if (k_rsp_script && !(rsp_script.size() > 0 && rq_tag[i][7:0] == rsp_script[0])) return 1'b1;
     return s_late[sid] && !members_answered();
   endfunction
@@ -892,8 +1027,12 @@ module feale_dre_tb;
     if (cur_member < 0) begin
       s_in_last[sid] = cyc;
       s_guard[sid] = cur_crc;
+      // a failed primary, and in a drain every primary, gives its bank back with its ingress
+      // result, about five cycles on
+      if (s_plan[sid] != 0) pb_release(sid, cyc + 5, cyc + 8);
       if (run_state != 1 || abort_active()) begin
         s_dropped[sid] = 1'b1;
+        pb_release(sid, cyc + 5, cyc + 8);
       end else if (s_plan[sid] == 0) begin
         s_clean[sid] = 1'b1;
         clean_q.push_back(sid);
@@ -923,6 +1062,31 @@ module feale_dre_tb;
     end
     return held;
   endfunction
+
+  // bank contents as the ingress writes them, and the test-mode window of a probed primary
+  int probe_prev_cyc;
+
+  task automatic pb_write(input int sid, input int beat, input logic [127:0] data);
+    int b;
+    b = s_bank[sid];
+    if (b < 0) return;
+    if (probe_edge(sid, beat)) pb_known[b][beat] = 1'b0;
+    else if (!probe_lost(sid, beat)) begin
+      pb_data[b][beat] = data;
+      pb_known[b][beat] = 1'b1;
+    end
+    if (!s_probe[sid]) return;
+
+    // the write of a beat accepted in cycle c reaches the macro in c+3
+    if (beat == probe_lo) begin
+      probe_scan_from = cyc + 3;
+      probe_scan_to = cyc + 3 + probe_hi - probe_lo;
+      probe_drive = 1'b1;
+    end else if (beat > probe_lo && beat <= probe_hi && cyc != probe_prev_cyc + 1) begin
+      fail($sformatf("bench: probed beat %0d of %h not accepted right after the one before", beat, s_src[sid]));
+    end
+    probe_prev_cyc = cyc;
+  endtask
 
   // in_ready may be low only after a member beat, at a sector boundary, or before beat 255 of a primary
   task automatic check_in_ready();
@@ -962,7 +1126,9 @@ module feale_dre_tb;
             end
             prev_first_cyc = cyc;
             prev_first_clean = s_plan[cur_sid] == 0;
+            pb_take(cur_sid);
           end
+          pb_write(cur_sid, cur_beat, in_data);
           last_accept_member = 1'b0;
         end else begin
           if (last_accept_member && !in_gap) begin
@@ -1132,7 +1298,13 @@ module feale_dre_tb;
     if (transfer) begin
       if (!eg_on) egress_start();
       if (eg_sid >= 0) begin
-        if (out_data != sector_beat(s_src[eg_sid], eg_beat)) begin
+        if (probe_lost(eg_sid, eg_beat) || probe_edge(eg_sid, eg_beat)) begin
+          if (out_data != probe_old[eg_sid * BEATS + eg_beat] && !(probe_edge(eg_sid, eg_beat) && out_data == sector_beat(s_src[eg_sid], eg_beat))) begin
+            data_errors = data_errors + 1;
+            if (data_errors <= 4) fail($sformatf("out_data beat %0d of %h (bank %0d) is %h, expected %h as before the write in test mode",
+                                                 eg_beat, s_src[eg_sid], s_bank[eg_sid], out_data, probe_old[eg_sid * BEATS + eg_beat]));
+          end
+        end else if (out_data != sector_beat(s_src[eg_sid], eg_beat)) begin
           data_errors = data_errors + 1;
           if (data_errors <= 4) fail($sformatf("out_data beat %0d of %h is %h, expected %h", eg_beat, s_src[eg_sid], out_data, sector_beat(s_src[eg_sid], eg_beat)));
         end
@@ -1146,6 +1318,7 @@ module feale_dre_tb;
         eg_shown_cyc = -1;
         if (eg_sid >= 0) begin
           s_eg_end[eg_sid] = cyc;
+          if (s_clean[eg_sid]) pb_release(eg_sid, cyc + 1, cyc + 2);
           release_accumulator(eg_sid);
           pg_sid.push_back(eg_sid);
           pg_due.push_back(cyc + k_pg_min + core_rand(k_pg_max - k_pg_min + 1));
@@ -1509,6 +1682,7 @@ module feale_dre_tb;
 
     if (!core_rst_n && !peers_in_reset) begin
       core_state_clear();
+      pb_reset();
       peers_in_reset = 1'b1;
     end
     if (core_rst_n) peers_in_reset = 1'b0;
@@ -1555,6 +1729,25 @@ module feale_dre_tb;
     snp_valid <= d_snp_valid;
     snp_keep <= d_snp_keep;
     snp_lba <= d_snp_lba;
+
+    // page-buffer occupancy; an abort drops the staged sectors at a time the ports do not show
+    if (run_state == 0) pb_all_free();
+    if (run_state == 2) begin
+      for (int b = 0; b < 8; b++)
+        if (pb_sid[b] >= 0 && pb_maybe_at[b] > cyc && s_eg_start[pb_sid[b]] < 0 && s_in_last[pb_sid[b]] >= 0 &&
+            s_in_last[pb_sid[b]] <= abort_obs_from)
+          pb_maybe_at[b] = cyc;
+    end
+    if (core_checks_on && !core_quiet && run_state != 0) begin
+      if (pb_held() > pb_held_max) pb_held_max = pb_held();
+      if (pb_held() > pb_bound) fail($sformatf("%0d page-buffer banks hold a sector, more than %0d", pb_held(), pb_bound));
+    end
+
+    // scan_mode for the test-mode window of a probed primary
+    if (probe_drive) begin
+      scan_mode <= cyc + 1 >= probe_scan_from && cyc + 1 <= probe_scan_to;
+      if (cyc + 1 > probe_scan_to) probe_drive = 1'b0;
+    end
   end
 
   // apb side: hygiene and reset view
@@ -1843,6 +2036,7 @@ module feale_dre_tb;
     race_dp = -1;
     race_cal_sid = -1;
     for (int i = 0; i < 5; i++) rec_count[i] = 0;
+    for (int b = 0; b < 8; b++) pb_run_taken[b] = 0;
     for (int e = 0; e < 256; e++) entry_sid[e] = -1;
     for (int a = 0; a < 4; a++) acc_sid[a] = -1;
     clean_q.delete();
@@ -2280,6 +2474,18 @@ module feale_dre_tb;
     race_cal_sid = -1;
     k_map_force = 0;
     k_credit_check = 1'b0;
+    pb_bound = 3;
+    pb_held_max = 0;
+    probe_lo = 96;
+    probe_hi = 111;
+    probe_drive = 1'b0;
+    probe_prev_cyc = 0;
+    probe_count = 0;
+    for (int b = 0; b < 8; b++) begin
+      probe_banks[b] = 0;
+      pb_run_taken[b] = 0;
+    end
+    pb_reset();
     member_k.delete();
     for (int e = 0; e < 256; e++) entry_sid[e] = -1;
     for (int a = 0; a < 4; a++) acc_sid[a] = -1;

@@ -13,6 +13,39 @@
     bitmap_random(0, 18);
     load_bitmap(0, 32);
     simple_run(1, 1'b1, 2, 30000);
+    check_banks_taken();
+  endtask
+
+  // the rotation puts every page-buffer bank into service
+  task automatic check_banks_taken();
+    string counts;
+    counts = "";
+    if (!pb_sync) fail("page-buffer bank numbering lost in a run with only clean sectors");
+    for (int b = 0; b < 8; b++) begin
+      counts = {counts, $sformatf(" %0d", pb_run_taken[b])};
+      if (pb_run_taken[b] == 0) fail($sformatf("page-buffer bank %0d took no sector in the run", b));
+    end
+    $display("page-buffer sectors per bank:%s, at most %0d banks held at once", counts, pb_held_max);
+  endtask
+
+  // eight clean primaries fill the eight banks in rotation from bank 0, a decode-failed primary
+  // takes bank 0 again and is rebuilt, and the next eight each have sixteen beats written with
+  // scan_mode high, which must leave the bank's earlier beats there. Stripe members go to the
+  // accumulators, so the rebuild must not touch a page-buffer bank either.
+  task automatic test_mode_probe();
+    k_probe_from = 9;
+    k_serial_from = 9;
+    plan_seq = '{0, 0, 0, 0, 0, 0, 0, 0, 1};
+    bitmap_clear(0, 32);
+    for (int i = 0; i < 17; i++) bitmap_set(0, 7 + 120 * i);
+    load_bitmap(0, 32);
+    simple_run(1, 1'b1, 1, 40000);
+    if (probe_count != 8) fail($sformatf("test-mode probe: %0d primaries probed, not 8", probe_count));
+    for (int b = 0; b < 8; b++)
+      if (probe_banks[b] != 1) fail($sformatf("test-mode probe: page-buffer bank %0d probed %0d times", b, probe_banks[b]));
+    k_probe_from = NEVER;
+    k_serial_from = NEVER;
+    plan_seq.delete();
   endtask
 
   // decode and crc failures, four rebuilds at once and a fifth waiting, two unrecoverable stripes
@@ -37,6 +70,57 @@
     bitmap_set(0, 900);
     load_bitmap(0, 32);
     simple_run(1, 1'b0, 1, 30000);
+
+    member_answer_withheld(1'b0);
+    member_answer_withheld(1'b1);
+  endtask
+
+  // the last member answer of a rebuild is withheld for thousands of cycles while clean sectors
+  // pass: nothing is sent or logged for the entry until it arrives, and a drain waits for it
+  task automatic member_answer_withheld(input bit abort);
+    int failed_sid;
+    int sent;
+    int start;
+    logic [31:0] status;
+    k_rsp_min = 8;
+    k_rsp_max = 16;
+    plan_seq = '{2, 1000, 1000, 1000, 1000, 1000, 1000, 1000, 1000, 1000, 1000};
+    bitmap_clear(0, 32);
+    for (int i = 0; i < plan_seq.size(); i++) bitmap_set(0, 50 + 180 * i);
+    load_bitmap(0, 32);
+    k_member_last_hold = 1'b1;
+    write_config(1, 1'b1, 3'b001);
+    push_spare(0);
+    start_run();
+    failed_sid = run_first_sid;
+    start = cyc;
+    while (s_rb_arrived[failed_sid] < member_k.size() - 1 && cyc - start < 20000) core_wait(16);
+    if (s_rb_arrived[failed_sid] != member_k.size() - 1)
+      fail($sformatf("withheld answer: %0d member answers arrived, not %0d", s_rb_arrived[failed_sid], member_k.size() - 1));
+    if (abort) abort_run();
+
+    start = cyc;
+    while (cyc - start < 3000) drain_events();
+    if (s_eg_shown[failed_sid] >= 0) fail($sformatf("rebuilt sector %h shown on out_ with a member answer missing", s_src[failed_sid]));
+    if (s_record[failed_sid] != 0) fail($sformatf("record type %0d for %h with a member answer missing", s_record[failed_sid], s_src[failed_sid]));
+    if (abort) begin
+      apb_read(A_STATUS, status);
+      if (!(status[ST_BUSY] && status[ST_DRAINING])) fail($sformatf("drain ended with a member answer missing, status %h", status));
+    end else begin
+      sent = 0;
+      for (int sid = failed_sid + 1; sid < n_sectors; sid++) if (s_eg_end[sid] >= start) sent = sent + 1;
+      if (sent < 8) fail($sformatf("withheld answer: only %0d clean sectors sent meanwhile", sent));
+    end
+
+    k_member_last_hold = 1'b0;
+    if (abort) begin
+      wait_run_end(20000);
+      check_run_aborted(1'b1);
+    end else begin
+      wait_run_end(20000);
+      check_run_normal();
+    end
+    if (!abort && s_eg_end[failed_sid] < 0) fail($sformatf("rebuilt sector %h never sent after its last answer", s_src[failed_sid]));
   endtask
 
   // random traffic: failures, program failures, stalls on every port, reordered answers
@@ -865,6 +949,8 @@
   task automatic test_stalls();
     int waited;
     bit programmed;
+    test_mode_probe();
+
     k_out_stall = 40;
     k_out_stall_max = 5;
     k_snoop = 200;
