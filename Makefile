@@ -16,7 +16,7 @@ include $(wildcard tools/*.mk)
 
 export TOP WINDOW_DEPTH THREADS TECH_DIR BUILD_DIR SDC_HELPER_DIR PNR_HOOKS
 
-.PHONY: all tech synth floorplan pdn scan place cts global_route route gds views clock-report picture-route ci-flow route-checks vt-share signoff picture check-floorplan grid-share model early function-checks ci check-async-resets clean-flow FORCE
+.PHONY: all tech synth floorplan pdn scan place cts global_route route gds views check-views clock-report picture-route ci-flow route-checks vt-share signoff picture check-floorplan grid-share model early function-checks ci check-async-resets clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -147,6 +147,14 @@ $(VIEWS_DIR)/views.sha256: $(VIEWS_DIR)/inputs.sha256
 	cd $(VIEWS_DIR) && sha256sum $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(addprefix $(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS)) $(addsuffix .sdc,$(VIEW_MODES))) > $(notdir $@)
 	@cat $@
 
+# hand-off views read back as the chip team reads them, each corner in sessions of its own
+check-views: $(VIEWS_DIR)/views.sha256
+	mkdir -p $(BUILD_DIR)/check_views
+	VIEWS_DIR=$(VIEWS_DIR) KIT_DIR=$(KIT_DIR) PYTHON=$(PYTHON) CHECK_VIEWS_WORK=$(BUILD_DIR)/check_views \
+	    openroad -no_init -no_splash -exit scripts/check_views.tcl > $(BUILD_DIR)/check_views/check.log 2>&1 \
+	    || { grep -E '^(FAIL|check_views)' $(BUILD_DIR)/check_views/check.log; exit 1; }
+	@grep -E '^(pass|note|check_views)' $(BUILD_DIR)/check_views/check.log
+
 # skew and insertion delay of the routed clocks, one session for each corner
 clock-report: $(BUILD_DIR)/route/route.odb
 	for corner in slow typical fast; do \
@@ -198,10 +206,10 @@ ci-flow:
 	@ls -l $(BUILD_DIR)/place/$(TOP).def $(BUILD_DIR)/route/$(TOP).def $(BUILD_DIR)/route/$(TOP).v $(GDS)
 
 # sign-off groups that judge the routed layout without the decks: router markers, opens and shorts,
-# macros, supplies, slack in both modes at both corners, slews and loads, and the clocks.
-# Unconstrained endpoints, constraints that match nothing and exceptions are judged by the
-# early run on the placed design.
-ROUTE_CHECKS ?= routing,macros,grid,slack,electrical,clocks
+# macros, supplies, slack in both modes at both corners, and slews and loads. Unconstrained
+# endpoints, constraints that match nothing and exceptions are judged by the early run on the
+# placed design, and the clocks' latency and skew by the whole run and the clock report.
+ROUTE_CHECKS ?= routing,macros,grid,slack,electrical
 route-checks: $(GDS)
 	signoff run signoff/$(TOP).toml --only $(ROUTE_CHECKS) -j 8 --out $(BUILD_DIR)/signoff/route
 
@@ -233,7 +241,7 @@ ci:
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 signoff:
 	$(MAKE) THREADS=8 gds views
-	$(MAKE) THREADS=8 check-floorplan grid-share check-async-resets vt-share clock-report
+	$(MAKE) THREADS=8 check-floorplan grid-share check-async-resets vt-share clock-report check-views
 	$(MAKE) scan-sim reset-sim
 	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(TOP)
 

@@ -11,100 +11,170 @@ specification.
 Views
 -----
 
+The views are written by the hand-off step of the flow (``make views``)
+from the routed database into ``build/views``. Each Liberty view is written
+in a session of its own with only its corner loaded, because a timing model
+made with several corners loaded mixes them.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 14 24 62
 
    * - View
-     - Content
-     - Corners or modes
+     - File
+     - Content and how it is built
    * - GDS
-     - full layout with the kit cells and the SRAM macros merged, layers up
-       to M7 only
-     - 
+     - ``feale_dre.gds``
+     - full layout with the kit cells and the SRAM macros merged by the GDS
+       step, held there to layers up to M7
    * - LEF
-     - outline, signal pins on the edges, VDD and VSS pins on the M7 straps,
-       routing obstructions on M1 to M7
-     - 
+     - ``feale_dre.lef``
+     - abstract of the routed block: outline, signal pins on the edges, VDD
+       and VSS pins on the M7 straps, and obstructions on M1 to M7 over the
+       whole outline (occupied layers bloated to the outline)
    * - Liberty
-     - port timing of the routed block
-     - slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C), fast (FF,
-       0.77 V, 0 C)
+     - ``feale_dre_slow.lib``, ``feale_dre_typical.lib``,
+       ``feale_dre_fast.lib``
+     - extracted timing model of the routed block with its parasitics, made
+       with the ``func`` constraints less the input drivers, so that the
+       chip's own drivers apply. Corners slow (SS, 0.63 V, 100 C), typical
+       (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C)
    * - netlist
-     - Verilog of the routed block with the scan chains stitched
-     - 
+     - ``feale_dre.v``
+     - Verilog of the routed block with the scan chains stitched, without
+       tap and filler cells
    * - SPEF
-     - parasitics of the routed block
-     - slow, typical and fast
+     - ``feale_dre.spef``
+     - parasitics of the routed block. ASAP7 has one set of extraction
+       rules, so the same file serves every corner
    * - SDC
-     - ``func.sdc`` and ``shift.sdc``
-     - ``func``, ``shift``
+     - ``feale_dre_func.sdc``, ``feale_dre_shift.sdc``
+     - the block's constraints of each mode, written at the typical corner
+       after the clock tree. Port delays name a register near the mean
+       clock arrival as their reference pin (see Port timing)
 
-**Placeholder:** the views are written by the hand-off step of the flow from
-the first routed database, and their file names are entered here then.
-
-Every port is registered at the block edge and no output depends
+Every input is captured by a register, and no output depends
 combinationally on an input, so the Liberty views hold only setup and hold
-checks on the inputs and clock-to-output arcs on the outputs. No port path
-passes through a macro, so these arcs do not rest on the typical-only macro
-views. Internal paths through the macros do, and their slow and fast timing
-is an estimate (see SRAM power and timing).
+checks on the inputs and clock-to-output arcs on the outputs.
+``apb_pready`` is tied high and has no arc. Some inputs (``in_valid``, for
+example) pass through logic before their register, which the setup times
+below include.
+
+The views are read back by ``scripts/check_views.tcl`` as the chip will read
+them. For each corner it places the block from its LEF and Liberty in a
+wrapper top and times it with the block's ``func`` SDC, and it links the
+netlist with the SPEF against the cell Liberty to find the mean clock
+arrival. It also checks the outline, the pins, the straps and the
+obstructions of the LEF and calls the GDS layer check. The figures below
+are from that read-back.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle with the long side east-west, 1.6:1, with a
-2.16 um margin between the die and the core on every side. The plan gives a
-core of about 290 × 182 um. **Placeholder:** the outline is fixed at RTL
-freeze and entered here from the LEF of that floorplan.
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Size
+   * - die (LEF macro size)
+     - 315.36 × 198.72 um, long side east-west
+   * - core
+     - 311.04 × 194.40 um at (2.16, 2.16), 2.16 um from the die on every
+       side
+
+Every signal pin is a single shape at the die edge. Positions are the pin
+centres in die coordinates, along the edge (y on the west and east edges, x
+on the north and south edges).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 46 10 16 18
+   :widths: 10 20 8 14 26 22
 
    * - Edge
      - Ports
      - Pins
      - Layers
+     - Position (um)
      - Peer
    * - West
-     - ``in_`` (north part), ``rd_`` (south part)
-     - 292
-     - M4, M6
+     - ``in_``
+     - 241
+     - M4 (141), M6 (100)
+     - y 58.38 to 192.20
+     - decoders
+   * - West
+     - ``rd_``
+     - 51
+     - M4 (29), M6 (22)
+     - y 2.19 to 58.28
      - decoders
    * - East
-     - ``out_``, ``pg_``
-     - 290
-     - M4, M6
+     - ``out_``
+     - 279
+     - M4 (160), M6 (119)
+     - y 28.14 to 196.52
+     - write path
+   * - East
+     - ``pg_``
+     - 11
+     - M4 (7), M6 (4)
+     - y 191.89 to 194.99
      - write path
    * - North
-     - ``snp_`` over the window, ``map_`` east of it, both west of the
-       north-east macros
-     - 285
+     - ``snp_``
+     - 37
      - M5
+     - x 79.98 to 110.99
+     - map manager
+   * - North
+     - ``map_``
+     - 248
+     - M5
+     - x 169.07 to 195.37
      - map manager
    * - South
-     - APB, ``irq``, ``core_clk``, ``apb_clk``, ``core_rst_n``,
-       ``apb_rst_n``, scan
-     - 120
+     - ``scan_``
+     - 34
      - M5
-     - control processor, tester
+     - x 122.03 to 159.37
+     - tester
+   * - South
+     - ``irq``, ``core_rst_n``, ``apb_rst_n``, ``core_clk``
+     - 4
+     - M5
+     - x 149.96, 153.52, 153.90, 157.69
+     - control processor, clock and reset
+   * - South
+     - ``apb_``
+     - 81
+     - M5
+     - x 135.66 to 232.81
+     - control processor
+   * - South
+     - ``apb_clk``
+     - 1
+     - M5
+     - x 198.92
+     - clock
 
-**Placeholder:** the pin coordinates are taken from the LEF written from the
-first routed database.
+``core_clk`` is at the middle of the south edge. The ``map_`` pins reach
+x = 195.37 um, 7.5 um east of the west end of the north-east macros
+(x = 187.86 um), which the floorplan plans as the east limit of the north
+pins. The read-back reports this as a miss.
 
 The block uses every layer from M1 to M7 over its whole outline for its own
-signals and grid, so no chip wire may cross it. The chip's wires must end on
-the pins at the edge.
+signals and grid, and the LEF obstructs M1 to M7 over the outline, so no chip
+wire may cross it. The chip's wires must end on the pins at the edge.
 
 Supply
 ------
 
-The supply pins are VDD and VSS on M7. The straps run north-south over the
-whole core height, 0.544 um wide, in VDD and VSS pairs every 10.368 um with
-the two nets half a pitch (5.184 um) apart. M7 is uniform over the core, so
-every part of the block, macros included, is fed from the strap above it
-through M6 and M5. The block has one power domain and no power switch.
+The supply pins are VDD and VSS on M7, 30 straps each. The straps run
+north-south over the whole core height (y = 2.16 to 196.56 um), 0.544 um
+wide, with a pitch of 10.368 um for each net and the two nets half a pitch
+(5.184 um) apart. M7 is uniform over the core, so every part of the block,
+macros included, is fed from the strap above it through M6 and M5. The block
+has one power domain and no power switch.
 
 The chip must connect to every strap along its length, not only at its ends.
 Fed at both ends only, a strap drops about 88 mV over the 182 um core height
@@ -119,7 +189,7 @@ Clocks
    :widths: 16 30 18 18 18
 
    * - Clock
-     - Entry
+     - Pin
      - ``func``
      - ``shift``
      - Scan chains
@@ -129,7 +199,7 @@ Clocks
      - 10 ns
      - 0 to 14
    * - ``apb_clk``
-     - south edge, with the APB pins, M5
+     - south edge, among the APB pins, M5
      - 5 ns
      - 10 ns
      - 15
@@ -140,21 +210,246 @@ crossings assume that ``core_clk`` runs at least twice as fast as
 ``apb_clk`` in functional operation, because the configuration snapshot is
 taken without a synchronizer (Feale-DRE specification, Resets and crossings).
 
-Port budgets are taken against the mean arrival of each clock at the block's
-port registers, which lie within 30 ps of that mean. The chip must therefore
-deliver the clock to the block's pin earlier than to the peers' registers by
-the block's insertion delay. **Placeholder:** the insertion delay of each
-clock at the slow and fast corners is entered from the first clock-tree run.
+The insertion delay is the mean arrival at the block's flip-flops, midway
+between early and late, as the port budgets take it. It is given from the
+clock pin, and also with the ``BUFx4_ASAP7_75t_R`` driver of the SDC on the
+pin, as the budgets below were timed. The Liberty views carry the earliest
+and the latest arrival over all clock sinks as their clock-tree path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion from the pin
+     - With the SDC's driver
+     - Liberty clock-tree path
+   * - ``core_clk``
+     - slow
+     - 277.0 ps
+     - 281.7 ps
+     - 210.1 to 314.7 ps
+   * - ``core_clk``
+     - typical
+     - 206.3 ps
+     - 209.5 ps
+     - 158.6 to 238.2 ps
+   * - ``core_clk``
+     - fast
+     - 167.1 ps
+     - 169.7 ps
+     - 127.9 to 195.0 ps
+   * - ``apb_clk``
+     - slow
+     - 111.7 ps
+     - 134.5 ps
+     - 107.2 to 118.7 ps
+   * - ``apb_clk``
+     - typical
+     - 82.8 ps
+     - 97.4 ps
+     - 79.5 to 89.3 ps
+   * - ``apb_clk``
+     - fast
+     - 66.8 ps
+     - 77.1 ps
+     - 64.2 to 73.1 ps
+
+The port registers lie within 30 ps of the mean. The chip must deliver each
+clock to the block's pin earlier than to the peers' registers by the
+insertion delay from the pin, so that the peers and the block's port
+registers see the same edge. The 12 fF ``apb_clk`` pin slows the SDC's
+driver, so that the driver alone takes 10 to 23 ps of ``apb_clk``.
+
+Port timing
+-----------
+
+The budget is the external delay that the chip may take of the period, on
+each side of the pin, as set in the specification's limits. It counts from
+the mean clock arrival at the block's registers. An input arrives at most
+that long after that edge, and an output must reach its peer's register in
+that time. The minimum external delay is 0 on every port. The block is timed
+with a ``BUFx4_ASAP7_75t_R`` driving every input and a 5 fF load on every
+output. The block's share is the period less the setup uncertainty and the
+budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 12 12 14 20
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Block's share
+     - Mode
+   * - ``in_*``, ``rd_*``
+     - ``core_clk``
+     - 260 ps
+     - 260 ps
+     - 409.6 ps
+     - ``func``, ``shift``
+   * - ``out_*``, ``pg_*``
+     - ``core_clk``
+     - 280 ps
+     - 280 ps
+     - 389.6 ps
+     - ``func``, ``shift``
+   * - ``map_*``
+     - ``core_clk``
+     - 375 ps
+     - 375 ps
+     - 294.6 ps
+     - ``func``, ``shift``
+   * - ``snp_*``
+     - ``core_clk``
+     - 345 ps
+     - 
+     - 324.6 ps
+     - ``func``, ``shift``
+   * - ``apb_p*``, ``irq``
+     - ``apb_clk``
+     - 2.5 ns
+     - 2.5 ns
+     - 2.48 ns
+     - ``func``, ``shift``
+   * - ``scan_in``, ``scan_out``
+     - chains 0 to 14 ``core_clk``, chain 15 ``apb_clk``
+     - 2.5 ns
+     - 2.5 ns
+     - 7.48 ns
+     - ``shift``
+
+In ``shift`` the functional ports keep their ``func`` budgets against the
+10 ns clocks. In ``func`` the scan outputs are timed at a quarter of their
+clock's period, only to keep them constrained. The Liberty views are made in
+``func`` only.
+
+In the Liberty views, setup and hold at an input and clock-to-output at an
+output count from the block's clock pin. Referred to the mean arrival, an
+input needs its setup at the pin plus the insertion delay, and an output
+needs its clock-to-output less the insertion delay. Each must fit within the
+block's share. The worst port of each edge, from the read-back:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 22 18 18 18
+
+   * - Edge
+     - Corner
+     - Input setup, of the share
+     - Input margin
+     - Output, of the share
+     - Output margin
+   * - West
+     - slow
+     - 316.6 of 409.6 ps
+     - 93.0 ps
+     - 298.3 of 409.6 ps
+     - 111.3 ps
+   * - East
+     - slow
+     - 320.8 of 389.6 ps
+     - 68.8 ps
+     - 254.6 of 389.6 ps
+     - 135.0 ps
+   * - North
+     - slow
+     - 261.5 of 294.6 ps
+     - 33.1 ps
+     - 191.1 of 294.6 ps
+     - 103.5 ps
+   * - South
+     - slow
+     - 1,000.5 of 2,480 ps
+     - 1,479.5 ps
+     - 380.6 of 2,480 ps
+     - 2,099.4 ps
+
+The typical and fast corners leave more setup margin on every edge (at
+least 102.7 ps and 139.2 ps, on the north inputs). The tightest input is
+``map_req_ready``.
+
+Hold at the ports
+~~~~~~~~~~~~~~~~~
+
+An input's hold margin is the mean arrival less the hold time at the pin and
+the 8 ps of hold uncertainty. An output's is its earliest clock-to-output
+less the mean arrival and the uncertainty. Both are taken with a minimum
+external delay of 0. Hold is tightest at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 20 22 22
+
+   * - Edge
+     - Input, Liberty
+     - Input, flat
+     - Output, Liberty
+     - Output, flat
+   * - West
+     - 24.3 ps (``in_data``)
+     - 9.2 ps
+     - 97.6 ps
+     - 99.1 ps
+   * - East
+     - 40.5 ps
+     - 25.5 ps
+     - 34.8 ps (``out_tag``)
+     - 39.3 ps
+   * - North
+     - 29.0 ps (``snp_lba``)
+     - 14.1 ps
+     - 43.1 ps
+     - 47.6 ps
+   * - South
+     - 13.2 ps (``apb_pwdata``)
+     - 10.8 ps
+     - 85.1 ps
+     - 80.3 ps
+
+The Liberty column is the margin that the chip sees when it times the block
+by its Liberty view with the clock at the pin on time. The flat column is
+the slack of the same port when the netlist is timed with its SPEF and the
+block's SDC, against the early arrival of the reference register, with the
+5% derates applied to the block's own clock tree. Flat timing thus takes
+about 15 ps of the ``core_clk`` input hold margin at the fast corner (26 ps
+at slow) and 2 to 8 ps on APB. The chip's own skew and derates between a
+peer register and the block's clock pin may take at most the flat figure,
+9.2 ps on the west inputs at the fast corner. A chip that times the block by its Liberty view must still leave
+this much, because the view does not carry the block's internal derate on
+the reference side.
 
 Resets
 ------
 
 ``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous. Each is
 released through a two-flop synchronizer in its own domain, so the chip may
-release them at any time relative to the clocks. The chip must meet these
-requirements:
+release them at any time relative to the clocks.
 
-* Each pin is held low for at least 160 ns (32 ``apb_clk`` cycles).
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Pin
+     - Domain
+     - Minimum low time
+     - Timing in the block
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 160 ns (32 ``apb_clk`` cycles)
+     - within one ``core_clk`` period (689.6 ps) of the pin to both
+       synchronizer clears, no removal check
+   * - ``apb_rst_n``
+     - ``apb_clk``
+     - 160 ns (32 ``apb_clk`` cycles)
+     - within one ``apb_clk`` period (5 ns) of the pin to both
+       synchronizer clears, no removal check
+
+The minimum covers both synchronizers, the clearing of the crossings and the
+clock-gate hold. A shorter reset gives unspecified behaviour. The chip must
+also meet these requirements:
+
 * Both clocks run while either reset is asserted and when it is released.
 * At power-up both pins are asserted, overlapping for at least 160 ns, so
   that both domains and the reset handshake between them start from a known
@@ -165,8 +460,10 @@ requirements:
 
 The order between the two domains is free. Either pin can be asserted or
 released first, alone or with the other, and the block defines the outcome in
-each case. The pins must be free of glitches. In test mode the synchronizers
-are bypassed, and each pin drives the synchronous reset of its whole domain.
+each case (Feale-DRE interface, Resets). The pins must be free of glitches.
+In test mode the synchronizers are bypassed, and each pin drives the
+synchronous reset of its whole domain, bounded in ``shift`` to one 10 ns
+period.
 
 Scan and test modes
 -------------------
@@ -208,71 +505,21 @@ has only an inverted output, so a chain of odd length inverts its stream.
    * - Chains
      - Clock
      - Flip-flops each
-   * - 0, 2, 4, 6, 8, 10, 12
+   * - 0, 3, 7, 11
      - ``core_clk``
      - 1,391
-   * - 1, 3, 5, 7, 9, 11, 13, 14
+   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
      - ``core_clk``
      - 1,392
    * - 15
      - ``apb_clk``
      - 1,231
 
-A shift therefore needs 1,392 cycles to load or unload every chain. The
-flow writes the order of each chain to ``build/place/scan_chains.txt``.
-
-Port timing
------------
-
-The budget is the external delay that the chip may take of the period, on
-each side of the pin, as set in the specification's limits. An input arrives
-at most that long after the clock edge, and an output must reach its peer's
-register in that time. The minimum external delay is 0 on every port. The
-block is timed with a ``BUFx4_ASAP7_75t_R`` driving every input and a 5 fF
-load on every output.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 16 14 14 26
-
-   * - Ports
-     - Clock
-     - Input
-     - Output
-     - Mode
-   * - ``in_*``, ``rd_*``
-     - ``core_clk``
-     - 260 ps
-     - 260 ps
-     - ``func``, ``shift``
-   * - ``out_*``, ``pg_*``
-     - ``core_clk``
-     - 280 ps
-     - 280 ps
-     - ``func``, ``shift``
-   * - ``map_*``
-     - ``core_clk``
-     - 375 ps
-     - 375 ps
-     - ``func``, ``shift``
-   * - ``snp_*``
-     - ``core_clk``
-     - 345 ps
-     - 
-     - ``func``, ``shift``
-   * - ``apb_p*``, ``irq``
-     - ``apb_clk``
-     - 2.5 ns
-     - 2.5 ns
-     - ``func``, ``shift``
-   * - ``scan_in``, ``scan_out``
-     - chains 0 to 14 ``core_clk``, chain 15 ``apb_clk``
-     - 2.5 ns
-     - 2.5 ns
-     - ``shift``
-
-In ``func`` the scan outputs are timed at a quarter of their clock's period,
-only to keep them constrained.
+The 16 chains hold all 22,107 scan flip-flops of the netlist, and a shift
+needs 1,392 cycles to load or unload every chain. The flow writes the order
+of each chain, from ``scan_in`` to ``scan_out``, to
+``build/place/scan_chains.txt``, one line per chain with its number and
+length first.
 
 Static drop
 -----------
@@ -319,6 +566,13 @@ only (TT, 0.70 V, 25 C), so every figure that rests on them is an estimate.
 Timing through them uses a 10% derate on the typical view at the slow and fast
 corners. Power is taken at a fixed figure for each macro in every analysis.
 
+The estimates are the block's internal slack on paths through a macro at
+the slow and fast corners, its power and its static drop. The port windows
+and the insertion delays in this document start and end at flip-flops, and
+the insertion delay leaves the macro clock pins out. The clock-tree path of
+the Liberty views covers every clock sink, so its earliest figure includes
+the macros' early clock tap.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 10 20 20
@@ -344,3 +598,26 @@ The macros take 32.8 mW together. The cells are estimated at 60 mW.
 **Placeholder:** the block's power at each corner, from sign-off's power
 analysis with the activity of the sustained workload run, is entered here
 from the first routed sign-off.
+
+Not checked
+-----------
+
+The read-back uses the open timer and database only, and no other reader
+of the views. It does not check the following:
+
+* the ``shift`` mode from the views. The Liberty views are made in
+  ``func``, and the scan ports are timed in ``shift`` only by sign-off on the
+  flat layout.
+* that a chip router can reach every pin. The ``map_`` pins stand about
+  0.1 um apart on M5 and the ``in_`` and ``out_`` pins alternate between M4
+  and M6, which is legal but dense.
+* the GDS against the LEF and the netlist. The GDS is checked only for
+  shapes above M7 here, and its DRC and LVS belong to sign-off.
+* the chip's own clock tree, derates and grid. The hold figures above leave
+  them to the chip, and the static drop share assumes the feed rule in
+  Supply.
+* the scan order file against the netlist view, beyond the count of scan
+  flip-flops.
+* that no port path passes through a macro, which rests on the RTL's port
+  registers.
+

@@ -87,7 +87,7 @@ clone of 6bf5554 it passed in 37 minutes, beside a whole sign-off run.
 | `make place`, `make route`, `make gds` | the flow to each stage under `build/` |
 | `make views` | hand-off views: GDS, LEF, Liberty for slow, typical and fast (one session each), netlist, SPEF, SDC for both modes |
 | `make ci-flow` | the flow to the GDS at 8 threads, then `check-floorplan`, `grid-share`, `check-async-resets` and `vt-share` |
-| `make route-checks` | sign-off's routing, macros, grid, slack, electrical and clocks groups on the routed design |
+| `make route-checks` | sign-off's routing, macros, grid, slack and electrical groups on the routed design |
 | `make early` | `signoff run --early` on the placed design: constraints, unconstrained endpoints and exceptions in every mode and corner |
 | `make equivalence` | equivalence of a netlist (`EQUIVALENCE_NETLIST`, the placed one by default) with the RTL |
 | `make scan-sim`, `make reset-sim` | the scan shift simulation of the routed netlist and the four-state reset simulation |
