@@ -949,8 +949,6 @@
   task automatic test_stalls();
     int waited;
     bit programmed;
-    test_mode_probe();
-
     k_out_stall = 40;
     k_out_stall_max = 5;
     k_snoop = 200;
@@ -993,6 +991,10 @@
     for (int w = 0; w < 32; w++) bitmap[w] = bitmap[32 + w];
     load_bitmap(0, 32);
     simple_run(1, 1'b0, 1, 60000);
+
+    // last, so that the map-update queue addresses of the runs above stay where they were
+    knobs_default();
+    test_mode_probe();
   endtask
 
   // every window entry taken, failed primaries waiting for an accumulator in almost all of them,
