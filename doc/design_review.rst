@@ -244,10 +244,10 @@ The change that takes page-buffer banks in rotation, and the rule that a
 rebuild counts its member answers, were reviewed against the requirements and
 the changed specification alone. The review worked through bank occupancy
 under back-pressure, west and east bank transitions, banks returned in one
-cycle, aborts and resets in mid-sector, and wrong member counts. The bound of
-three banks, the 8-cycle count across west and east banks, the rotation's
-choice when two banks return in one cycle, and the state after each reset
-held. The cases below did not.
+cycle, aborts and resets in mid-sector, and wrong member counts. The
+8-cycle count across west and east banks, the rotation's choice when two banks
+return in one cycle, and the state after each reset held. The cases below did
+not. A7 was found afterwards by the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -278,9 +278,9 @@ held. The cases below did not.
      - A rebuild ends when every member read it issued is answered. A stripe
        with other than 15 members is logged unrecoverable by its count, and
        nothing is sent. An answer beyond the reads issued is a peer error.
-     - ``test=stripe`` (14 and 16 members: reads per failed primary,
-       unrecoverable record, nothing sent, normal run end; a withheld answer
-       holds the rebuild until it arrives)
+     - ``test=mixed`` (14 and 16 members: reads per failed primary,
+       unrecoverable record, nothing sent, normal run end), ``test=rebuild``
+       (a withheld answer holds the rebuild and a drain until it arrives)
    * - A3
      - A rebuilt sector waiting while a clean primary's beat 255 is accepted
        with egress idle. Read literally, the start rule let the rebuilt sector
@@ -316,3 +316,14 @@ held. The cases below did not.
      - clarification
      - The claim now counts eight consecutive clean sectors.
      - ``test=workload`` (every bank takes a sector)
+   * - A7
+     - A clean sector waits for a stalled egress while a primary with
+       ``in_fail`` set arrives in full, since the stall rule does not hold
+       its beat 255, and the next primary starts before its ingress result.
+       Four banks hold a sector for about five cycles, against the stated
+       bound of three.
+     - minor
+     - The design is right not to hold a sector that will not be sent. The
+       specification now states the exemption and a bound of four banks.
+     - ``test=stalls`` (the case itself), occupancy bound checked in every
+       run

@@ -676,11 +676,12 @@ Let L be the cycle in which beat 255 of a clean primary is accepted. Beat 0 of
 that sector is never shown on ``out_`` before cycle L+8. If ``out_ready`` is
 high in every cycle from L to L+8, ``out_valid`` for beat 0 is high in cycle
 L+8 and the beat is transferred there. ``out_valid`` of beat 0 is gated by the
-CRC match, and there is no skid register.
+ingress result, and there is no skid register.
 
 Ingress keeps this count under back-pressure. Before it accepts beat 255 of a
-primary, it holds ``in_ready`` low until egress, with no further stall, will
-be free for that sector's first beat 8 cycles later. A stall of ``out_ready``
+primary with ``in_fail`` at 0, it holds ``in_ready`` low until egress, with no
+further stall, will be free for that sector's first beat 8 cycles later. A
+primary with ``in_fail`` set will not be sent, so its beat 255 is not held. A stall of ``out_ready``
 therefore shows up as ``in_ready`` low ahead of some later sector's last beat,
 and never as a late clean sector.
 

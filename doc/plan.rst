@@ -267,8 +267,9 @@ reaches the bank one cycle later. Their data then meets the west data as it
 leaves the middle register, and the count is the same for every bank.
 
 Under back-pressure the count is kept by the ingress stall rule. Before beat
-255 of a primary is accepted, ``in_ready`` is held low until egress, with no
-further stall, will be free 8 cycles later. A rebuilt sector starts egress
+255 of a primary with ``in_fail`` at 0 is accepted, ``in_ready`` is held low
+until egress, with no further stall, will be free 8 cycles later. A primary
+with ``in_fail`` set is not held, because it will not be sent. A rebuilt sector starts egress
 only when egress is idle and no primary lies between its first accepted beat
 and its ingress result, and a
 rebuild reports its end at least 2 cycles before it offers its sector, so that
@@ -290,19 +291,24 @@ the rotation.
 The stall rule bounds the occupancy. A clean primary's beat 255 is accepted
 only when egress will be free 8 cycles later, so when it is accepted at most
 one older sector is still on egress, and the next primary can start in the
-following cycle. At most three banks therefore hold a sector at once: the
-sector finishing on egress, the sector that has just arrived, and the primary
-arriving behind it. A failed primary holds its bank only until its ingress
-result, about five cycles after its beat 255, and a rebuilt sector is sent
-from its accumulator, so neither adds to the three. With ``out_ready`` low the
-bound still holds, because ingress then waits before the arriving primary's
-beat 255. In an abort drain the stall rule still applies and egress drops each
-clean arrival at its ingress result, which returns its bank, so the bound
-holds there too. A primary therefore always finds a free bank, and the
-interface's clause for ``in_ready`` low while no bank is free never applies in
-operation.
+following cycle. In traffic of primaries with ``in_fail`` at 0, at most three
+banks therefore hold a sector at once: the sector finishing on egress, the
+sector that has just arrived, and the primary arriving behind it. A primary
+that fails only its CRC is held by the stall rule like a clean one and
+returns its bank at its ingress result, about five cycles after its beat 255.
+A primary with ``in_fail`` set is not held by the stall rule, so while a
+clean sector waits for a stalled egress it can arrive in full and hold a
+fourth bank for those five cycles while the next primary starts. At most four
+banks therefore hold a sector at once. A rebuilt sector is sent from its
+accumulator and holds no bank. With ``out_ready`` low the bound still holds,
+because ingress then waits before the beat 255 of the next primary with
+``in_fail`` at 0. In an abort drain the stall rule still applies and egress
+drops each clean arrival at its ingress result, which returns its bank, so
+the bound holds there too. A primary therefore always finds a free bank, and
+the interface's clause for ``in_ready`` low while no bank is free never
+applies in operation.
 
-The latency rule leaves the capacity of five of the eight banks unused. The
+The latency rule leaves the capacity of four of the eight banks unused. The
 requirements fix eight banks, and the rotation puts every bank into service:
 eight consecutive clean primaries use all eight and send each one out, so a
 fault in any bank shows within eight clean sectors of a run. A failed
