@@ -1063,15 +1063,24 @@ the reference model.
      - sustained clean sectors with a host update every cycle, the power
        workload, ``FIGURE sector_cycles`` and ``FIGURE egress_latency_cycles``
    * - ``test=rebuild``
-     - rebuild traffic, ``FIGURE rebuild_beat_cycles``
+     - rebuild traffic, ``FIGURE rebuild_beat_cycles``. The last member
+       answer of a rebuild is withheld while clean sectors pass, once in a
+       run and once across an abort: nothing is sent or logged for the entry
+       and the drain does not end until the answer arrives
    * - ``test=mixed``
      - CRC and decode failures, garbage ``in_lba`` on failed primaries, random
-       ``out_ready`` stalls
+       ``out_ready`` stalls. Then a run with ten decode-failed primaries whose
+       payloads match their guards, each sent once and only after its
+       rebuild, and runs with 14 and 16 stripe members, in which every
+       failed primary gets one member read per stripe die, all answers are
+       taken and the entry is logged unrecoverable with nothing sent
    * - ``test=races``
      - snoop against commit at every offset, with ``map_req_ready`` stalls
    * - ``test=abort``
      - program failures, abort in mid-rebuild and with reads waiting on
-       ``rd_ready``, then a new run
+       ``rd_ready``, then a new run. Last, ``out_ready`` is held low across
+       an abort while 13 accepted reads are answered in the drain, with the
+       ``in_ready`` rules checked in the drain, and the drain must end
    * - ``test=core_reset``
      - core reset alone in mid-traffic, first access after it
    * - ``test=apb_reset``
@@ -1086,7 +1095,11 @@ the reference model.
      - spare starvation and ownership of partly used spare blocks
    * - ``test=stalls``
      - ``out_ready`` stalls in back-to-back clean traffic and behind rebuilt
-       sectors
+       sectors. Then a probe of every page-buffer bank with test-mode writes,
+       which must leave the bank's earlier contents, and last the four-bank
+       case: a clean sector waits behind a stalled egress while a
+       decode-failed primary arrives in full and the next one starts, which
+       must hold four banks and no more
 
 The project's own scripts add a four-state reset simulation (no control
 output or window state unknown after reset) and a scan shift simulation

@@ -233,6 +233,7 @@ module feale_dre_tb;
   int k_rd_release;
   bit k_rsp_script;
   bit k_member_last_hold;
+  bit k_drain_in_ready;
   int k_probe_from;
   int k_serial_from;
   int k_snoop_keep;
@@ -268,6 +269,7 @@ module feale_dre_tb;
     k_rd_release = NEVER;
     k_rsp_script = 1'b0;
     k_member_last_hold = 1'b0;
+    k_drain_in_ready = 1'b0;
     k_snoop_keep = 0;
     k_probe_from = NEVER;
     k_serial_from = NEVER;
@@ -407,10 +409,16 @@ module feale_dre_tb;
   int pb_free_at [8];
   int pb_run_taken [8];
   int pb_bound;
+  int pb_clean_bound;
   int pb_held_max;
   logic [127:0] pb_data [8][256];
   bit pb_known [8][256];
   int s_bank [MAX_SECTORS];
+
+  // stripe members as delivered on in_, summed per accumulator
+  logic [127:0] rb_data [4][256];
+  logic [63:0] rb_guard [4];
+  logic [35:0] rb_lba [4];
 
   // test-mode writes: beats probe_lo to probe_hi of every primary from run index k_probe_from
   // are written with scan_mode high, and egress must show the bank's previous contents there
@@ -458,6 +466,13 @@ module feale_dre_tb;
     held = 0;
     for (int b = 0; b < 8; b++) if (cyc < pb_maybe_at[b]) held = held + 1;
     return held;
+  endfunction
+
+  // the fourth bank is allowed only while a primary with in_fail set surely holds one
+  function automatic int pb_limit();
+    for (int b = 0; b < 8; b++)
+      if (pb_sid[b] >= 0 && cyc < pb_maybe_at[b] && primary_in_fail(pb_sid[b])) return pb_bound;
+    return pb_clean_bound;
   endfunction
 
   // beat 0 of a primary accepted: the first free bank after the one taken last
@@ -513,6 +528,10 @@ module feale_dre_tb;
 
   function automatic bit probe_edge(input int sid, input int beat);
     return s_probe[sid] && (beat == probe_lo - 1 || beat == probe_lo || beat == probe_hi || beat == probe_hi + 1);
+  endfunction
+
+  function automatic bit primary_in_fail(input int sid);
+    return s_plan[sid] == 1 || s_plan[sid] == 4;
   endfunction
 
   function automatic bit sector_live(input int sid);
@@ -604,9 +623,10 @@ module feale_dre_tb;
     s_race_stands[sid] = 1'b0;
     s_mrd_shown[sid] = -1;
 
-    // fault plan: digit 0 primary (1 decode, 2 crc data, 3 crc guard), digit 1 rebuild
-    // (1 member corrupt, 2 member decode fail), digit 2 program failure, digit 3 answer held
-    // until every member read of the rebuilds in flight is answered
+    // fault plan: digit 0 primary (1 decode, 2 crc data, 3 crc guard, 4 decode failed with a
+    // payload that matches its guard), digit 1 rebuild (1 member corrupt, 2 member decode fail,
+    // 3 member count other than 15), digit 2 program failure, digit 3 answer held until every
+    // member read of the rebuilds in flight is answered
     if (run_primaries < plan_seq.size()) begin
       code = plan_seq[run_primaries];
     end else begin
@@ -622,6 +642,7 @@ module feale_dre_tb;
     s_unrec[sid] = (code / 10) % 10;
     s_pgfail[sid] = ((code / 100) % 10) != 0;
     s_late[sid] = ((code / 1000) % 10) != 0;
+    if (s_plan[sid] != 0 && s_unrec[sid] == 0 && member_k.size() != STRIPE_DIES - 1) s_unrec[sid] = 3;
     s_bank[sid] = -1;
     s_probe[sid] = 1'b0;
 
@@ -667,6 +688,8 @@ module feale_dre_tb;
   logic [63:0] cur_guard_flip;
   logic [35:0] cur_lba_send;
   bit in_gap;
+  int in_wait_from;
+  bit in_hold_reported;
   bit last_accept_member;
   int last_member_cyc;
   int prev_first_cyc;
@@ -749,6 +772,8 @@ module feale_dre_tb;
     cur_sid = -1;
     cur_beat = 0;
     in_gap = 1'b1;
+    in_wait_from = 0;
+    in_hold_reported = 1'b0;
     last_accept_member = 1'b0;
     last_member_cyc = -10;
     prev_first_cyc = -1;
@@ -927,6 +952,8 @@ module feale_dre_tb;
     cur_crc = crc64_beat(cur_crc, true_data);
     sent = true_data;
     if (b == cur_bad_beat) sent = sent ^ cur_bad_mask;
+    in_wait_from = cyc + 1;
+    in_hold_reported = 1'b0;
     d_in_valid = 1'b1;
     d_in_data = sent;
     d_in_last = (b == BEATS - 1);
@@ -999,8 +1026,12 @@ module feale_dre_tb;
           cur_bad_mask = 128'd1 << core_rand(128);
           cur_lba_send = s_garbage[sid];
         end
-        default: begin
+        3: begin
           cur_guard_flip = 64'd1 << core_rand(64);
+          cur_lba_send = s_garbage[sid];
+        end
+        default: begin
+          cur_fail = 1'b1;
           cur_lba_send = s_garbage[sid];
         end
       endcase
@@ -1044,10 +1075,39 @@ module feale_dre_tb;
     end else begin
       s_rb_arrived[sid] = s_rb_arrived[sid] + 1;
       if (s_rb_arrived[sid] == member_k.size()) begin
+        if (s_unrec[sid] == 0 || s_unrec[sid] == 3) rebuild_sum_check(sid, cur_tag[1:0]);
         s_rb_end[sid] = cyc;
         if (s_unrec[sid] == 0 && run_state == 1 && !abort_active()) rebuilt_q.push_back(sid);
       end
     end
+  endtask
+
+  task automatic member_collect(input int sid, input int acc, input int beat);
+    bit first;
+    first = s_rb_arrived[sid] == 0;
+    rb_data[acc][beat] = (first ? 128'd0 : rb_data[acc][beat]) ^ in_data;
+    if (beat == BEATS - 1) begin
+      rb_guard[acc] = (first ? 64'd0 : rb_guard[acc]) ^ in_guard;
+      rb_lba[acc] = (first ? 36'd0 : rb_lba[acc]) ^ in_lba;
+    end
+  endtask
+
+  // the members as delivered sum to the source, and so do their guards and lbas, so that
+  // nothing but the member count can make such a stripe unrecoverable
+  task automatic rebuild_sum_check(input int sid, input int acc);
+    logic [63:0] crc;
+    crc = '0;
+    for (int i = 0; i < BEATS; i++) begin
+      crc = crc64_beat(crc, rb_data[acc][i]);
+      if (rb_data[acc][i] != sector_beat(s_src[sid], i)) begin
+        fail($sformatf("bench: %0d members of %h do not sum to its beat %0d", s_rb_arrived[sid], s_src[sid], i));
+        break;
+      end
+    end
+    if (crc != rb_guard[acc])
+      fail($sformatf("bench: guards of the %0d members of %h sum to %h, their payloads to %h", s_rb_arrived[sid], s_src[sid], rb_guard[acc], crc));
+    if (rb_lba[acc] != s_lba[sid])
+      fail($sformatf("bench: lbas of the %0d members of %h sum to %h, not %h", s_rb_arrived[sid], s_src[sid], rb_lba[acc], s_lba[sid]));
   endtask
 
   // page-buffer banks that may still be held, with slack for the release pipeline
@@ -1091,7 +1151,9 @@ module feale_dre_tb;
   // in_ready may be low only after a member beat, at a sector boundary, or before beat 255 of a primary
   task automatic check_in_ready();
     bit rebuilt_near;
-    if (!in_valid || in_ready || !cur_on || abort_window()) return;
+    int since;
+    if (!in_valid || in_ready || !cur_on) return;
+    if (abort_window() && !(k_drain_in_ready && abort_active())) return;
     if (cur_beat == 0) begin
       rebuilt_near = rebuilt_q.size() > 0 || (eg_on && eg_sid >= 0 && s_failed[eg_sid]);
       for (int sid = run_first_sid; sid < n_sectors && !rebuilt_near; sid++)
@@ -1100,6 +1162,13 @@ module feale_dre_tb;
         fail($sformatf("in_ready low at a sector boundary with a page-buffer bank free (%0d held)", banks_maybe_held()));
     end else if (cur_member < 0) begin
       if (cur_beat != BEATS - 1) fail($sformatf("in_ready low on beat %0d of a primary", cur_beat));
+
+      // in a drain with out_ idle, egress is free, so the stall rule ends at once
+      since = in_wait_from > abort_obs_from ? in_wait_from : abort_obs_from;
+      if (cur_beat == BEATS - 1 && abort_active() && !eg_on && !out_valid && cyc - since > 16 && !in_hold_reported) begin
+        fail($sformatf("beat 255 of %h held %0d cycles in a drain with out_ idle", cur_ppa, cyc - since));
+        in_hold_reported = 1'b1;
+      end
     end else if (!(last_accept_member && last_member_cyc == cyc - 1)) begin
       fail($sformatf("in_ready low on beat %0d of a member after a free cycle", cur_beat));
     end
@@ -1136,6 +1205,7 @@ module feale_dre_tb;
             fig_rebuild_n = fig_rebuild_n + 1;
           end
           if (cur_beat == 0) prev_first_clean = 1'b0;
+          member_collect(cur_sid, cur_tag[1:0], cur_beat);
           last_accept_member = 1'b1;
           last_member_cyc = cyc;
         end
@@ -1740,7 +1810,9 @@ module feale_dre_tb;
     end
     if (core_checks_on && !core_quiet && run_state != 0) begin
       if (pb_held() > pb_held_max) pb_held_max = pb_held();
-      if (pb_held() > pb_bound) fail($sformatf("%0d page-buffer banks hold a sector, more than %0d", pb_held(), pb_bound));
+      if (pb_held() > pb_limit())
+        fail($sformatf("%0d page-buffer banks hold a sector, more than %0d%s", pb_held(), pb_limit(),
+                       pb_limit() < pb_bound ? " with no in_fail primary in flight" : ""));
     end
 
     // scan_mode for the test-mode window of a probed primary
@@ -2474,7 +2546,8 @@ module feale_dre_tb;
     race_cal_sid = -1;
     k_map_force = 0;
     k_credit_check = 1'b0;
-    pb_bound = 3;
+    pb_bound = 4;
+    pb_clean_bound = 3;
     pb_held_max = 0;
     probe_lo = 96;
     probe_hi = 111;
@@ -2499,6 +2572,7 @@ module feale_dre_tb;
       "workload": watchdog_ns = 40000.0;
       "races": watchdog_ns = 60000.0;
       "rebuild": watchdog_ns = 100000.0;
+      "mixed": watchdog_ns = 200000.0;
       "both_reset": watchdog_ns = 150000.0;
       "apb": watchdog_ns = 160000.0;
       default: watchdog_ns = 100000.0;

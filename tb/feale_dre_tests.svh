@@ -150,6 +150,64 @@
     bitmap_random(1, 13);
     load_bitmap(0, 64);
     simple_run(2, 1'b1, 1, 90000);
+
+    in_fail_with_matching_guard();
+    stripe_count_run(14);
+    stripe_count_run(16);
+    set_stripe(8'h05, 6);
+  endtask
+
+  // decode-failed primaries whose payloads match their guards are rebuilt, and only the rebuilt
+  // sector goes out; their garbage in_lba shows if a primary is sent from its bank instead
+  task automatic in_fail_with_matching_guard();
+    int matching;
+    knobs_default();
+    k_rsp_min = 4;
+    k_rsp_max = 8;
+    plan_seq = '{4, 0, 4, 4, 4, 0, 4, 4, 4, 4, 0, 4};
+    bitmap_clear(0, 64);
+    for (int i = 0; i < plan_seq.size(); i++) bitmap_set(0, 30 + 160 * i);
+    load_bitmap(0, 32);
+    simple_run(1, 1'b1, 1, 120000);
+    matching = 0;
+    for (int sid = run_first_sid; sid < n_sectors; sid++) begin
+      if (s_plan[sid] == 4) matching = matching + 1;
+      if (s_plan[sid] == 4 && !(s_eg_start[sid] > s_rb_end[sid] && s_rb_end[sid] >= 0))
+        fail($sformatf("decode-failed %h with a matching guard: sent in %0d, rebuilt in %0d", s_src[sid], s_eg_start[sid], s_rb_end[sid]));
+    end
+    if (matching < 9) fail($sformatf("bench: %0d decode-failed primaries with matching guards, not 9 or more", matching));
+    if (run_eg_count != n_sectors - run_first_sid)
+      fail($sformatf("%0d sectors started on out_ for %0d primaries", run_eg_count, n_sectors - run_first_sid));
+  endtask
+
+  // a stripe of fourteen or sixteen members: one read per stripe die in ascending order, every
+  // answer awaited, then an unrecoverable record and nothing on out_
+  task automatic stripe_count_run(input int members);
+    int failed;
+    knobs_default();
+    k_rsp_min = 4;
+    k_rsp_max = 8;
+    set_stripe(8'h05, 6);
+    if (members == 14) reg_stripe[12] = reg_retire;
+    if (members == 16) reg_stripe[6] = 8'h10 + 8'(6 * 3);
+    if (members == 14) plan_seq = '{1, 0, 3, 0};
+    else plan_seq = '{2, 0, 4, 0};
+    bitmap_clear(0, 32);
+    for (int i = 0; i < plan_seq.size(); i++) bitmap_set(0, 60 + 400 * i);
+    load_bitmap(0, 32);
+    simple_run(1, 1'b1, 1, 60000);
+    if (member_k.size() != members) fail($sformatf("bench: %0d stripe members configured, not %0d", member_k.size(), members));
+    failed = 0;
+    for (int sid = run_first_sid; sid < n_sectors; sid++) begin
+      if (!s_failed[sid]) continue;
+      failed = failed + 1;
+      if (s_rb_issued[sid] != members || s_rb_arrived[sid] != members)
+        fail($sformatf("%0d-member stripe of %h: %0d member reads, %0d answers", members, s_src[sid], s_rb_issued[sid], s_rb_arrived[sid]));
+      if (s_eg_shown[sid] >= 0) fail($sformatf("%0d-member stripe of %h shown on out_", members, s_src[sid]));
+      if (s_record[sid] != EV_UNRECOVERABLE)
+        fail($sformatf("%0d-member stripe of %h logged as type %0d", members, s_src[sid], s_record[sid]));
+    end
+    if (failed != 2) fail($sformatf("bench: %0d failed primaries with %0d stripe members, not 2", failed, members));
   endtask
 
   // snoop against commit: outcomes of the scripted sectors
@@ -375,6 +433,43 @@
       wait_run_end(20000);
       check_run_aborted(1'b1);
     end
+
+    drain_with_out_stalled();
+  endtask
+
+  // out_ready low from the run start, and an abort while the first sector arrives with every
+  // read accepted. The sectors then arrive in the drain and are dropped at their ingress
+  // results, which returns their banks, so the drain ends with out_ready still low. A sector
+  // already shown on out_ would instead be held there until out_ready rises.
+  task automatic drain_with_out_stalled();
+    int first;
+    int waited;
+    int arrived;
+    knobs_default();
+    k_rsp_min = 4;
+    k_rsp_max = 8;
+    k_out_hold = 1'b1;
+    k_drain_in_ready = 1'b1;
+    bitmap_clear(0, 32);
+    for (int i = 0; i < 14; i++) bitmap_set(0, 11 + 140 * i);
+    load_bitmap(0, 32);
+    write_config(1, 1'b0, 3'b001);
+    push_spare(0);
+    start_run();
+    first = run_first_sid;
+    waited = cyc;
+    while (!(n_sectors - first == 14 && s_in_first[first] >= 0 && cyc > s_in_first[first] + 64) && cyc - waited < 4000) core_wait(4);
+    if (n_sectors - first != 14 || s_in_first[first] < 0)
+      fail($sformatf("abort with out_ready low: %0d reads, first sector started in %0d", n_sectors - first, s_in_first[first]));
+    abort_run();
+    wait_run_end(20000);
+    arrived = 0;
+    for (int sid = first; sid < n_sectors; sid++) if (s_in_first[sid] >= abort_obs_from) arrived = arrived + 1;
+    if (arrived <= 8) fail($sformatf("abort with out_ready low: %0d primaries arrived in the drain, not more than 8", arrived));
+    if (out_ready) fail("bench: out_ready high in the drain");
+    check_run_aborted(1'b1);
+    k_out_hold = 1'b0;
+    k_drain_in_ready = 1'b0;
   endtask
 
   // core reset in mid-traffic, checks during and right after it, then a full run
@@ -995,6 +1090,42 @@
     // last, so that the map-update queue addresses of the runs above stay where they were
     knobs_default();
     test_mode_probe();
+    four_banks_held();
+  endtask
+
+  // a clean sector waits behind a stalled egress while a decode-failed primary arrives in full,
+  // since the stall rule does not hold it, and the next primary starts: four banks hold a sector
+  // until the failed one's ingress result, and never more
+  task automatic four_banks_held();
+    int first;
+    int waited;
+    knobs_default();
+    k_rsp_min = 4;
+    k_rsp_max = 6;
+    plan_seq = '{0, 0, 1, 0, 0, 0};
+    bitmap_clear(0, 32);
+    for (int i = 0; i < plan_seq.size(); i++) bitmap_set(0, 20 + 90 * i);
+    load_bitmap(0, 32);
+    write_config(1, 1'b1, 3'b001);
+    push_spare(0);
+    start_run();
+    first = run_first_sid;
+    pb_held_max = 0;
+
+    // out_ready falls once the second sector is in, with the first still on out_
+    waited = cyc;
+    while (!(n_sectors - first > 1 && s_in_last[first + 1] >= 0) && cyc - waited < 4000) core_wait(1);
+    k_out_hold = 1'b1;
+    waited = cyc;
+    while (!(n_sectors - first > 3 && s_in_first[first + 3] >= 0) && cyc - waited < 2000) core_wait(1);
+    core_wait(16);
+    if (!(s_eg_start[first] >= 0 && s_eg_end[first] < 0 && s_eg_shown[first + 1] < 0 && s_in_last[first + 2] >= 0 && s_in_first[first + 3] >= 0))
+      fail("four banks: the first sector not stalled on out_ while the failed primary arrived and the next started");
+    core_wait(300);
+    k_out_hold = 1'b0;
+    wait_run_end(40000);
+    check_run_normal();
+    if (pb_held_max != pb_bound) fail($sformatf("four banks: at most %0d page-buffer banks held, expected %0d", pb_held_max, pb_bound));
   endtask
 
   // every window entry taken, failed primaries waiting for an accumulator in almost all of them,
