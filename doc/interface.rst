@@ -733,7 +733,10 @@ An abort (``CTRL.ABORT`` or ``apb_rst_n`` alone) drains the engine:
   ``in_ready`` rules as in a run,
 * staged sectors that have not started on ``out_`` are dropped,
 * a sector that has started on ``out_`` completes, its program report is
-  accepted, and the entry is freed without a map update,
+  accepted, and the entry is freed without a map update. A sector has started
+  once its beat 0 is shown with ``out_valid``, whether or not it has been
+  taken, because ``out_valid`` stays high until the beat is taken. A drain
+  therefore waits for ``out_ready`` when beat 0 is shown at the abort,
 * no new map request is presented after the abort takes effect. A write
   presented and not yet accepted is withdrawn, and a write already accepted
   stands,
