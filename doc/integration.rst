@@ -416,9 +416,9 @@ block's SDC, against the early arrival of the reference register, with the
 about 15 ps of the ``core_clk`` input hold margin at the fast corner (26 ps
 at slow) and 2 to 8 ps on APB. The chip's own skew and derates between a
 peer register and the block's clock pin may take at most the flat figure,
-9.2 ps on the west inputs at the fast corner. A chip that times the block by its Liberty view must still leave
-this much, because the view does not carry the block's internal derate on
-the reference side.
+9.2 ps on the west inputs at the fast corner. A chip that times the block by
+its Liberty view must still leave this much, because the view does not carry
+the block's internal derate on the reference side.
 
 Resets
 ------
@@ -524,39 +524,43 @@ length first.
 Static drop
 -----------
 
-The static drop limit is 3% per rail, 18.9 mV at the 0.63 V slow supply.
-Drops in the chip grid and in the block add, so the limit is shared between
-the two levels. The block's share runs from the M7 straps, taken as held at
-the supply along their length, to the cell and macro rails. The chip's share
-runs from its supply to every point along the M7 straps.
+The static drop limit is 3% per rail. Drops in the chip grid and in the block
+add, so the limit is shared between the two levels. The block's share runs
+from the M7 straps, taken as held at the supply along their length, to the
+cell and macro rails. The chip's share runs from its supply to every point
+along the M7 straps. Sign-off measures the block's share at the typical
+corner (0.70 V), with routed parasitics and the activity of the sustained
+workload.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 22 26 26 26
 
-   * - Level
-     - Share
-     - Of 0.63 V
-     - Basis
-   * - block, straps to rails
-     - 9.7 mV
-     - 1.5%
-     - plan estimate at three times mean current density
-   * - chip, supply to straps
-     - 9.2 mV
-     - 1.5%
-     - the rest of 18.9 mV
+   * - Rail
+     - Block, straps to rails
+     - Chip, supply to straps
+     - Worst point in the block
+   * - VDD
+     - 2.79% (19.5 mV)
+     - 0.21% (1.5 mV)
+     - top rows west of the descriptor macros
+   * - VSS
+     - 1.72% (12.1 mV)
+     - 1.28% (8.9 mV)
+     - descriptor macro 0
 
-Because the drop along a strap grows with the square of the distance between
-its feed points, feed points 59 um apart along each strap would spend the
-chip's whole share on M7 alone, so the chip must feed them more closely than
-that.
-
-Sign-off of the block alone checks the 3% limit with the supply held at
-the M7 straps, so it does not hold the block to its share. **Placeholder:**
-the block's static drop from sign-off, with routed parasitics and the
-workload's activity, replaces the 9.7 mV estimate here, and the chip's share
-is what remains of 18.9 mV.
+The block's VDD figure comes from one hot spot. The M1 and M2 rails of the
+top rows end at the descriptor macros on the north edge, about 8 um past the
+last M5 strap, and the commit logic beside the ``map_`` pins is dense there.
+Elsewhere the block drops at most about 14 mV (2%), and over most of the
+core under 10 mV (1.4%). The chip's share on VDD is therefore small: the drop
+along a strap grows with the square of the distance between its feed points,
+and feed points about 24 um apart along each M7 strap (scaled from the
+specification's strap estimate) would spend 1.5 mV on M7 alone, so the chip
+must feed every strap more closely than that, or from a mesh above M7 that
+holds the straps at the supply. M5 straps at the edges of
+the north-east macros would move the hot spot, and are the first change if
+the chip needs a larger share.
 
 SRAM power and timing
 ---------------------
@@ -564,7 +568,8 @@ SRAM power and timing
 The block contains 20 single-port SRAM macros. Their kit views are typical
 only (TT, 0.70 V, 25 C), so every figure that rests on them is an estimate.
 Timing through them uses a 10% derate on the typical view at the slow and fast
-corners. Power is taken at a fixed figure for each macro in every analysis.
+corners. The specification's limits give each macro a power figure, listed
+below, which the drop analysis uses.
 
 The estimates are the block's internal slack on paths through a macro at
 the slow and fast corners, its power and its static drop. The port windows
@@ -594,10 +599,31 @@ the macros' early clock tap.
      - 0.8 mW
      - 1.6 mW
 
-The macros take 32.8 mW together. The cells are estimated at 60 mW.
-**Placeholder:** the block's power at each corner, from sign-off's power
-analysis with the activity of the sustained workload run, is entered here
-from the first routed sign-off.
+Sign-off's power analysis of release 1.0, which takes the macros' power
+from their Liberty views and these figures, at the typical corner with the
+activity of the sustained workload (``test=workload``, 7.2 us), gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Part
+     - Power
+   * - whole block
+     - 163.3 mW
+   * - SRAM macros
+     - 113.5 mW
+   * - clock network
+     - 11.2 mW
+   * - registers
+     - 26.2 mW
+   * - combinational cells
+     - 12.3 mW
+   * - leakage, all cells
+     - 2.7 mW
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out. Power was analysed at the typical corner only.
 
 Not checked
 -----------

@@ -136,9 +136,9 @@ flag and a four-bit state, with one 36-bit comparator. At 160 entries that is
 cells. Everything else about an entry is in the descriptor table and the
 map-update queue.
 
-**Placeholder:** the first synthesis count at ``WINDOW_DEPTH`` = 160, and the
-depth then chosen within the range to come nearest 80,000 instances, are
-entered here from the first synthesis run.
+The first synthesis at ``WINDOW_DEPTH`` 160 gave 74,929 cells. The depth was
+then set to 192, whose first synthesis came nearest 80,000 instances with
+80,040 cells (run record Placement timing closure at WINDOW_DEPTH 192).
 
 Memories
 --------
@@ -799,6 +799,15 @@ floorplanned and placed design to them.
 
 The die is 0.8% short of 1.6:1 for the reasons above, and the floorplan check
 allows 1%.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is commit 81875b8: the RTL of the second freeze, the fixed
+outline, and the flow, constraints and bench from which the released layout
+and views are rebuilt by ``make signoff`` from a clean checkout. Its sign-off
+runs are recorded in the run records (Release 1.0). It is not signed off: the
+mutant draw stays open, as signoff/pending states.
 
 Bank row
 ~~~~~~~~

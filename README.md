@@ -8,69 +8,78 @@ stripe, sends each sector to the write path with a new address, and commits
 the new address to the logical-to-physical map unless a host update got there
 first. It is one flat block, `feale_dre`, in ASAP7 on a seven-layer stack
 (M1 to M7) at 1.45 GHz, with 20 SRAM macros and a relocation window of 192
-entries.
+entries. This is release 1.0, commit 81875b8.
 
-![Placed layout: the bank row of twelve 256x128 macros across the middle, bitmaps at the south-west, map-update queue and descriptors at the north-east, with the placement density](runs/placement.png)
+<img src="runs/routed.png" width="600" alt="Routed block, 315 x 199 um: the twelve 256x128 banks as a row of blue macros across the middle (accumulators 0 to 3 west, page buffers 0 to 7 east), valid bitmaps at the south-west, descriptor table and map-update queue at the north-east, standard cells in green, M7 supply straps as tan lines, pins as ticks on the edges coloured by layer">
 
 ## Targets and results
 
-Figures are from the whole sign-off run on commit 6bf5554
-([run record](runs/whole_signoff.rst), run 3) unless the row says otherwise;
-all run records are in [runs/](runs/README.rst). The design is **not signed
-off**: that run ended `SIGNOFF OPEN`, with 27 groups passing, DRC, LVS,
-power and IR drop among them, and the mutant draw open (23 of 30 caught, 26
-needed). Slack, power and drop rest on the SRAMs' typical-only views, so they
-are estimates.
+Every figure below is from release 1.0: commit 81875b8 built from a clean
+checkout with an empty `build/` by `make signoff SIGNOFF_ARGS=--record`
+(73 minutes), recorded in [runs/release_1.0.rst](runs/release_1.0.rst) and
+[runs/closure.rst](runs/closure.rst) as run 5. All run records are in
+[runs/](runs/README.rst). The design is **not signed off**: the whole
+sign-off run ended `SIGNOFF OPEN`, with 27 groups passing and the mutant
+draw open (25 of 30 caught, 26 needed). Slack, power and drop rest on the
+SRAMs' typical-only views, so they are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured (run 5, commit 81875b8) | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 689.6 ps | sign-off `slack`: +19.3 ps setup | whole sign-off, run 3 |
-| Hold at FF, 8 ps uncertainty, both modes | met | sign-off `slack`: +4.8 ps | whole sign-off, run 3 |
-| APB clock and scan shift | 5 ns, 10 ns | sign-off `slack` passes in both modes (shift setup +6,382 ps) | whole sign-off, run 3 |
-| Port budgets (west 260 ps, east 280 ps, north 375/345 ps, south 2.5 ns) | in SDC | sign-off `sdc`, `constrained`, `exceptions`, `clocks`: PASS; port registers within 23.4 ps of the mean arrival | whole sign-off, run 3 |
-| Outline | rectangle, 1.6:1, 58% starting utilization | die 315.36 x 198.72 um (1.587:1), core 311.04 x 194.40 um, 57.69%; fixed at RTL freeze | `make check-floorplan` |
-| Routing layers | M1 to M7, no shape above M7 in the GDS | routed on M2 to M7 (M1 holds cell pins), 0 router markers; `check_gds_layers.py` finds no shape above M7 | whole sign-off, run 3 |
-| DRC and LVS | kit's deck clean | sign-off `drc` (128 of 640 windows) and `lvs`: PASS | whole sign-off, run 3 |
-| Power grid share, M4 to M7 | at most 20% each | 0, 5.7, 10.1, 14.7% | `make grid-share` in run 3 |
-| SLVT cells | at most 35% | 5.7% of 96,984 logic cells | `make vt-share` in run 3 |
-| Static IR drop | 3% per rail | 2.39% (16.7 mV) at 164.4 mW | whole sign-off, run 3 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 689.6 ps | +19.4 ps setup (`map_req_ready` to commit) | sign-off `slack` |
+| Hold, every corner, 8 ps uncertainty, both modes | met | +7.9 ps at FF | sign-off `slack` |
+| APB clock and scan shift | 5 ns, 10 ns | pass in both modes (shift setup +6,502 ps) | sign-off `slack` |
+| Port budgets (west 260 ps, east 280 ps, north 375/345 ps, south 2.5 ns) | in SDC, in the views | sign-off `sdc`, `constrained`, `exceptions`: PASS; port registers within 17.0 ps of the mean arrival; every port window of the Liberty views within its budget at slow, typical and fast | sign-off `clocks`, `make check-views` |
+| Outline | fixed at RTL freeze, die at most 62,669 um² | die 315.36 x 198.72 um (62,668 um², 1.587:1, the core in whole 2.16 um macro grid steps), core 311.04 x 194.40 um | sign-off `goals`, `make check-floorplan` |
+| Routing layers | M1 to M7, no shape above M7 | routed on M2 to M7 (M1 holds cell pins), 0 router markers, no shape above M7 in the GDS or the views | sign-off `routing`, `make gds`, `make check-views` |
+| DRC and LVS | kit's deck clean | `drc` (128 of 640 windows) and `lvs`: PASS | sign-off `drc`, `lvs` |
+| Static IR drop | 3% per rail | VDD 2.79% (19.5 mV), VSS 1.73% (12.1 mV), at 163.3 mW | sign-off `ir`, `power` |
+| Power grid share, M4 to M7 | at most 20% each | 0, 5.7, 10.1, 14.7% | `make grid-share` |
+| SLVT cells | at most 35% | 5.3% of 96,706 logic cells | `make vt-share` |
 | Clean sector, last ingress beat to first egress beat | at most 10 cycles | 8 | sign-off `goals` (bench) |
 | Clean sector throughput | 256 cycles | 256 | sign-off `goals`, bench `test=workload` |
 | Rebuild member beats | 2.0 cycles | 2.0 | sign-off `goals`, bench `test=rebuild` |
+| Page-buffer banks in service | all eight | all eight take sectors (bank rotation), at most four held at once | bench `test=workload`, `test=stalls` |
 | Snoop blocks a commit to its entry in the next cycle | held | model-checked; bench `test=races` passes | `make model`, bench |
-| Coverage | 90% of lines and branches | 98.96%, 98.01% | whole sign-off, run 3 |
-| Mutants | 85% of 30, 70% of 20 in control | 23 of 30 (76.7%), 19 of 20 | whole sign-off, run 3 |
-| Clock skew and insertion, per corner | port registers within 5% or 30 ps of the mean; slew at most 60 ps at typical | core_clk at SS: 269.0 ps mean, 34.3 ps skew, SRAM pins at 234.6 ps; slew 33.8 ps at typical | `make clock-report` in run 3 |
-| Size | about 80,000 instances | 82,459 synthesized cells at WINDOW_DEPTH 192 | sign-off `size` |
+| Coverage | 90% of lines and branches | 98.96%, 98.02% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | **25 of 30** (open), 19 of 20 | sign-off `mutants` |
+| Clock skew and insertion, per corner | port registers within 5% or 30 ps of the mean; slew at most 60 ps at typical | core_clk at SS: 280.8 ps mean, 45.1 ps skew, SRAM pins at 243.4 ps; slew 33.0 ps at typical | sign-off `clocks`, `make clock-report` |
+| Size | about 80,000 instances | 82,123 synthesized cells, 96,706 placed logic cells | sign-off `size`, `placement` |
 
 ## Status
 
-RTL freeze holds from commit 262c09c, with the outline above; from then on an
-RTL change needs a reason from a report, a review finding or a failing test
-(see the Feale-DRE specification, section RTL freeze).
+The RTL is frozen at commit 11d8540, whose one change since the first
+freeze takes the page-buffer banks in rotation so that all eight take
+traffic. The outline is fixed in the flow's settings (see the Feale-DRE
+specification, sections RTL freeze and Release 1.0).
 
-Closed: the specification and review table ([doc/](doc/)), the commit-protocol
-models, the RTL, the testbench (12 runs), the seven-layer technology,
-synthesis, floorplan, power grid, 16 scan chains, placement, clock tree,
-routing, GDS and hand-off views, and every sign-off group but the mutant draw
-([whole sign-off runs](runs/whole_signoff.rst)). The own checks pass: the
-floorplan and scan check, grid share, SLVT share, asynchronous clears, the
-clock report, the GDS layer check, the scan shift simulation through every
-chain and the four-state reset simulation.
+Closed: the specification and review tables ([doc/](doc/)), the
+commit-protocol models, the RTL, the testbench (12 runs), the seven-layer
+technology, synthesis, floorplan, power grid, 16 scan chains, placement,
+clock tree, routing, GDS and the hand-off views with their read-back, and
+every sign-off group but the mutant draw. The own checks pass: the floorplan
+and scan check, grid share, SLVT share, asynchronous clears, the clock
+report, the GDS layer check, the views read-back, the scan shift simulation
+through every chain and the four-state reset simulation.
 
-Open, each in [signoff/pending](signoff/pending):
+Open, in [signoff/pending](signoff/pending):
 
-- the mutant draw over all modules, 23 of 30 caught against 26 needed. The
-  seven survivors change nothing visible at the ports, two of them because
-  they sit in page-buffer banks that never take traffic.
-- the page buffer's sizing. The stall rule admits at most about three
-  sectors at once, so five of its eight banks never take traffic. Changing
-  that is an architecture change that needs its own review.
+- the mutant draw over all modules, 25 of 30 caught against 26 needed. Each
+  of the five survivors leaves every port trace of all twelve runs unchanged
+  (the reason for each is in the pending row). Four rounds of tests were
+  written for this draw.
 
-Not judged: the DRC deck runs on a fifth of the die's 10 um windows in a run;
-four draws of the same GDS were clean, about three fifths of the die. The
-SRAMs are black boxes with typical-only timing. Hold at the fast corner has
-4.8 ps left.
+Weaknesses found and left:
+
+- The VDD drop is 2.79% of the 3%, at one hot spot where the top rows end at
+  the descriptor macros. The chip's grid may take only 0.21% on VDD (see
+  Feale-DRE integration, section Static drop). M5 straps at the macros'
+  edges are the next fix.
+- Hold at the fast corner has 7.9 ps left inside the block, and at the west
+  inputs the chip's own skew and derates may take at most 9.2 ps (Feale-DRE
+  integration, section Hold at the ports).
+- The DRC deck runs on a fifth of the die's 10 um windows in a run; with a
+  second draw on the same layout, about two fifths of the die was checked.
+- The SRAMs are black boxes with typical-only timing and power.
 
 ## Building and testing
 
@@ -79,8 +88,8 @@ sign-off command's lock, design, bench, coverage and mutant checks, the flow
 at full size through detailed routing and the GDS with the floorplan, grid,
 reset and SLVT checks, sign-off's layout and timing groups on the routed
 design, the early sign-off on the placed design, equivalence of the routed
-netlist with the RTL, and the scan shift and reset simulations. On a clean
-clone of 6bf5554 it passed in 37 minutes, beside a whole sign-off run.
+netlist with the RTL, and the scan shift and reset simulations. Its time on
+a clean clone of the final commit is given in runs/release_1.0.rst.
 
 | Command | Result |
 |---|---|
@@ -92,6 +101,8 @@ clone of 6bf5554 it passed in 37 minutes, beside a whole sign-off run.
 | `make equivalence` | equivalence of a netlist (`EQUIVALENCE_NETLIST`, the placed one by default) with the RTL |
 | `make scan-sim`, `make reset-sim` | the scan shift simulation of the routed netlist and the four-state reset simulation |
 | `make clock-report` | skew and insertion delay of each clock at each corner |
+| `make check-views` | the hand-off views read back as the chip reads them: LEF outline, pins, straps and obstructions, Liberty port windows against the budgets at each corner |
+| `make picture`, `make picture-route` | the placement density picture and the routed layout picture in `runs/` |
 | `make signoff` | everything above from the committed files, then the whole sign-off run |
 | `make sim` or `make sim TEST=abort` | the testbench in the simulator |
 | `make model` | the Murphi models of the commit protocol (needs the Debian package rumur; not in CI) |
@@ -115,7 +126,7 @@ and their versions are listed in [tools/README.rst](tools/README.rst).
 | `protocol/` | Murphi models of the commit protocol |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | one script per stage, settings, and the seven-layer technology derivation |
-| `scripts/` | own checks: floorplan and scan, grid share, SLVT share, asynchronous resets, clock report, GDS layers, scan chain parameters, CRC basis tables |
+| `scripts/` | own checks: floorplan and scan, grid share, SLVT share, asynchronous resets, clock report, hand-off views, GDS layers, scan chain parameters, CRC basis tables |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, commit protocol, review table, integration notes |
 | `runs/` | run table and records |
