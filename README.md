@@ -88,8 +88,8 @@ sign-off command's lock, design, bench, coverage and mutant checks, the flow
 at full size through detailed routing and the GDS with the floorplan, grid,
 reset and SLVT checks, sign-off's layout and timing groups on the routed
 design, the early sign-off on the placed design, equivalence of the routed
-netlist with the RTL, and the scan shift and reset simulations. Its time on
-a clean clone of the final commit is given in runs/release_1.0.rst.
+netlist with the RTL, and the scan shift and reset simulations. On a clean
+clone of 80452c9 it passed in 25 minutes (runs/release_1.0.rst).
 
 | Command | Result |
 |---|---|
