@@ -172,7 +172,8 @@ while the port registers, which the budgets count from, came closer to the
 mean (17.0 ps in sign-off's measure, against 23.4 ps). Sign-off judges only
 the port registers and the clock-pin slew, and both pass.
 
-A second DRC draw on the same layout (``--only drc --seed 2``) was also
-clean, with 53,104 markers in the rules that stock blocks also break. The
-two draws cover at most two fifths of the die's windows, less where they
-overlap, and the rest of the die has not been checked by the deck.
+Two more DRC draws on the same layout (``--only drc --seed 2`` and
+``--seed 3``) were also clean, with 53,104 and 52,913 markers in the rules
+that stock blocks also break. The three draws cover at most three fifths of
+the die's windows, less where they overlap, and the rest of the die has not
+been checked by the deck.

@@ -78,7 +78,8 @@ Weaknesses found and left:
   inputs the chip's own skew and derates may take at most 9.2 ps (Feale-DRE
   integration, section Hold at the ports).
 - The DRC deck runs on a fifth of the die's 10 um windows in a run; with a
-  second draw on the same layout, about two fifths of the die was checked.
+  two more draws on the same layout, at most three fifths of the die was
+  checked.
 - The SRAMs are black boxes with typical-only timing and power.
 
 ## Building and testing
