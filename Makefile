@@ -16,7 +16,7 @@ include $(wildcard tools/*.mk)
 
 export TOP WINDOW_DEPTH THREADS TECH_DIR BUILD_DIR SDC_HELPER_DIR PNR_HOOKS
 
-.PHONY: all tech synth floorplan pdn scan place cts global_route route gds views check-views clock-report picture-route ci-flow route-checks vt-share signoff picture check-floorplan grid-share model early function-checks ci check-async-resets clean-flow FORCE
+.PHONY: eco layout final-equivalence final-sims signoff-1.0 all tech synth floorplan pdn scan place cts global_route route gds views check-views clock-report picture-route ci-flow route-checks vt-share signoff picture check-floorplan grid-share model early function-checks ci check-async-resets clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -54,13 +54,18 @@ synth: $(NETLIST)
 $(SYNTH_DIR)/inputs.sha256: $(RTL_SOURCES) tools/synth.tcl $(FUNC_SDC) $(TECH_STAMP) FORCE
 	$(call record_inputs,top=$(TOP) depth=$(WINDOW_DEPTH) effort=$(SYNTH_EFFORT))
 
-$(NETLIST): $(SYNTH_DIR)/inputs.sha256
-	@mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(abspath $(RTL_SOURCES))" \
+# synthesize SOURCES into FOLDER
+define synthesize
+	@mkdir -p $(1)
+	SYNTH_DIR=$(1) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(abspath $(2))" \
 	SYNTH_SDC=$(FUNC_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	$(synth_run) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	cp $(FUNC_SDC) $(NETLIST_SDC)
-	@grep -h "cells$$" $(SYNTH_DIR)/cells.txt | head -1
+	$(synth_run) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+	cp $(FUNC_SDC) $(1)/$(TOP).sdc
+	@grep -h "cells$$" $(1)/cells.txt | head -1
+endef
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(call synthesize,$(SYNTH_DIR),$(RTL_SOURCES))
 
 # floorplan, power grid, scan flops and placement, one database each
 floorplan: $(BUILD_DIR)/floorplan/floorplan.odb
@@ -127,66 +132,143 @@ $(GDS): $(BUILD_DIR)/gds/inputs.sha256
 	$(PYTHON) scripts/check_gds_layers.py $@ $(KIT_DIR)/KLayout/asap7.lyt > $(BUILD_DIR)/gds/layers.log || { cat $(BUILD_DIR)/gds/layers.log; rm -f $@; exit 1; }
 	@tail -1 $(BUILD_DIR)/gds/layers.log
 
+# release 1.1: functional ECO on the routed database of release 1.0. The RTL and bench
+# changes are patches, applied to a copy of the frozen sources under the build folder.
+ECO_DIR := $(BUILD_DIR)/eco
+ECO_SOURCE_DIR := $(ECO_DIR)/source
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_RTL := $(addprefix $(ECO_SOURCE_DIR)/,$(RTL_SOURCES))
+ECO_DESIGN := $(ECO_SOURCE_DIR)/design.json
+ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
+ECO_GDS := $(ECO_DIR)/gds/$(TOP).gds
+
+eco: $(ECO_GDS) $(ECO_NETLIST)
+
+$(ECO_SOURCE_DIR)/inputs.sha256: $(RTL_SOURCES) $(sort $(wildcard tb/*)) $(ECO_PATCHES) design.json scripts/eco_design.py FORCE
+	$(call record_inputs,)
+$(ECO_DESIGN): $(ECO_SOURCE_DIR)/inputs.sha256
+	rm -rf $(ECO_SOURCE_DIR)/rtl $(ECO_SOURCE_DIR)/tb
+	cp -r rtl tb $(ECO_SOURCE_DIR)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE_DIR) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(ECO_SOURCE_DIR) > $@
+$(ECO_RTL): $(ECO_DESIGN)
+
+$(ECO_DIR)/synth/inputs.sha256: $(ECO_DESIGN) tools/synth.tcl $(FUNC_SDC) $(TECH_STAMP) FORCE
+	$(call record_inputs,top=$(TOP) depth=$(WINDOW_DEPTH) effort=$(SYNTH_EFFORT))
+$(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha256
+	$(call synthesize,$(ECO_DIR)/synth,$(ECO_RTL))
+
+# the change itself is scripted on the routed database; equivalence with the patched RTL proves it
+$(ECO_DIR)/inputs.sha256: flow/eco.tcl $(BUILD_DIR)/route/route.odb $(NETLIST_SDC) $(TECH_DIR)/rcx_patterns.rules $(STAGE_COMMON) FORCE
+	$(call record_inputs,)
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
+	$(call run_stage,eco,eco)
+	@grep '^eco:' $(ECO_DIR)/eco.log
+
+$(ECO_DIR)/gds/inputs.sha256: flow/gds.py scripts/check_gds_layers.py $(ECO_DIR)/eco.odb $(TECH_STAMP) FORCE
+	$(call record_inputs,)
+$(ECO_GDS): $(ECO_DIR)/gds/inputs.sha256
+	GDS_DEF=$(ECO_DIR)/$(TOP).def GDS_OUT=$@ $(PYTHON) flow/gds.py > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
+	$(PYTHON) scripts/check_gds_layers.py $@ $(KIT_DIR)/KLayout/asap7.lyt > $(@D)/layers.log || { cat $(@D)/layers.log; rm -f $@; exit 1; }
+	@tail -1 $(@D)/layers.log
+
+# The release that the checks, views and sign-off below take: 1.1 (the ECO) unless RELEASE=1.0.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+FINAL_STAGE := route
+FINAL_GDS := $(GDS)
+FINAL_RTL := $(RTL_SOURCES)
+FINAL_SYNTH_DIR := $(SYNTH_DIR)
+FINAL_DESIGN := design.json
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)-1.0
+FINAL_CHECKSIM_DIR := $(BUILD_DIR)/scansim
+else
+FINAL_STAGE := eco
+FINAL_GDS := $(ECO_GDS)
+FINAL_RTL := $(ECO_RTL)
+FINAL_SYNTH_DIR := $(ECO_DIR)/synth
+FINAL_DESIGN := $(ECO_DESIGN)
+SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)
+FINAL_CHECKSIM_DIR := $(ECO_DIR)/checksim
+endif
+FINAL_DIR := $(BUILD_DIR)/$(FINAL_STAGE)
+FINAL_ODB := $(FINAL_DIR)/$(FINAL_STAGE).odb
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+FINAL_SPEF := $(FINAL_DIR)/$(TOP).spef
+FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
+
+# the routed design of the release with its GDS, and for 1.1 the patched RTL's netlist
+layout: $(FINAL_GDS) $(FINAL_SYNTH_DIR)/$(TOP).v
+
 # hand-off views: Liberty for each corner and SDC for each mode, each in a session of its own
+VIEWS_DIR := $(FINAL_DIR)/views
+ifeq ($(RELEASE),1.0)
 VIEWS_DIR := $(BUILD_DIR)/views
+endif
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 
 views: $(VIEWS_DIR)/views.sha256
 
-$(VIEWS_DIR)/inputs.sha256: flow/views.tcl $(BUILD_DIR)/route/route.odb $(GDS) constraints/func.sdc constraints/shift.sdc $(STAGE_COMMON) FORCE
+$(VIEWS_DIR)/inputs.sha256: flow/views.tcl $(FINAL_ODB) $(FINAL_GDS) constraints/func.sdc constraints/shift.sdc $(STAGE_COMMON) FORCE
 	$(call record_inputs,corners=$(VIEW_CORNERS) modes=$(VIEW_MODES))
 $(VIEWS_DIR)/views.sha256: $(VIEWS_DIR)/inputs.sha256
 	for corner in $(VIEW_CORNERS); do \
-	    VIEWS_CORNER=$$corner $(pnr_run) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 || { tail -30 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	    VIEWS_STAGE=$(FINAL_STAGE) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner $(pnr_run) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 || { tail -30 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
 	done
 	for mode in $(VIEW_MODES); do \
-	    VIEWS_MODE=$$mode $(pnr_run) flow/views.tcl > $(VIEWS_DIR)/$$mode.log 2>&1 || { tail -30 $(VIEWS_DIR)/$$mode.log; exit 1; }; \
+	    VIEWS_STAGE=$(FINAL_STAGE) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$$mode $(pnr_run) flow/views.tcl > $(VIEWS_DIR)/$$mode.log 2>&1 || { tail -30 $(VIEWS_DIR)/$$mode.log; exit 1; }; \
 	done
-	cp $(GDS) $(VIEWS_DIR)/$(TOP).gds
+	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds
 	cd $(VIEWS_DIR) && sha256sum $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(addprefix $(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS)) $(addsuffix .sdc,$(VIEW_MODES))) > $(notdir $@)
 	@cat $@
 
 # hand-off views read back as the chip team reads them, each corner in sessions of its own
+VIEWS_CHECK_DIR := $(FINAL_DIR)/check_views
 check-views: $(VIEWS_DIR)/views.sha256
-	mkdir -p $(BUILD_DIR)/check_views
-	VIEWS_DIR=$(VIEWS_DIR) KIT_DIR=$(KIT_DIR) PYTHON=$(PYTHON) CHECK_VIEWS_WORK=$(BUILD_DIR)/check_views \
-	    openroad -no_init -no_splash -exit scripts/check_views.tcl > $(BUILD_DIR)/check_views/check.log 2>&1 \
-	    || { grep -E '^(FAIL|check_views)' $(BUILD_DIR)/check_views/check.log; exit 1; }
-	@grep -E '^(pass|note|check_views)' $(BUILD_DIR)/check_views/check.log
+	mkdir -p $(VIEWS_CHECK_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) KIT_DIR=$(KIT_DIR) PYTHON=$(PYTHON) CHECK_VIEWS_WORK=$(VIEWS_CHECK_DIR) \
+	    openroad -no_init -no_splash -exit scripts/check_views.tcl > $(VIEWS_CHECK_DIR)/check.log 2>&1 \
+	    || { grep -E '^(FAIL|check_views)' $(VIEWS_CHECK_DIR)/check.log; exit 1; }
+	@grep -E '^(pass|note|check_views)' $(VIEWS_CHECK_DIR)/check.log
 
 # skew and insertion delay of the routed clocks, one session for each corner
-clock-report: $(BUILD_DIR)/route/route.odb
+clock-report: $(FINAL_ODB)
 	for corner in slow typical fast; do \
-	    CLOCK_DEF=$(BUILD_DIR)/route/$(TOP).def CLOCK_SPEF=$(BUILD_DIR)/route/$(TOP).spef CLOCK_CORNER=$$corner \
-	    openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(BUILD_DIR)/route/clock_$$corner.rpt 2>&1 \
-	    || failed=1; grep -hE '^(clock|core_clk|apb_clk|FAIL)' $(BUILD_DIR)/route/clock_$$corner.rpt; \
+	    CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_CORNER=$$corner \
+	    openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(FINAL_DIR)/clock_$$corner.rpt 2>&1 \
+	    || failed=1; grep -hE '^(clock|core_clk|apb_clk|FAIL)' $(FINAL_DIR)/clock_$$corner.rpt; \
 	done; exit $${failed:-0}
 
-# checks on the placed design and the grid
-check-floorplan: $(BUILD_DIR)/place/place.odb
-	CHECK_DEF=$(BUILD_DIR)/floorplan/$(TOP).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
-	    > $(BUILD_DIR)/floorplan/check.log 2>&1 || { grep -E '^(FAIL|check)' $(BUILD_DIR)/floorplan/check.log; exit 1; }
-	CHECK_DEF=$(BUILD_DIR)/place/$(TOP).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
-	    > $(BUILD_DIR)/place/check.log 2>&1 || { grep -E '^(FAIL|check)' $(BUILD_DIR)/place/check.log; exit 1; }
-	@grep -hE '^(FAIL|check_floorplan)' $(BUILD_DIR)/floorplan/check.log $(BUILD_DIR)/place/check.log
+# checks on the floorplan, the placed design and, after an ECO, its layout
+CHECKED_STAGES := floorplan place $(filter eco,$(FINAL_STAGE))
+check-floorplan: $(BUILD_DIR)/place/place.odb $(FINAL_ODB)
+	for stage in $(CHECKED_STAGES); do \
+	    CHECK_DEF=$(BUILD_DIR)/$$stage/$(TOP).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	        > $(BUILD_DIR)/$$stage/check.log 2>&1 || { grep -E '^(FAIL|check)' $(BUILD_DIR)/$$stage/check.log; exit 1; }; \
+	done
+	@grep -hE '^(FAIL|check_floorplan)' $(foreach stage,$(CHECKED_STAGES),$(BUILD_DIR)/$(stage)/check.log)
 
 # only the reset synchronizers may have an asynchronous clear (second review, case 2)
-check-async-resets: $(BUILD_DIR)/place/place.odb
-	CHECK_DEF=$(BUILD_DIR)/place/$(TOP).def openroad -no_init -no_splash -exit scripts/check_async_resets.tcl \
-	    > $(BUILD_DIR)/place/async_resets.log 2>&1 || { grep -E '^(FAIL|check)' $(BUILD_DIR)/place/async_resets.log; exit 1; }
-	@grep -E '^check_async_resets' $(BUILD_DIR)/place/async_resets.log
+ASYNC_STAGE := $(if $(filter eco,$(FINAL_STAGE)),eco,place)
+check-async-resets: $(BUILD_DIR)/place/place.odb $(FINAL_ODB)
+	CHECK_DEF=$(BUILD_DIR)/$(ASYNC_STAGE)/$(TOP).def openroad -no_init -no_splash -exit scripts/check_async_resets.tcl \
+	    > $(BUILD_DIR)/$(ASYNC_STAGE)/async_resets.log 2>&1 || { grep -E '^(FAIL|check)' $(BUILD_DIR)/$(ASYNC_STAGE)/async_resets.log; exit 1; }
+	@grep -E '^check_async_resets' $(BUILD_DIR)/$(ASYNC_STAGE)/async_resets.log
 
 # threshold flavours of the routed logic cells, SLVT against the specification's limit
-vt-share: $(BUILD_DIR)/route/route.odb
-	VT_DEF=$(BUILD_DIR)/route/$(TOP).def tclsh scripts/check_vt_share.tcl > $(BUILD_DIR)/route/vt_share.log \
-	    || { cat $(BUILD_DIR)/route/vt_share.log; exit 1; }
-	@cat $(BUILD_DIR)/route/vt_share.log
+vt-share: $(FINAL_ODB)
+	VT_DEF=$(FINAL_DEF) tclsh scripts/check_vt_share.tcl > $(FINAL_DIR)/vt_share.log \
+	    || { cat $(FINAL_DIR)/vt_share.log; exit 1; }
+	@cat $(FINAL_DIR)/vt_share.log
 
-grid-share: $(BUILD_DIR)/pdn/pdn.odb
-	GRID_DEF=$(BUILD_DIR)/pdn/$(TOP).def openroad -no_init -no_splash -exit scripts/grid_share.tcl \
-	    > $(BUILD_DIR)/pdn/grid_share.log 2>&1 || { grep -vE '^\[' $(BUILD_DIR)/pdn/grid_share.log; exit 1; }
-	@grep -E '^(M[4-7] |layer|grid_share)' $(BUILD_DIR)/pdn/grid_share.log
+GRID_STAGE := $(if $(filter eco,$(FINAL_STAGE)),eco,pdn)
+grid-share: $(BUILD_DIR)/pdn/pdn.odb $(FINAL_ODB)
+	GRID_DEF=$(BUILD_DIR)/$(GRID_STAGE)/$(TOP).def openroad -no_init -no_splash -exit scripts/grid_share.tcl \
+	    > $(BUILD_DIR)/$(GRID_STAGE)/grid_share.log 2>&1 || { grep -vE '^\[' $(BUILD_DIR)/$(GRID_STAGE)/grid_share.log; exit 1; }
+	@grep -E '^(M[4-7] |layer|grid_share)' $(BUILD_DIR)/$(GRID_STAGE)/grid_share.log
 
 # layout picture of the placed design
 picture: $(BUILD_DIR)/place/place.odb
@@ -194,56 +276,69 @@ picture: $(BUILD_DIR)/place/place.odb
 	@ls -l $(RUNS_DIR)/placement.png
 
 # layout picture of the routed design
-picture-route: $(BUILD_DIR)/route/route.odb
-	PICTURE_ROUTED=1 PICTURE_DEF=$(BUILD_DIR)/route/$(TOP).def PICTURE_PNG=$(RUNS_DIR)/routed.png \
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(BUILD_DIR)/route/picture.log 2>&1
+picture-route: $(FINAL_ODB)
+	PICTURE_ROUTED=1 PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(RUNS_DIR)/routed.png \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 	@ls -l $(RUNS_DIR)/routed.png
 
-# full-size flow through detailed routing and the GDS, as CI runs it, with the floorplan, grid, reset and threshold checks
+# full-size flow through detailed routing, the ECO and the GDS, as CI runs it, with the floorplan,
+# grid, reset and threshold checks
 ci-flow:
-	$(MAKE) THREADS=8 gds
+	$(MAKE) THREADS=8 layout
 	$(MAKE) THREADS=8 check-floorplan grid-share check-async-resets vt-share
-	@ls -l $(BUILD_DIR)/place/$(TOP).def $(BUILD_DIR)/route/$(TOP).def $(BUILD_DIR)/route/$(TOP).v $(GDS)
+	@ls -l $(BUILD_DIR)/place/$(TOP).def $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 
 # sign-off groups that judge the routed layout without the decks: router markers, opens and shorts,
-# macros, supplies, slack in both modes at both corners, and slews and loads. Unconstrained
-# endpoints, constraints that match nothing and exceptions are judged by the early run on the
-# placed design, and the clocks' latency and skew by the whole run and the clock report.
-ROUTE_CHECKS ?= routing,macros,grid,slack,electrical
-route-checks: $(GDS)
-	signoff run signoff/$(TOP).toml --only $(ROUTE_CHECKS) -j 8 --out $(BUILD_DIR)/signoff/route
+# macros, supplies, slack in both modes at both corners, and slews and loads, and after an ECO
+# what it kept of the release before. Unconstrained endpoints, constraints that match nothing
+# and exceptions are judged by the early run on the placed design, and the clocks' latency and
+# skew by the whole run and the clock report.
+ROUTE_CHECKS ?= routing,macros,grid,slack,electrical$(if $(filter eco,$(FINAL_STAGE)),$(comma)frozen)
+comma := ,
+route-checks: layout
+	signoff run $(SIGNOFF_CONFIG) --only $(ROUTE_CHECKS) -j 8 --out $(BUILD_DIR)/signoff/route
 
 model:
 	$(MAKE) -C protocol
 
-# constraints and taps of the placed design, in every mode and corner
+# constraints and taps of the placed design, in every mode and corner; the ECO leaves them as they are
 early: $(BUILD_DIR)/place/place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/place/$(TOP).def --out $(BUILD_DIR)/signoff/early
 
-# function checks that CI runs on every landing
+# function checks that CI runs on every landing, with the release's RTL and bench
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-function-checks:
-	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) -j 8 --out $(BUILD_DIR)/signoff/function
+function-checks: $(FINAL_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(BUILD_DIR)/signoff/function
 
-# the test command: function checks, the full-size flow, the early sign-off and equivalence
+# the release's routed netlist against its RTL, and the scan and reset simulations on it
+final-equivalence: layout
+	$(MAKE) EQUIVALENCE_NETLIST=$(FINAL_NETLIST) RTL_SOURCES="$(FINAL_RTL)" EQCHECK_STAGES=$(FINAL_SYNTH_DIR)/stages equivalence
+
+final-sims: layout
+	$(MAKE) ROUTED_NETLIST=$(FINAL_NETLIST) RTL_SOURCES="$(FINAL_RTL)" CHECKSIM_DIR=$(FINAL_CHECKSIM_DIR) scan-sim reset-sim
+
+# the test command: function checks, the full-size flow and the ECO, the early sign-off and equivalence
 ci:
 	signoff lock
 	$(MAKE) function-checks
 	$(MAKE) ci-flow
 	$(MAKE) route-checks
 	$(MAKE) early
-	$(MAKE) EQUIVALENCE_NETLIST=$(BUILD_DIR)/route/$(TOP).v equivalence
-	$(MAKE) scan-sim reset-sim
+	$(MAKE) final-equivalence
+	$(MAKE) final-sims
 	@echo "ci: every step passed"
 
-# every result from the committed files: the flow to the GDS and the hand-off views, the own checks,
-# the simulations of the scan chains and of the reset, then the whole sign-off run
-# (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+# every result from the committed files: the flow to the GDS, the ECO and the hand-off views, the
+# own checks, the simulations of the scan chains and of the reset, then the whole sign-off run
+# of release 1.1 (SIGNOFF_ARGS=--record renews runs/signoff.csv); signoff-1.0 does the same for 1.0
 signoff:
-	$(MAKE) THREADS=8 gds views
+	$(MAKE) THREADS=8 layout views
 	$(MAKE) THREADS=8 check-floorplan grid-share check-async-resets vt-share clock-report check-views
-	$(MAKE) scan-sim reset-sim
-	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(TOP)
+	$(MAKE) final-sims
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
+
+signoff-1.0:
+	$(MAKE) RELEASE=1.0 signoff
 
 clean-flow:
 	rm -rf $(TECH_DIR) $(TECH_DIR).inputs $(addprefix $(BUILD_DIR)/,synth floorplan pdn scan place)

@@ -11,8 +11,9 @@ import klayout.db as db
 top = os.environ["TOP"]
 tech_dir = os.path.abspath(os.environ["TECH_DIR"])
 build_dir = os.environ["BUILD_DIR"]
-layout_def = os.path.join(build_dir, "route", top + ".def")
-output = os.path.join(build_dir, "gds", top + ".gds")
+# the release's routed design unless an ECO stage names its own
+layout_def = os.environ.get("GDS_DEF", os.path.join(build_dir, "route", top + ".def"))
+output = os.environ.get("GDS_OUT", os.path.join(build_dir, "gds", top + ".gds"))
 
 # macros with no layout in the kit; they stay empty cells, read as black boxes
 empty_allowed = ("fakeram",)

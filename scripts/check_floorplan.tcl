@@ -67,6 +67,10 @@ set placed_cells 0
 set std_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # fill of a routed design takes no area
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
         incr std_cells
