@@ -327,3 +327,49 @@ not. A7 was found afterwards by the testbench.
        specification now states the exemption and a bound of four banks.
      - ``test=stalls`` (the case itself), occupancy bound checked in every
        run
+
+Resets across the crossings
+---------------------------
+
+After release 1.0, each reset alone and both together were swept across every
+transfer between the clocks: ``apb_rst_n``, ``core_rst_n`` or both fall for
+the minimum 160 ns with the falling edge placed in each ``core_clk`` cycle
+from three before to ten after the ``apb_clk`` edge that ends the transfer's
+access phase, from a random start state. The transfers are START, ABORT, the
+core-register access (its request, and its acknowledge from 4 to 34 cycles
+after the ``CORE_CMD`` write), a spare push and an event pop, 297 points in
+all. Each point checks that a run ends, that no access is accepted while the
+logic behind it is in reset, and the first access allowed after the release.
+Every point passed on release 1.0 but one, B1. ``STATUS`` is read after each
+point, but its bits were not swept as transfers of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A ``CTRL.START`` whose access phase ends just before ``apb_rst_n``
+       falls. The start and the APB reset reach the core in the same cycle,
+       so the start pulse and the reset's abort pulse are raised together.
+       The engine is still idle, so it takes the start and drops the abort,
+       which it accepts only while running, and the run goes on through the
+       APB reset and ends ``DONE``. Only the falling edge in the same
+       ``core_clk`` cycle as the access phase's end fails.
+     - serious
+     - Release 1.1 takes a start only while the core sees the APB domain out
+       of reset, so this start is lost with the APB registers. One gate at
+       the start pulse register, added by ECO.
+     - ``test=apb_reset`` (START sweep, offset +0)
+   * - B2
+     - The specification did not say whether a start that meets an APB
+       reset starts a run and is aborted, or is lost.
+     - clarification
+     - The interface now gives both outcomes by the cycle in which the start
+       reaches the core, and the pin timing at which either can occur.
+     - ``test=apb_reset``, ``test=core_reset``, ``test=both_reset`` (START
+       sweeps)

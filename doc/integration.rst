@@ -11,8 +11,14 @@ specification.
 Views
 -----
 
-The views are written by the hand-off step of the flow (``make views``)
-from the routed database into ``build/views``. Each Liberty view is written
+The views are those of release 1.1, the ECO of release 1.0 (Feale-DRE
+specification, section Release 1.1). They are written by the hand-off step
+of the flow (``make views``) from the ECO's routed database into
+``build/eco/views``, and ``make views RELEASE=1.0`` writes release 1.0's into
+``build/views``. Against release 1.0, the ECO's one gate leaves the LEF
+unchanged, and moves no port window or clock insertion of the Liberty views
+by more than 0.01 ps (read back by ``make check-views``). The Liberty area
+grows by 0.088 um². Each Liberty view is written
 in a session of its own with only its corner loaded, because a timing model
 made with several corners loaded mixes them.
 

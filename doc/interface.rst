@@ -1074,8 +1074,10 @@ A core reset ends any run and clears the window, the datapath, the counters,
 ``STATUS.DONE`` and ``STATUS.ABORTED``. The APB side sees ``CORE_RESET`` and
 clears its side of every crossing: records in the event FIFO and blocks in the
 spare FIFO are lost, a core access in flight is abandoned with ``BUSY``
-cleared, and a start in flight is lost. APB registers and the bitmap contents
-are kept. ``RUN_END`` is set if a run was in progress.
+cleared, and a start in flight is lost. A start that reaches the core in the
+cycle in which it sees its own reset, or later, is lost in the same way, and
+one that reached it earlier starts a run that the reset ends. APB registers
+and the bitmap contents are kept. ``RUN_END`` is set if a run was in progress.
 
 After ``core_rst_n`` rises, the core units leave reset at the third
 ``core_clk`` edge that samples it high, so no core port transfers before the
@@ -1100,6 +1102,16 @@ progress as described in Run control, with the configuration snapshot kept
 until the drain ends. Event records produced while the core sees the APB
 domain in reset are discarded so that the drain can end. Counters and bitmap
 contents are kept.
+
+A start that is still crossing to the core when the core sees the APB reset
+is lost with the APB registers. The core takes a start only while it sees the
+APB domain out of reset, so a start that reaches it in the same ``core_clk``
+cycle as the APB reset, or later, starts no run and leaves ``STATUS`` as it
+was. A start that reaches the core at least one cycle earlier starts a run,
+which the reset then aborts, so the run ends with ``STATUS.ABORTED`` after a
+drain. At the pins, a ``CTRL.START`` whose access phase ends less than two
+``core_clk`` periods before ``apb_rst_n`` falls can take either outcome, and
+one that ends earlier always starts a run that the reset aborts.
 
 The APB logic leaves reset at its second ``apb_clk`` edge that samples
 ``apb_rst_n`` high. An access whose setup phase starts at or after that edge

@@ -809,6 +809,27 @@ and views are rebuilt by ``make signoff`` from a clean checkout. Its sign-off
 runs are recorded in the run records (Release 1.0). It is not signed off: the
 mutant draw stays open, as signoff/pending states.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 corrects one fault of release 1.0 (Feale-DRE design review,
+section Resets across the crossings, B1): a start that reaches the core in
+the same cycle as the APB reset was taken while the reset's abort was
+dropped, so the run went on through the reset. The core now takes a start
+only while it sees the APB domain out of reset (Feale-DRE interface, section
+APB reset alone).
+
+The RTL stays frozen. The change is a patch to the frozen RTL, and the reset
+sweeps that show the fault are a patch to the testbench. The build applies
+both to a copy of the sources. The layout is an ECO on the routed database of
+release 1.0, which the build still makes first: one AND3 gate in filler sites
+next to the start pulse register, fed by the start and by the inverted
+outputs of the two synchronizers that tell the core of the APB reset, with
+only the four touched nets routed again. No cell moves, no register is
+added, and the scan chains, pins, outline and clock tree are those of
+release 1.0. Equivalence of the ECO's netlist with the synthesized patched RTL
+proves the change.
+
 Bank row
 ~~~~~~~~
 
