@@ -2,7 +2,7 @@ name,figure,value
 feale_dre,bench_egress_latency_cycles,8
 feale_dre,bench_rebuild_beat_cycles,2
 feale_dre,bench_sector_cycles,256
-feale_dre,cell_area_um2,15671.7
+feale_dre,cell_area_um2,15671.8
 feale_dre,core_area_um2,60466.2
 feale_dre,die_area_um2,62668.3
 feale_dre,excepted_endpoints,10024
@@ -12,6 +12,6 @@ feale_dre,max_delays_ns,15.6896
 feale_dre,period_ns,0.6896
 feale_dre,power_mw,163.256
 feale_dre,setup_slack_ns,0.019432
-feale_dre,synth_cells,82123
+feale_dre,synth_cells,82438
 feale_dre,timed_endpoints,94314
-feale_dre,wire_length_um,920516
+feale_dre,wire_length_um,920527
