@@ -760,6 +760,43 @@ and no later than the eighth ``core_clk`` edge after the ``apb_clk`` edge that
 ends the access phase of the ``CTRL`` write. A start is carried the same way,
 and an abort written after a start is delivered after it.
 
+An abort takes effect at the ``core_clk`` edge at which the engine enters the
+drain, the edge that sets the core's copy of ``STATUS.DRAINING``. Call it D.
+Requests decided in the cycle before D still go out, so the ports show the
+abort a few edges later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Port
+     - From the outputs of
+     - Shown
+   * - ``rd_``
+     - edge D+1
+     - no primary read is newly presented, and a primary read not yet
+       accepted is withdrawn
+   * - ``rd_``
+     - edge D+2
+     - no member read is newly presented. A member read that the rebuild
+       issued at edge D is presented at D+1
+   * - ``map_req``
+     - edge D+1
+     - no request is newly presented, and a write not yet accepted is
+       withdrawn
+   * - ``out_``
+     - edge D+6
+     - no sector newly shows beat 0. A rebuilt sector that egress started
+       in the cycle before D shows it at D+5 at the latest. A clean primary
+       whose check passed before D is sent in full like a started sector,
+       and each cycle of ``out_ready`` low before its beat 0 moves that beat
+       one cycle later
+
+These lags are the pipeline stages between the run state and each output
+register: one for the ``rd_`` and ``map_req`` registers, one more for the
+member read that waits in the rebuild's own register, and five for egress,
+which reads beat 0 from its bank through the four stages in flight.
+
 Spare addresses
 ~~~~~~~~~~~~~~~
 
@@ -911,7 +948,8 @@ error. A write with both bits set while idle starts a run, and the abort is
 ignored.
 
 ``BUSY`` is 1 from the access that writes an accepted ``START`` until the APB
-side sees the run end. ``DRAINING`` is 1 from the abort until the drain ends.
+side sees the run end, or sees the core in reset (see Resets). ``DRAINING`` is
+1 from the abort until the drain ends.
 ``CORE_RESET`` is 1 while the core is seen in reset through the synchronizer.
 ``DONE`` is set by a normal run end and ``ABORTED`` by the end of a drain.
 Both are cleared when a run starts and by a core reset. ``SCAN_DONE`` is 1
@@ -931,7 +969,9 @@ Interrupt
      - Set
    * - ``RUN_END``
      - in the ``apb_clk`` cycle where ``STATUS.BUSY`` falls from 1 to 0
-       (normal end, end of drain, or core reset during a run)
+       while the APB logic is out of reset (normal end, end of drain, or
+       core reset during a run or after an accepted ``START``, as in
+       Resets)
    * - ``EVENT``
      - in every cycle where the event FIFO is not empty
    * - ``SPARE_LOW``
@@ -959,8 +999,9 @@ Core access and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``CORE_CMD.BUSY`` is 1 from a ``CORE_CMD`` write of 1 or 2 until the core has
-done the access. Writes to ``CORE_CMD``, ``CORE_ADDR``, ``CORE_DATA_LO`` and
-``CORE_DATA_HI`` while ``BUSY`` is 1 get ``apb_pslverr`` and are ignored.
+done the access, or until a reset abandons it (see Resets). Writes to
+``CORE_CMD``, ``CORE_ADDR``, ``CORE_DATA_LO`` and ``CORE_DATA_HI`` while
+``BUSY`` is 1 get ``apb_pslverr`` and are ignored.
 A write of 2 with ``CORE_ADDR`` above 0x3FF gets ``apb_pslverr`` and does
 nothing. Other command values are ignored without error. A read of a core
 address that is neither a bitmap word nor counters 0 to 4 returns 0.
@@ -1038,6 +1079,9 @@ Requests that meet
        at that access. The level can show a pop a few cycles late
    * - event pop when empty
      - ``EVENT_HI`` returns 0 with ``apb_pslverr`` and pops nothing
+   * - bitmap write against a reset of either domain
+     - the word is left whole, as it was or as written, by the bounds in
+       Resets
    * - two window entries with one LBA
      - a snoop sets both hit flags. Their commits follow report order
    * - map write and map read both waiting
@@ -1079,6 +1123,65 @@ cycle in which it sees its own reset, or later, is lost in the same way, and
 one that reached it earlier starts a run that the reset ends. APB registers
 and the bitmap contents are kept. ``RUN_END`` is set if a run was in progress.
 
+From a read whose setup phase ends at the fifth ``apb_clk`` edge after
+``core_rst_n`` falls, ``STATUS`` reads ``CORE_RESET`` alone (0x04) for as long
+as ``CORE_RESET`` is 1. The scanner takes the reset through a register of its
+own and clears its status bits at the second ``core_clk`` edge after the fall,
+and each bit reaches APB through its synchronizer within three ``apb_clk``
+edges, so by the fourth ``apb_clk`` edge after the fall. The ``BUSY`` of a
+start not yet taken by the core falls when the APB side sees the core's reset
+request, as for ``CORE_CMD.BUSY`` below.
+
+A ``CTRL.START`` that meets the core reset has one of three outcomes, set by
+the time from the fall of ``core_rst_n`` to the ``apb_clk`` edge that ends its
+access phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Access phase ends
+     - Outcome
+   * - 20 ns or more after the fall
+     - refused with ``apb_pslverr``, no effect
+   * - less than 20 ns and at least 5 ns after the fall
+     - refused, or accepted and lost with or without ``RUN_END``
+   * - less than 5 ns after the fall, or before it
+     - accepted. The start is lost, or starts a run that the reset ends, and
+       ``RUN_END`` is set
+
+The access is refused when ``CORE_RESET`` is already 1 at the edge that ends
+its setup phase. ``CORE_RESET`` rises at the third ``apb_clk`` edge after the
+fall at the latest, so an access whose setup phase ends at the fourth edge or
+later is refused, which holds when the access phase ends 20 ns or more after
+the fall. An accepted start sets ``RUN_END`` when ``STATUS.BUSY`` reads 1 for
+at least one ``apb_clk`` cycle before it falls. It does so unless the APB side
+already sees the core's reset request at the edge that ends the access phase.
+The core raises that request at its first ``core_clk`` edge after the fall,
+and the APB side sees it no earlier than its second edge after the request,
+which is later than any edge within 5 ns of the fall. A start accepted and lost
+without ``RUN_END`` leaves only ``CORE_RESET`` to show it.
+
+A core access in flight is abandoned. ``CORE_CMD.BUSY`` reads 0 from a read
+whose setup phase ends at the fifth ``apb_clk`` edge after the fall, stays 0
+after the release, and ``CORE_DATA`` is not loaded by the abandoned access. The
+APB side blocks and clears its side of the access crossing from the edge at
+which it sees the core's reset request, which is within three ``apb_clk``
+edges of the request. The request can cross one ``apb_clk`` edge after the
+fall, so the fourth edge is the latest.
+
+A bitmap write (``CORE_CMD`` 2) that meets the core reset leaves the word
+whole. Counted in ``core_clk`` edges from the ``apb_clk`` edge that ends the
+``CORE_CMD`` access phase, the word keeps its old value if ``core_rst_n`` falls
+before the fourth edge and holds the written value if it falls after the
+fifth. Between the two it is either. The core sees the request within three
+edges, takes it at the next and issues the write to the macro two edges
+later, which is the fifth edge, or the sixth when the synchronizer resolves
+late. The scanner still works at the first edge after the fall, because its
+reset comes through its own register, and a write that it has issued is
+completed by the macro at the next edge. A read (``CORE_CMD`` 1) never changes
+the word.
+
 After ``core_rst_n`` rises, the core units leave reset at the third
 ``core_clk`` edge that samples it high, so no core port transfers before the
 fourth such edge. ``in_ready`` and ``pg_ready`` are high by the eighth. ``CORE_RESET``
@@ -1103,6 +1206,32 @@ until the drain ends. Event records produced while the core sees the APB
 domain in reset are discarded so that the drain can end. Counters and bitmap
 contents are kept.
 
+The abort takes effect (edge D in Run control) at the fifth ``core_clk`` edge
+after ``apb_rst_n`` falls at the latest. The pin asserts the APB reset at
+once, the core sees it through its two-flop synchronizer within three edges,
+registers the abort at the next edge and enters the drain at the one after.
+The ports then show the abort as in Run control, so ``out_`` starts no sector
+from the outputs of the eleventh edge after the fall, apart from a checked
+primary held by ``out_ready``. A run whose normal end
+comes at an edge before D keeps ``STATUS.DONE``, and any other run ends
+``ABORTED``.
+
+While the core still drains after the APB logic has left reset,
+``STATUS.BUSY`` and ``STATUS.DRAINING`` both read 1. Both fall when the APB
+side sees the drain end, within three ``apb_clk`` edges of it, and
+``STATUS.ABORTED`` then reads 1. Each bit has its own synchronizer, so one
+read at that end can show only one of the two. ``IRQ_STATUS`` is held at 0 in
+the reset, so ``RUN_END`` is set only when ``BUSY`` falls after the APB logic
+has left reset. It is set exactly when a ``STATUS`` read whose setup phase
+starts at the edge at which the APB logic leaves reset shows ``BUSY`` 1.
+
+A bitmap write whose ``CORE_CMD`` access phase ends before ``apb_rst_n`` falls
+is done in full. The core takes the request within four ``core_clk`` edges
+of that access phase, and is blocked only after the APB side's reset request
+has crossed, which it raises at the first ``apb_clk`` edge after the fall. A
+write whose access phase is under way when the pin falls is done in full or
+not at all.
+
 A start that is still crossing to the core when the core sees the APB reset
 is lost with the APB registers. The core takes a start only while it sees the
 APB domain out of reset, so a start that reaches it in the same ``core_clk``
@@ -1123,4 +1252,6 @@ Both resets
 Both domains reset together, from any start state, give the reset values of
 both sections above. After both are released the engine is idle, ``STATUS``
 reads 0 once ``CORE_RESET`` has fallen, both FIFOs are empty, and the first
-start needs spare blocks pushed again.
+start needs spare blocks pushed again. ``RUN_END`` is not set, because the
+core reset clears the status bits long before the APB logic leaves reset. A
+bitmap write meets both resets as it meets the core reset alone.
