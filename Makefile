@@ -16,7 +16,7 @@ include $(wildcard tools/*.mk)
 
 export TOP WINDOW_DEPTH THREADS TECH_DIR BUILD_DIR SDC_HELPER_DIR PNR_HOOKS
 
-.PHONY: eco layout final-equivalence final-sims signoff-1.0 all tech synth floorplan pdn scan place cts global_route route gds views check-views clock-report picture-route ci-flow route-checks vt-share signoff picture check-floorplan grid-share model early function-checks ci check-async-resets clean-flow FORCE
+.PHONY: eco grid-eco signoff-1.1 layout final-equivalence final-sims signoff-1.0 all tech synth floorplan pdn scan place cts global_route route gds views check-views clock-report picture-route ci-flow route-checks vt-share signoff picture check-floorplan grid-share model early function-checks ci check-async-resets clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -172,8 +172,47 @@ $(ECO_GDS): $(ECO_DIR)/gds/inputs.sha256
 	$(PYTHON) scripts/check_gds_layers.py $@ $(KIT_DIR)/KLayout/asap7.lyt > $(@D)/layers.log || { cat $(@D)/layers.log; rm -f $@; exit 1; }
 	@tail -1 $(@D)/layers.log
 
-# The release that the checks, views and sign-off below take: 1.1 (the ECO) unless RELEASE=1.0.
-RELEASE ?= 1.1
+# release 1.2: metal-only grid ECO on the routed database of release 1.1. The RTL is 1.1's,
+# and the bench adds the checks of the interface's reset gaps.
+GRID_DIR := $(BUILD_DIR)/grid_eco
+GRID_SOURCE_DIR := $(GRID_DIR)/source
+GRID_PATCHES := $(ECO_PATCHES) eco/bench_1.2.patch
+GRID_RTL := $(addprefix $(GRID_SOURCE_DIR)/,$(RTL_SOURCES))
+GRID_DESIGN := $(GRID_SOURCE_DIR)/design.json
+GRID_GDS := $(GRID_DIR)/gds/$(TOP).gds
+
+grid-eco: $(GRID_GDS) $(GRID_DESIGN)
+
+$(GRID_SOURCE_DIR)/inputs.sha256: $(RTL_SOURCES) $(sort $(wildcard tb/*)) $(GRID_PATCHES) design.json scripts/eco_design.py FORCE
+	$(call record_inputs,)
+$(GRID_DESIGN): $(GRID_SOURCE_DIR)/inputs.sha256
+	rm -rf $(GRID_SOURCE_DIR)/rtl $(GRID_SOURCE_DIR)/tb
+	cp -r rtl tb $(GRID_SOURCE_DIR)/
+	for patch in $(GRID_PATCHES); do patch -p1 -s -d $(GRID_SOURCE_DIR) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(GRID_SOURCE_DIR) > $@
+$(GRID_RTL): $(GRID_DESIGN)
+
+# the straps and the reroute, then setup and hold in each mode at both corners
+$(GRID_DIR)/inputs.sha256: flow/grid_eco.tcl flow/grid_eco_timing.tcl $(ECO_DIR)/eco.odb $(NETLIST_SDC) constraints/shift.sdc $(TECH_DIR)/rcx_patterns.rules $(STAGE_COMMON) FORCE
+	$(call record_inputs,)
+$(GRID_DIR)/grid_eco.odb: $(GRID_DIR)/inputs.sha256
+	$(call run_stage,grid_eco,grid_eco)
+	for mode in func shift; do \
+	    GRID_TIMING_MODE=$$mode $(pnr_run) flow/grid_eco_timing.tcl > $(GRID_DIR)/timing_$$mode.log 2>&1 || { tail -30 $(GRID_DIR)/timing_$$mode.log; exit 1; }; \
+	done
+	@grep -h '^grid_eco' $(GRID_DIR)/grid_eco.log | grep -v ' strap at x\| rails ending at x'
+	@grep -h -A8 '^grid_eco' $(GRID_DIR)/timing_func.log $(GRID_DIR)/timing_shift.log | grep -v '^--\|^$$\|^\['
+
+$(GRID_DIR)/gds/inputs.sha256: flow/gds.py scripts/check_gds_layers.py $(GRID_DIR)/grid_eco.odb $(TECH_STAMP) FORCE
+	$(call record_inputs,)
+$(GRID_GDS): $(GRID_DIR)/gds/inputs.sha256
+	GDS_DEF=$(GRID_DIR)/$(TOP).def GDS_OUT=$@ $(PYTHON) flow/gds.py > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
+	$(PYTHON) scripts/check_gds_layers.py $@ $(KIT_DIR)/KLayout/asap7.lyt > $(@D)/layers.log || { cat $(@D)/layers.log; rm -f $@; exit 1; }
+	@tail -1 $(@D)/layers.log
+
+# The release that the checks, views and sign-off below take: 1.2 (the grid ECO) unless
+# RELEASE=1.1 or RELEASE=1.0 names an earlier one.
+RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0)
 FINAL_STAGE := route
 FINAL_GDS := $(GDS)
@@ -183,15 +222,24 @@ FINAL_DESIGN := design.json
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)-1.0
 FINAL_CHECKSIM_DIR := $(BUILD_DIR)/scansim
-else
+else ifeq ($(RELEASE),1.1)
 FINAL_STAGE := eco
 FINAL_GDS := $(ECO_GDS)
 FINAL_RTL := $(ECO_RTL)
 FINAL_SYNTH_DIR := $(ECO_DIR)/synth
 FINAL_DESIGN := $(ECO_DESIGN)
 SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
-SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)
+SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)-1.1
 FINAL_CHECKSIM_DIR := $(ECO_DIR)/checksim
+else
+FINAL_STAGE := grid_eco
+FINAL_GDS := $(GRID_GDS)
+FINAL_RTL := $(GRID_RTL)
+FINAL_SYNTH_DIR := $(ECO_DIR)/synth
+FINAL_DESIGN := $(GRID_DESIGN)
+SIGNOFF_CONFIG := signoff/$(TOP)_grid_eco.toml
+SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)
+FINAL_CHECKSIM_DIR := $(GRID_DIR)/checksim
 endif
 FINAL_DIR := $(BUILD_DIR)/$(FINAL_STAGE)
 FINAL_ODB := $(FINAL_DIR)/$(FINAL_STAGE).odb
@@ -199,8 +247,9 @@ FINAL_DEF := $(FINAL_DIR)/$(TOP).def
 FINAL_SPEF := $(FINAL_DIR)/$(TOP).spef
 FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
 
-# the routed design of the release with its GDS, and for 1.1 the patched RTL's netlist
-layout: $(FINAL_GDS) $(FINAL_SYNTH_DIR)/$(TOP).v
+# the routed design of the release with its GDS, and after an ECO the patched sources and
+# the patched RTL's netlist
+layout: $(FINAL_GDS) $(FINAL_SYNTH_DIR)/$(TOP).v $(FINAL_DESIGN)
 
 # hand-off views: Liberty for each corner and SDC for each mode, each in a session of its own
 VIEWS_DIR := $(FINAL_DIR)/views
@@ -243,7 +292,7 @@ clock-report: $(FINAL_ODB)
 	done; exit $${failed:-0}
 
 # checks on the floorplan, the placed design and, after an ECO, its layout
-CHECKED_STAGES := floorplan place $(filter eco,$(FINAL_STAGE))
+CHECKED_STAGES := floorplan place $(filter eco grid_eco,$(FINAL_STAGE))
 check-floorplan: $(BUILD_DIR)/place/place.odb $(FINAL_ODB)
 	for stage in $(CHECKED_STAGES); do \
 	    CHECK_DEF=$(BUILD_DIR)/$$stage/$(TOP).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
@@ -252,7 +301,7 @@ check-floorplan: $(BUILD_DIR)/place/place.odb $(FINAL_ODB)
 	@grep -hE '^(FAIL|check_floorplan)' $(foreach stage,$(CHECKED_STAGES),$(BUILD_DIR)/$(stage)/check.log)
 
 # only the reset synchronizers may have an asynchronous clear (second review, case 2)
-ASYNC_STAGE := $(if $(filter eco,$(FINAL_STAGE)),eco,place)
+ASYNC_STAGE := $(if $(filter eco grid_eco,$(FINAL_STAGE)),$(FINAL_STAGE),place)
 check-async-resets: $(BUILD_DIR)/place/place.odb $(FINAL_ODB)
 	CHECK_DEF=$(BUILD_DIR)/$(ASYNC_STAGE)/$(TOP).def openroad -no_init -no_splash -exit scripts/check_async_resets.tcl \
 	    > $(BUILD_DIR)/$(ASYNC_STAGE)/async_resets.log 2>&1 || { grep -E '^(FAIL|check)' $(BUILD_DIR)/$(ASYNC_STAGE)/async_resets.log; exit 1; }
@@ -264,7 +313,7 @@ vt-share: $(FINAL_ODB)
 	    || { cat $(FINAL_DIR)/vt_share.log; exit 1; }
 	@cat $(FINAL_DIR)/vt_share.log
 
-GRID_STAGE := $(if $(filter eco,$(FINAL_STAGE)),eco,pdn)
+GRID_STAGE := $(if $(filter eco grid_eco,$(FINAL_STAGE)),$(FINAL_STAGE),pdn)
 grid-share: $(BUILD_DIR)/pdn/pdn.odb $(FINAL_ODB)
 	GRID_DEF=$(BUILD_DIR)/$(GRID_STAGE)/$(TOP).def openroad -no_init -no_splash -exit scripts/grid_share.tcl \
 	    > $(BUILD_DIR)/$(GRID_STAGE)/grid_share.log 2>&1 || { grep -vE '^\[' $(BUILD_DIR)/$(GRID_STAGE)/grid_share.log; exit 1; }
@@ -293,7 +342,7 @@ ci-flow:
 # what it kept of the release before. Unconstrained endpoints, constraints that match nothing
 # and exceptions are judged by the early run on the placed design, and the clocks' latency and
 # skew by the whole run and the clock report.
-ROUTE_CHECKS ?= routing,macros,grid,slack,electrical$(if $(filter eco,$(FINAL_STAGE)),$(comma)frozen)
+ROUTE_CHECKS ?= routing,macros,grid,slack,electrical$(if $(filter eco grid_eco,$(FINAL_STAGE)),$(comma)frozen)$(if $(filter grid_eco,$(FINAL_STAGE)),$(comma)ir)
 comma := ,
 route-checks: layout
 	signoff run $(SIGNOFF_CONFIG) --only $(ROUTE_CHECKS) -j 8 --out $(BUILD_DIR)/signoff/route
@@ -328,14 +377,18 @@ ci:
 	$(MAKE) final-sims
 	@echo "ci: every step passed"
 
-# every result from the committed files: the flow to the GDS, the ECO and the hand-off views, the
-# own checks, the simulations of the scan chains and of the reset, then the whole sign-off run
-# of release 1.1 (SIGNOFF_ARGS=--record renews runs/signoff.csv); signoff-1.0 does the same for 1.0
+# every result from the committed files: the flow to the GDS, both ECOs and the hand-off views,
+# the own checks, the simulations of the scan chains and of the reset, then the whole sign-off
+# run of release 1.2 (SIGNOFF_ARGS=--record renews runs/signoff.csv); signoff-1.1 and
+# signoff-1.0 do the same for the releases before
 signoff:
 	$(MAKE) THREADS=8 layout views
 	$(MAKE) THREADS=8 check-floorplan grid-share check-async-resets vt-share clock-report check-views
 	$(MAKE) final-sims
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
+
+signoff-1.1:
+	$(MAKE) RELEASE=1.1 signoff
 
 signoff-1.0:
 	$(MAKE) RELEASE=1.0 signoff

@@ -830,6 +830,14 @@ added, and the scan chains, pins, outline and clock tree are those of
 release 1.0. Equivalence of the ECO's netlist with the synthesized patched RTL
 proves the change.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is a metal-only ECO of the power grid on release 1.1's routed
+database (Power grid, Release 1.2 straps). No cell, fill, tap, pin or clock
+wire changes, and M7 keeps every wire. The RTL is release 1.1's, and the bench
+adds the checks of the reset gaps that the interface now states.
+
 Bank row
 ~~~~~~~~
 
@@ -1068,6 +1076,90 @@ into its M4 pins, with M6 every 8.64 um, its M5 segments drop about 0.8 mV.
 This assumes the supply is applied along every M7 strap. Fed only at the
 strap ends, M7 alone would drop about 88 mV over 182 um, so the parent must
 connect to the straps along their length.
+
+Release 1.2 straps
+~~~~~~~~~~~~~~~~~~
+
+The chip's grid and the block's add, so the 3% per rail is split: the block
+takes at most 2.0% (14.0 mV at 0.70 V) from the M7 straps to the cell and
+macro rails, and the chip keeps at least 1.0% from its supply to the M7
+straps. Release 1.1 took 2.79% (19.5 mV) on VDD and 1.73% (12.1 mV) on VSS
+(whole sign-off run 6), which left the chip 0.21% of VDD.
+
+Drop maps of release 1.1 (run record Grid ECO) show two causes, and both act
+on VDD more than on VSS.
+
+- Rails that end against a macro or the core edge are fed from one side.
+  The M5 pairs put VSS 2.0 um west of VDD. At a macro's west edge the VSS
+  strap lands on the rails' ends while VDD's last strap is 7.97 um back. At
+  a macro's east edge the rows start 1.03 um past the macro, and the VDD
+  strap there stops 26 nm short of the rails, so they run 9.85 um to the next
+  VDD strap (VSS 7.85 um). Such a rail end adds 8 to 11 mV on busy rows.
+- The top rows are fed from below only. The last VDD M6 strap is 6.3 um
+  under the core's north edge and the last VSS one 2.0 um, so the VDD M5
+  straps carry the top rows' current over 6.3 um. Next to the descriptor
+  macros this adds 7.7 mV (0.67 mA through one 0.12 um strap at
+  3.9 ohm/um).
+
+The single VDD strap over descriptor bank 1 feeds its 28 M4 supply pins from
+two M6 crossings (16.7 mV at the macro), as does the single VSS strap over
+bank 0 (12.1 mV).
+
+The rails (M1 and M2 of 18 nm, 70 and 46 ohm/um) give 28 ohm/um together.
+A rail end of length L drawing j per um drops r j L²/2, and a strap at its
+end leaves a span fed from both ends, r j L²/8, a quarter. On the busiest
+rows (j about 8 uA/um, taken from the drop over the 8 um end next to
+descriptor bank 0), an 8 to 10 um end drops 7 to 11 mV and a strap at it
+removes 5 to 8 mV of that.
+
+The grid ECO adds, on release 1.1's routed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Where
+     - What
+     - Hand estimate
+   * - rails with a free end more than 6 um from their net's last strap
+       (west of the bitmaps and accumulator bank 0, east of the bitmaps,
+       east of the bank row and the map-update queue, west of the
+       descriptor and queue macros, both nets)
+     - an M5 strap of the grid's width (0.120 um) at the rails' end, in
+       whole steps of 0.432 um from the existing strap, with the grid's
+       M2 to M5 via stack and M3 patch on every rail of its net and a
+       V5 via at every M6 strap of its net
+     - 5 to 8 mV off each such end
+   * - descriptor macros, the net with one strap over the pins
+     - a second M5 strap with a V4 via on each M4 supply pin and V5 vias
+       to the M6 straps
+     - about 5 mV off the macro
+   * - M4, M6, M7
+     - nothing
+     -
+
+A strap keeps 0.3 um from every other M5 strap and leaves out any via whose
+metal would come within 80 nm of a clock wire or of a net that has wires on
+M7, and a strap piece that no V5 via can feed. No clock net is routed again,
+and M7 keeps every wire, so that M7 and its vias stay as the supply pins and
+the chip's view of them. Signal wires within 80 nm of the new metal are
+routed again on M2 to M6.
+
+Track shares after the change, from the grid share check on the ECO's
+database: M4 0%, M5 6.0% (5.7% before), M6 10.1% and M7 14.7%, all within
+20%. No M6 shape is added, so the buses keep their M6 budget over the bank
+row (about 1,176 tracks for 400). The new straps in the notch at the
+descriptor macros (VDD at x = 194.04 um below y = 191.6 um, VSS at
+x = 199.39 um and VDD at x = 235.52 um over the two macros, VDD at
+x = 233.79 um south of bank 1) take 5 M5 tracks each where they run.
+
+The top rows west of the descriptor macros cannot be fed this way. Their M5,
+M4 and M3 tracks carry the map port's pin wires and nets that are routed on
+M7, so no strap of the ECO reaches the 13 top rails there. A VDD M6 strap
+along the north edge, fed from M7 by V6 vias, would take off the 7.7 mV of
+the M5 straps above the last VDD M6 strap. Both that and a strap through the
+M7-routed nets change M7, which the ECO keeps. The drop there stays at
+19.4 mV, which the ECO's sign-off lists as open (signoff/pending).
 
 Verification
 ------------
