@@ -373,3 +373,130 @@ point, but its bits were not swept as transfers of their own.
        reaches the core, and the pin timing at which either can occur.
      - ``test=apb_reset``, ``test=core_reset``, ``test=both_reset`` (START
        sweeps)
+
+Release 1.2 power grid
+----------------------
+
+The grid change of release 1.2 (Feale-DRE specification, Power grid, Release
+1.2 straps) was reviewed against the requirements from the two routed
+databases and sign-off's node drops before and after. The cases were the drop
+recomputed by hand at the worst points, the track shares by the plan's rule,
+the bus wires over the bank row and the snoop and map pin wires, the new vias
+on the macros' M4 supply pins, and M7 compared shape by shape. The via stacks
+all land on rails of their own net, no new strap comes within 0.3 um of
+another, every strap piece has a V5 via, no metal was added over the bank row
+or the snoop pins, no clock net changed, and every macro pin via lies on an
+M4 pin of its own net. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The worst VDD node, (196.16, 193.59) um in the top rows west of
+       descriptor bank 0, barely moves (19.50 to 19.36 mV). Of its drop,
+       8.6 mV lies along its rail, 7.73 um from the only strap that feeds
+       it, 7.0 mV in the M5 strap from the last VDD M6 strap (y = 190.08 um)
+       up to the row, and about 2.1 mV in the via stack. The ECO's strap at
+       the rails' end stops at y = 191.59 um at an M5 jog of an M7-routed
+       net, and its part above that has no V5 via. The plan's estimate of
+       7.7 mV for the M5 run was high, and a VDD M6 strap along the north
+       edge would leave about 14.4 mV, still over 14.0 mV.
+     - serious
+     - Left open, with the 2.0% share a listed miss. Every remedy changes
+       M7 or an M7-routed or clock net: V6 vias to a north-edge M6 strap, or
+       routing the M7 net's jog and two clock leaves again. A second M5
+       strap beside each VDD strap over the top rows and two straps at each
+       rail end took VDD to 2.52%, but cost 3.6 ps of setup slack and moved
+       seven more M7 vias of neighbouring nets, so it was not taken (run
+       record Grid ECO). The plan now gives the measured split.
+     - ``ir`` and the goal on ``ir_drop_pct`` (signoff/pending)
+   * - G2
+     - Many rails still end far from a strap: 193 VDD and 94 VSS rails keep
+       a free end. East of the bitmaps (119.7, 43.5) um is unchanged at
+       13.9 mV because the strap piece there feeds no rail, and the queue's
+       east end and the gap at y = 153.8 to 157.1 um are fed in part only.
+       The west core edge (12.7 mV) is not treated, since no VDD M6 strap
+       reaches west of x = 9.52 um.
+     - minor
+     - The plan lists the ends left fed from one side and their drops. A
+       later grid change can extend the rails 0.16 um under the VDD straps
+       that stop 26 nm short of them, at x = 118.876 and 277.852 um.
+     - drop maps of release 1.2
+   * - G3
+     - M7 changed on one signal net: the router moved the M6-M7 via of
+       ``_012851_`` 64 nm north, to clear a net routed again beside it. The
+       router also changed 19 nets that had not lost their wires.
+     - minor
+     - The frozen table names the net as its one exception, with the reason.
+       A detailed route with M6 as its top layer routed every M7 net again
+       (4,428 nets), so the nets routed again are held below M7 by a per-net
+       layer range instead. The figure ``nets_rerouted`` counts what changed.
+     - ``frozen`` (layer/M7, layer/V6)
+   * - G4
+     - The plan's share table was out of date: M5 pairs repeat every
+       9.936 um, an M5 strap takes 6 tracks and an M7 strap 12, because
+       they lie off the track grid, so M7 takes 14.8%, not 13.6%.
+     - minor
+     - Table corrected. All shares stay under 20% (M5 6.0%, M6 10.1%, M7
+       14.8%).
+     - ``make grid-share``
+   * - G5
+     - Sign-off takes each macro at its workload power from Liberty plus the
+       specification's figure (6.0, 5.2 and 4.8 mW each, 113.5 mW in all),
+       not at the specification's 2.0, 1.2 and 0.8 mW alone. The cells draw
+       49.8 mW against the plan's 60 mW estimate.
+     - clarification
+     - The plan states that the 2.0% share is judged at sign-off's loads.
+     - ``power``, ``ir``
+   * - G6
+     - The second VSS strap over descriptor bank 0 feeds 27 of its 28 pins:
+       the bottom pin (y = 175.008 um) lies inside the strap's 0.1 um end
+       margin. The strap takes 3.7 mV off the macro, not about 5.
+     - minor
+     - Left in release 1.2. The plan says 27 of 28; a later change takes the
+       macro straps over the macro's full height.
+     - drop maps of release 1.2
+   * - G7
+     - The VDD strap west of the bitmaps (x = 35.93 um) went where the
+       worst drop was 1.35 mV, and displaced about 26 nets for 0.35 mV.
+     - minor
+     - Left in release 1.2. A later change skips rail ends whose rows hold
+       few cells (tried: cells fill 0% of that end).
+     - run record Grid ECO
+   * - G8
+     - The plan mixed die coordinates (the new straps) with core coordinates
+       (regions and pins).
+     - clarification
+     - The plan says which each figure uses.
+     -
+
+The interface gaps of the release 1.1 sweeps were stated and checked in the
+same release (run record Interface gaps). One case is a freedom rather than a
+fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B3
+     - A ``CTRL.START`` whose access phase ends 5 to 20 ns after
+       ``core_rst_n`` falls can be taken without an error and then be lost
+       with no ``RUN_END``, because the core's reset request reaches the APB
+       side only after the start has left it. Only ``STATUS.CORE_RESET``
+       shows it.
+     - clarification
+     - The interface states the three outcomes by the access phase's time
+       from the fall, and that firmware which starts a run near a core reset
+       reads ``STATUS.CORE_RESET``. No RTL change.
+     - ``test=core_reset`` (START sweep, offsets -30 to +10)

@@ -11,13 +11,18 @@ specification.
 Views
 -----
 
-The views are those of release 1.1, the ECO of release 1.0 (Feale-DRE
-specification, section Release 1.1). They are written by the hand-off step
-of the flow (``make views``) from the ECO's routed database into
-``build/eco/views``, and ``make views RELEASE=1.0`` writes release 1.0's into
-``build/views``. Against release 1.0, the ECO's one gate leaves the LEF
-unchanged, and moves no port window or clock insertion of the Liberty views
-by more than 0.01 ps (read back by ``make check-views``). The Liberty area
+The views are those of release 1.2, the grid ECO of release 1.1 (Feale-DRE
+specification, sections Release 1.1 and Release 1.2). They are written by the
+hand-off step of the flow (``make views``) from the ECO's routed database into
+``build/grid_eco/views``. ``make views RELEASE=1.1`` writes release 1.1's into
+``build/eco/views`` and ``RELEASE=1.0`` release 1.0's into ``build/views``.
+Against release 1.1, the grid ECO leaves the LEF unchanged, since its straps
+lie inside the block on layers that the abstract already obstructs, and the
+supply pins on M7 are the same shapes. It moves the Liberty views' port
+windows by at most 0.7 ps (hold at ``out_ready``, slow corner) and the clock
+insertion by 0.1 ps (read back by ``make check-views``). Against release 1.0,
+release 1.1's one gate left the LEF unchanged and moved no port window or
+clock insertion by more than 0.01 ps. The Liberty area
 grows by 0.088 um². Each Liberty view is written
 in a session of its own with only its corner loaded, because a timing model
 made with several corners loaded mixes them.
@@ -547,26 +552,30 @@ workload.
      - Chip, supply to straps
      - Worst point in the block
    * - VDD
-     - 2.79% (19.5 mV)
-     - 0.21% (1.5 mV)
+     - 2.77% (19.4 mV)
+     - 0.23% (1.6 mV)
      - top rows west of the descriptor macros
    * - VSS
-     - 1.72% (12.1 mV)
-     - 1.28% (8.9 mV)
-     - descriptor macro 0
+     - 1.64% (11.5 mV)
+     - 1.36% (9.5 mV)
+     - east of the map-update queue, at the bank row's north-east corner
 
-The block's VDD figure comes from one hot spot. The M1 and M2 rails of the
-top rows end at the descriptor macros on the north edge, about 8 um past the
-last M5 strap, and the commit logic beside the ``map_`` pins is dense there.
-Elsewhere the block drops at most about 14 mV (2%), and over most of the
-core under 10 mV (1.4%). The chip's share on VDD is therefore small: the drop
-along a strap grows with the square of the distance between its feed points,
-and feed points about 24 um apart along each M7 strap (scaled from the
-specification's strap estimate) would spend 1.5 mV on M7 alone, so the chip
-must feed every strap more closely than that, or from a mesh above M7 that
-holds the straps at the supply. M5 straps at the edges of
-the north-east macros would move the hot spot, and are the first change if
-the chip needs a larger share.
+The figures are those of release 1.2 (whole sign-off run 7). The block's
+share is meant to be 2.0% on each rail, which leaves the chip 1.0%. VSS keeps
+to it. VDD does not, at one hot spot: the M1 and M2 rails of the top rows end
+at descriptor bank 0 7.7 um past their last via stack, and the M5 straps carry
+the top rows' current 6.3 um up from the last VDD M6 strap, beside the dense
+commit logic and the ``map_`` pins. Release 1.2 feeds the other rail ends
+that were fed from one side, where VDD now drops under 5 mV instead of 12 to
+14 mV, but not that corner, because every fix there would change M7
+(Feale-DRE specification, Power grid, Release 1.2 straps). Elsewhere the block
+drops at most 13.9 mV (1.99%), and over most of the core under 10 mV. Until the
+hot spot is fixed, the chip's share on VDD is small: the drop along a strap
+grows with the square of the distance between its feed points, and feed
+points about 24 um apart along each M7 strap (scaled from the specification's
+strap estimate) would spend 1.6 mV on M7 alone, so the chip must feed every
+strap more closely than that, or from a mesh above M7 that holds the straps at
+the supply.
 
 SRAM power and timing
 ---------------------

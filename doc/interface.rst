@@ -1160,7 +1160,9 @@ already sees the core's reset request at the edge that ends the access phase.
 The core raises that request at its first ``core_clk`` edge after the fall,
 and the APB side sees it no earlier than its second edge after the request,
 which is later than any edge within 5 ns of the fall. A start accepted and lost
-without ``RUN_END`` leaves only ``CORE_RESET`` to show it.
+without ``RUN_END`` leaves only ``CORE_RESET`` to show it, so firmware that
+may start a run near a core reset reads ``STATUS.CORE_RESET`` after the start
+rather than waiting for ``RUN_END`` alone.
 
 A core access in flight is abandoned. ``CORE_CMD.BUSY`` reads 0 from a read
 whose setup phase ends at the fifth ``apb_clk`` edge after the fall, stays 0

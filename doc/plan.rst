@@ -1014,24 +1014,28 @@ are whole numbers of tracks, and of sites (0.054 um) on M5 and M7 or of rows
    * - M5
      - 48 nm
      - 0.120 um
-     - 10.368 um
-     - 216
-     - 5
-     - 4.6%
+     - 9.936 um
+     - 207
+     - 6
+     - 5.7%
    * - M6
      - 64 nm
      - 0.288 um
      - 8.640 um
      - 135
      - 7
-     - 10.4%
+     - 10.1%
    * - M7
      - 64 nm
      - 0.544 um
      - 10.368 um
      - 162
-     - 11
-     - 13.6%
+     - 12
+     - 14.7%
+
+The M5 and M7 straps lie off their tracks (16 nm and half a track), so each
+blocks one track more than a centred strap. The shares are those of the grid
+share check on the routed database, which counts the blocked tracks.
 
 Over the bank row the M6 pairs fall every 8.64 um (under 28 um) and take about
 136 of the 1,312 tracks, which leaves about 1,176 for the 400 bus tracks.
@@ -1098,12 +1102,16 @@ on VDD more than on VSS.
 - The top rows are fed from below only. The last VDD M6 strap is 6.3 um
   under the core's north edge and the last VSS one 2.0 um, so the VDD M5
   straps carry the top rows' current over 6.3 um. Next to the descriptor
-  macros this adds 7.7 mV (0.67 mA through one 0.12 um strap at
-  3.9 ohm/um).
+  macros this adds 7.0 mV (0.67 mA at the M6 strap, falling along one
+  0.12 um strap of 3.9 ohm/um).
 
 The single VDD strap over descriptor bank 1 feeds its 28 M4 supply pins from
 two M6 crossings (16.7 mV at the macro), as does the single VSS strap over
-bank 0 (12.1 mV).
+bank 0 (12.1 mV). Coordinates in this section are the die's (the core's plus
+2.16 um). The drops are sign-off's, at its loads: each macro's workload power
+from Liberty plus the specification's figure for it (6.0, 5.2 and 4.8 mW for
+the three macro types, 113.5 mW in all), and 49.8 mW of cells. The 2.0% share
+is judged at these loads.
 
 The rails (M1 and M2 of 18 nm, 70 and 46 ohm/um) give 28 ohm/um together.
 A rail end of length L drawing j per um drops r j L²/2, and a strap at its
@@ -1131,7 +1139,8 @@ The grid ECO adds, on release 1.1's routed database:
        V5 via at every M6 strap of its net
      - 5 to 8 mV off each such end
    * - descriptor macros, the net with one strap over the pins
-     - a second M5 strap with a V4 via on each M4 supply pin and V5 vias
+     - a second M5 strap with a V4 via on the M4 supply pins (27 of 28 on
+       bank 0, whose bottom pin lies in the strap's end margin) and V5 vias
        to the M6 straps
      - about 5 mV off the macro
    * - M4, M6, M7
@@ -1153,13 +1162,25 @@ descriptor macros (VDD at x = 194.04 um below y = 191.6 um, VSS at
 x = 199.39 um and VDD at x = 235.52 um over the two macros, VDD at
 x = 233.79 um south of bank 1) take 5 M5 tracks each where they run.
 
+Not every rail end gets its strap. Where held wires leave no room for a via
+stack, a rail keeps its free end: 193 VDD and 94 VSS rails in all, most of them
+east of the bitmaps (13.9 mV at x = 119.8 um, y = 43.5 um), at the queue's east
+end and west of the descriptor and queue macros. The west core edge is left as
+it was (12.7 mV), since no VDD M6 strap reaches west of x = 9.52 um to feed a
+strap there.
+
 The top rows west of the descriptor macros cannot be fed this way. Their M5,
-M4 and M3 tracks carry the map port's pin wires and nets that are routed on
-M7, so no strap of the ECO reaches the 13 top rails there. A VDD M6 strap
-along the north edge, fed from M7 by V6 vias, would take off the 7.7 mV of
-the M5 straps above the last VDD M6 strap. Both that and a strap through the
-M7-routed nets change M7, which the ECO keeps. The drop there stays at
-19.4 mV, which the ECO's sign-off lists as open (signoff/pending).
+M4 and M3 tracks carry the map port's pin wires, nets routed on M7 and two
+clock leaves, and the strap at the rails' end stops at y = 191.6 um, so the
+13 top rails keep their 7.7 um free end. Their worst node drops 19.4 mV: 8.6 mV
+along the rail, 7.0 mV in the M5 strap above the last VDD M6 strap, about
+2.1 mV in the via stack and 1.7 mV above. A VDD M6 strap along the north edge
+fed from M7 by V6 vias would take about 5 mV off and leave about 14.4 mV. It,
+and a strap through the M7-routed nets, change M7, which the ECO keeps. A
+second M5 strap beside each VDD strap over the top rows, with two straps at
+each rail end, took VDD to 2.52% but cost 3.6 ps of setup slack and moved
+seven more M7 vias of neighbouring nets, and was not taken (run record Grid
+ECO). The drop there stays open (signoff/pending).
 
 Verification
 ------------

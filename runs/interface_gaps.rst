@@ -10,7 +10,7 @@ change. The checks are in ``eco/bench_1.2.patch``, which applies with
 
 .. code-block:: text
 
-   make BUILD_DIR=$BD ECO_PATCHES="eco/rtl.patch eco/bench.patch eco/bench_1.2.patch" $BD/eco/source/design.json
+   make grid-eco    # applies eco/rtl.patch, eco/bench.patch and eco/bench_1.2.patch to build/grid_eco/source
 
 The status bits, which cross to APB through ``dre_cdc_status`` with no reset
 and no block, are now swept as transfers of their own.

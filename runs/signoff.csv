@@ -7,11 +7,11 @@ feale_dre,core_area_um2,60466.2
 feale_dre,die_area_um2,62668.3
 feale_dre,excepted_endpoints,10024
 feale_dre,exceptions,18
-feale_dre,hold_slack_ns,0.00793
+feale_dre,hold_slack_ns,0.007963
 feale_dre,max_delays_ns,15.6896
 feale_dre,period_ns,0.6896
-feale_dre,power_mw,163.256
-feale_dre,setup_slack_ns,0.019432
+feale_dre,power_mw,163.263
+feale_dre,setup_slack_ns,0.01813
 feale_dre,synth_cells,82438
 feale_dre,timed_endpoints,94314
-feale_dre,wire_length_um,920527
+feale_dre,wire_length_um,920529

@@ -8,33 +8,34 @@ stripe, sends each sector to the write path with a new address, and commits
 the new address to the logical-to-physical map unless a host update got there
 first. It is one flat block, `feale_dre`, in ASAP7 on a seven-layer stack
 (M1 to M7) at 1.45 GHz, with 20 SRAM macros and a relocation window of 192
-entries. This is release 1.1, commit 7458992: release 1.0 (commit 81875b8)
-with one functional ECO on its routed database.
+entries. This is release 1.2, commit c3014e6: release 1.1 (commit 7458992)
+with a metal-only ECO of its power grid. Release 1.1 is release 1.0 (commit
+81875b8) with one functional ECO on its routed database.
 
-<img src="runs/routed.png" width="600" alt="Routed block, 315 x 199 um: the twelve 256x128 banks as a row of blue macros across the middle (accumulators 0 to 3 west, page buffers 0 to 7 east), valid bitmaps at the south-west, descriptor table and map-update queue at the north-east, standard cells in green, M7 supply straps as tan lines, pins as ticks on the edges coloured by layer">
+<img src="runs/routed.png" width="600" alt="Routed block, 315 x 199 um: the twelve 256x128 banks as a row of blue macros across the middle (accumulators 0 to 3 west, page buffers 0 to 7 east), valid bitmaps at the south-west, descriptor table and map-update queue at the north-east, standard cells in green, M7 supply straps as tan lines, pins as ticks on the edges coloured by layer; pins closer together than a tick merge into one bar, so the 285 north pins show as a few bars">
 
 ## Targets and results
 
-Every figure below is from release 1.1: commit 7458992 built from a clean
+Every figure below is from release 1.2: commit c3014e6 built from a clean
 checkout with an empty `build/` by `make signoff SIGNOFF_ARGS=--record`
-(83 minutes), recorded in [runs/release_1.1.rst](runs/release_1.1.rst)
-as run 6. All run records are in [runs/](runs/README.rst). The design is
+(75 minutes), recorded in [runs/release_1.2.rst](runs/release_1.2.rst)
+as run 7. All run records are in [runs/](runs/README.rst). The design is
 **not signed off**: the whole sign-off run ended `SIGNOFF OPEN`, with
-28 groups passing and the mutant draw open (25 of 30 caught, 26
-needed). Slack, power and drop rest on the SRAMs' typical-only views, so they
-are estimates.
+27 groups passing, the mutant draw open (25 of 30 caught, 26 needed) and
+VDD's static drop over the block's 2.0% share (2.77%). Slack, power and drop
+rest on the SRAMs' typical-only views, so they are estimates.
 
-| Target | Specification | Measured (run 6, commit 7458992) | Source |
+| Target | Specification | Measured (run 7, commit c3014e6) | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 689.6 ps | +19.4 ps setup (`map_req_ready` to commit) | sign-off `slack` |
-| Hold, every corner, 8 ps uncertainty, both modes | met | +7.9 ps at FF | sign-off `slack` |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 689.6 ps | +18.1 ps setup (`map_req_ready` to commit) | sign-off `slack` |
+| Hold, every corner, 8 ps uncertainty, both modes | met | +8.0 ps at FF | sign-off `slack` |
 | APB clock and scan shift | 5 ns, 10 ns | pass in both modes (shift setup +6,502 ps) | sign-off `slack` |
 | Port budgets (west 260 ps, east 280 ps, north 375/345 ps, south 2.5 ns) | in SDC, in the views | sign-off `sdc`, `constrained`, `exceptions`: PASS; port registers within 17.0 ps of the mean arrival; every port window of the Liberty views within its budget at slow, typical and fast | sign-off `clocks`, `make check-views` |
 | Outline | fixed at RTL freeze, die at most 62,669 um² | die 315.36 x 198.72 um (62,668 um², 1.587:1, the core in whole 2.16 um macro grid steps), core 311.04 x 194.40 um | sign-off `goals`, `make check-floorplan` |
 | Routing layers | M1 to M7, no shape above M7 | routed on M2 to M7 (M1 holds cell pins), 0 router markers, no shape above M7 in the GDS or the views | sign-off `routing`, `make gds`, `make check-views` |
-| DRC and LVS | kit's deck clean | `drc` (128 of 640 windows) and `lvs`: PASS | sign-off `drc`, `lvs` |
-| Static IR drop | 3% per rail | VDD 2.79% (19.5 mV), VSS 1.73% (12.1 mV), at 163.3 mW | sign-off `ir`, `power` |
-| Power grid share, M4 to M7 | at most 20% each | 0, 5.7, 10.1, 14.7% | `make grid-share` |
+| DRC and LVS | kit's deck clean | `drc` (128 of 640 windows) and `lvs`: PASS; six more DRC draws clean, 156 of the 238 windows that the grid ECO changed checked | sign-off `drc`, `lvs` |
+| Static IR drop | 3% per rail, of which the block takes at most 2.0% | VDD **2.77%** (19.4 mV, open), VSS 1.64% (11.5 mV), at 163.3 mW | sign-off `ir`, `power`, `goals` |
+| Power grid share, M4 to M7 | at most 20% each | 0, 6.0, 10.1, 14.7% | `make grid-share` |
 | SLVT cells | at most 35% | 5.3% of 96,707 logic cells | `make vt-share` |
 | Clean sector, last ingress beat to first egress beat | at most 10 cycles | 8 | sign-off `goals` (bench) |
 | Clean sector throughput | 256 cycles | 256 | sign-off `goals`, bench `test=workload` |
@@ -43,9 +44,33 @@ are estimates.
 | Snoop blocks a commit to its entry in the next cycle | held | model-checked; bench `test=races` passes | `make model`, bench |
 | Coverage | 90% of lines and branches | 98.96%, 98.02% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | **25 of 30** (open), 19 of 20 | sign-off `mutants` |
-| Clock skew and insertion, per corner | port registers within 5% or 30 ps of the mean; slew at most 60 ps at typical | core_clk at SS: 280.8 ps mean, 45.1 ps skew, SRAM pins at 243.4 ps; slew 33.0 ps at typical | sign-off `clocks`, `make clock-report` |
-| Size | about 80,000 instances | 96,707 placed logic cells (release 1.0's 96,706 and the ECO's gate); 82,438 cells in the patched RTL's synthesis, the equivalence reference | sign-off `size`, `placement` |
+| Clock skew and insertion, per corner | port registers within 5% or 30 ps of the mean; slew at most 60 ps at typical | core_clk at SS: 280.8 ps mean, 45.1 ps skew, port registers within 17.1 ps of the mean, SRAM pins at 243.5 ps; slew 33.1 ps at typical | sign-off `clocks`, `make clock-report` |
+| Size | about 80,000 instances | 96,707 placed logic cells (release 1.0's 96,706 and release 1.1's gate); 82,438 cells in the patched RTL's synthesis, the equivalence reference | sign-off `size`, `placement` |
+| Grid ECO on release 1.1 | ports, pins, outline, placement, clock tree, netlist, base layers, V6 and M7 kept; slack at every corner and mode within 2 ps of 1.1; no cell added, removed, moved or resized | all kept, one net's M6-M7 via moved 64 nm and excepted with its reason (`frozen` PASS); setup 1.3 ps under 1.1 at SS, hold equal; 0 cells changed, 565 nets routed again; netlist equivalent to the patched RTL | sign-off `frozen`, `goals`, `equiv` |
 | ECO on release 1.0 | ports, pins, outline, placement and clock tree kept; slack at every corner and mode within 2 ps of 1.0; cells added at most the ECO's own count (1) | all kept (`frozen` PASS); slack equal to 1.0's at every corner and mode; 1 cell added, 0 removed, moved or resized, 4 nets routed again; ECO netlist equivalent to the patched RTL | sign-off `frozen`, `goals`, `equiv` |
+
+## Release 1.2
+
+Release 1.1 dropped 2.79% of VDD inside the block, which left the chip grid
+0.21% of the 3% limit. Release 1.2 is a metal-only ECO on release 1.1's
+routed database (`make grid-eco`, [runs/grid_eco.rst](runs/grid_eco.rst)):
+M5 straps with the grid's own via stacks at the rail ends that were fed from
+one side over more than 6 um, and a second strap over each descriptor macro.
+It keeps clear of clock wires and of every net routed on M7, and routes the
+696 displaced nets again below M7, so no cell, fill, tap, pin or clock wire
+changes and M7, whose straps are the supply pins, keeps its wires. The
+treated rail ends drop 3 to 5 mV where they dropped 12 to 14 mV, VSS falls to
+1.64% and the descriptor bank 1 macro from 16.7 to 11.7 mV. VDD's worst point,
+in the top rows west of descriptor bank 0, stays at 19.4 mV (2.77%): the map
+port's pin wires and M7-routed nets hold the tracks at the rails' end there,
+and every fix in that corner changes M7 (Feale-DRE specification, Power grid,
+Release 1.2 straps; Feale-DRE design review, section Release 1.2 power grid).
+
+The bench adds checks of the reset gaps that the interface now states, with
+the status crossings swept ([runs/interface_gaps.rst](runs/interface_gaps.rst),
+`eco/bench_1.2.patch`). The RTL is release 1.1's. `make signoff-1.1` and
+`make signoff-1.0` (or `RELEASE=1.1` and `RELEASE=1.0` on any target below)
+still build and sign off the earlier releases.
 
 ## Release 1.1
 
@@ -75,15 +100,16 @@ builds and signs off release 1.0.
 
 The RTL is frozen at commit 11d8540, whose one change since the first
 freeze takes the page-buffer banks in rotation so that all eight take
-traffic. Release 1.1 changes it only through the ECO patch. The outline is
-fixed in the flow's settings (see the Feale-DRE specification, sections RTL
-freeze, Release 1.0 and Release 1.1).
+traffic. Release 1.1 changes it only through the ECO patch, and release 1.2
+not at all. The outline is fixed in the flow's settings (see the Feale-DRE
+specification, sections RTL freeze, Release 1.0, Release 1.1 and Release 1.2).
 
 Closed: the specification and review tables ([doc/](doc/)), the
 commit-protocol models, the RTL, the testbench (12 runs, with the reset
 sweeps), the seven-layer technology, synthesis, floorplan, power grid, 16
-scan chains, placement, clock tree, routing, the ECO, GDS and the hand-off
-views with their read-back, and every sign-off group but the mutant draw. The own checks pass: the floorplan
+scan chains, placement, clock tree, routing, both ECOs, GDS and the hand-off
+views with their read-back, and every sign-off group but the mutant draw and
+the goal on VDD's drop share. The own checks pass: the floorplan
 and scan check, grid share, SLVT share, asynchronous clears, the clock
 report, the GDS layer check, the views read-back, the scan shift simulation
 through every chain and the four-state reset simulation.
@@ -95,48 +121,58 @@ Open, in [signoff/pending](signoff/pending):
   the five survivors from the design. One moves a drain's end by a cycle and
   reorders its records, which the interface leaves free, and the others
   change no value that is used (the reason for each is in the pending row).
-  Four rounds of tests were written for this draw, and the reset sweeps
-  catch none of the five.
+  Four rounds of tests were written for this draw, and neither the reset
+  sweeps nor the checks of release 1.2 catch any of the five.
+- VDD's static drop, 2.77% (19.4 mV) against the block's 2.0% share, at the
+  top rows west of descriptor bank 0 (above). The chip grid may take only
+  0.23% on VDD there (Feale-DRE integration, section Static drop). The
+  sign-off command refuses `[limits] ir_drop_pct = 2.0` over the locked 3.0
+  with "already set, to another value, by an included file", although its
+  help says that `[limits]` can tighten a bar, so the share is a goal on the
+  same figure (`ir_drop_pct`).
 
 Weaknesses found and left:
 
-- The VDD drop is 2.79% of the 3%, at one hot spot where the top rows end at
-  the descriptor macros. The chip's grid may take only 0.21% on VDD (see
-  Feale-DRE integration, section Static drop). M5 straps at the macros'
-  edges are the next fix.
+- 193 VDD and 94 VSS rails keep a free end where held wires leave no room
+  for a via stack, east of the bitmaps (13.9 mV) among them, and the west
+  core edge (12.7 mV) is untreated. The VSS strap over descriptor bank 0
+  reaches 27 of its 28 pins. One net's M7 via moved 64 nm and is excepted in
+  the frozen table.
 - Hold at the fast corner has 7.9 ps left inside the block, and at the west
   inputs the chip's own skew and derates may take at most 9.2 ps (Feale-DRE
   integration, section Hold at the ports).
-- The DRC deck runs on a fifth of the die's 10 um windows in a run; with a
-  two more draws on the same layout, at most three fifths of the die was
-  checked.
+- The DRC deck runs on a fifth of the die's windows in a run. The grid ECO's
+  new metal and changed nets touch 238 windows, and seven draws together
+  checked 156 of them (66%) ([runs/grid_eco.rst](runs/grid_eco.rst)).
 - The SRAMs are black boxes with typical-only timing and power.
-- The reset sweeps read `STATUS` after each point but do not sweep its bits
-  as transfers of their own. The specification still gives no latest cycle
-  for an APB reset's abort to take effect, and no time by which
-  `CORE_CMD.BUSY` clears after a core reset; the bench allows 12 `core_clk`
-  cycles and six `apb_clk` edges ([runs/eco.rst](runs/eco.rst)).
+- A `CTRL.START` whose access phase ends 5 to 20 ns after `core_rst_n` falls
+  can be accepted and lost without `RUN_END`; the interface states it and
+  firmware reads `STATUS.CORE_RESET` (review row B3). Three branches of the
+  new gap checks were never seen failing alone, and one stated case (a
+  clean primary sent in full after the abort) rests on reading the RTL only
+  ([runs/interface_gaps.rst](runs/interface_gaps.rst)).
 
 ## Building and testing
 
 The test command is `make ci`, which CI runs through `.ci/run`. It checks
-what ships, release 1.1: sign-off's lock, design, bench, coverage and mutant
+what ships, release 1.2: sign-off's lock, design, bench, coverage and mutant
 checks with the patched RTL and bench, the flow at full size through
-detailed routing, the ECO and its GDS with the floorplan, grid, reset and
-SLVT checks, sign-off's layout, timing and `frozen` groups on the ECO's
-layout, the early sign-off on the placed design, equivalence of the ECO's
-netlist with the patched RTL, and the scan shift and reset simulations of the
-ECO's netlist. On a clean clone of 7458992 it passed in 35 minutes, partly
-beside another run (runs/release_1.1.rst).
+detailed routing, both ECOs and the GDS with the floorplan, grid, reset and
+SLVT checks, sign-off's routing, macros, grid, slack, electrical, `frozen`
+and `ir` groups on the grid ECO's layout, the early sign-off on the placed
+design, equivalence of the final netlist with the patched RTL, and the scan
+shift and reset simulations of that netlist. Its run on a clean clone
+is recorded in runs/release_1.2.rst.
 
 | Command | Result |
 |---|---|
 | `make place`, `make route`, `make gds` | the flow of release 1.0 to each stage under `build/` |
-| `make eco` | the patches of [eco/](eco/) on a copy of the sources, the patched RTL's synthesis, and the ECO on the routed database with its GDS, under `build/eco/` |
+| `make eco` | release 1.1: the patches of [eco/](eco/) on a copy of the sources, the patched RTL's synthesis, and the ECO on the routed database with its GDS, under `build/eco/` |
+| `make grid-eco` | release 1.2: the grid ECO on release 1.1's database, timed in both modes at both corners, with its GDS and the sources with the bench patch of 1.2, under `build/grid_eco/` |
 | `make views` | hand-off views: GDS, LEF, Liberty for slow, typical and fast (one session each), netlist, SPEF, SDC for both modes |
 | `make function-checks` | sign-off's lock, design, bench, coverage and mutant checks on the release's RTL and bench |
 | `make ci-flow` | the flow to the GDS and the ECO at 8 threads, then `check-floorplan`, `grid-share`, `check-async-resets` and `vt-share` |
-| `make route-checks` | sign-off's routing, macros, grid, slack, electrical and (for the ECO) frozen groups on the routed design |
+| `make route-checks` | sign-off's routing, macros, grid, slack, electrical and (after an ECO) frozen groups on the routed design, and for release 1.2 `ir` |
 | `make early` | `signoff run --early` on the placed design: constraints, unconstrained endpoints and exceptions in every mode and corner |
 | `make equivalence` | equivalence of a netlist (`EQUIVALENCE_NETLIST`, the placed one by default) with the RTL |
 | `make final-equivalence`, `make final-sims` | equivalence, scan shift and reset simulations of the release's routed netlist against its RTL |
@@ -144,8 +180,8 @@ beside another run (runs/release_1.1.rst).
 | `make clock-report` | skew and insertion delay of each clock at each corner |
 | `make check-views` | the hand-off views read back as the chip reads them: LEF outline, pins, straps and obstructions, Liberty port windows against the budgets at each corner |
 | `make picture`, `make picture-route` | the placement density picture and the routed layout picture in `runs/` |
-| `make signoff` | everything above from the committed files, then the whole sign-off run of release 1.1 |
-| `make signoff-1.0` | the same for release 1.0; `RELEASE=1.0` gives any target above release 1.0's design |
+| `make signoff` | everything above from the committed files, then the whole sign-off run of release 1.2 |
+| `make signoff-1.1`, `make signoff-1.0` | the same for release 1.1 or 1.0; `RELEASE=1.1` or `RELEASE=1.0` gives any target above that release's design |
 | `make sim` or `make sim TEST=abort` | the testbench in the simulator, on the frozen sources of release 1.0 (the patched bench runs in `make function-checks`) |
 | `make model` | the Murphi models of the commit protocol (needs the Debian package rumur; not in CI) |
 
@@ -163,7 +199,7 @@ and their versions are listed in [tools/README.rst](tools/README.rst).
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file, as frozen |
-| `eco/` | patches of release 1.1 to the RTL and the testbench |
+| `eco/` | patches of releases 1.1 and 1.2 to the RTL and the testbench |
 | `macros/` | simulation models of the three SRAM macros |
 | `tb/` | testbench, reference model, scan shift and reset benches |
 | `protocol/` | Murphi models of the commit protocol |
@@ -172,5 +208,5 @@ and their versions are listed in [tools/README.rst](tools/README.rst).
 | `scripts/` | own checks: floorplan and scan, grid share, SLVT share, asynchronous resets, clock report, hand-off views, GDS layers, scan chain parameters, CRC basis tables |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, commit protocol, review table, integration notes |
-| `runs/` | run table and records |
+| `runs/` | run table and records, the drop maps with their script, and the lookup of the DRC windows that an ECO changed |
 | `tools/` | everything that names a particular tool |
