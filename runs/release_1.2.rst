@@ -32,6 +32,16 @@ What was run
        ``ir_drop_pct`` fail, because at a release a pending row no longer
        stands; every figure equals the whole run's, and ``record`` passes
        18 of 18 against runs/signoff.csv. It ran beside four DRC draws
+   * - ``make ci`` through ``.ci/run`` on a clean clone of 4027209 (c3014e6
+       with the records and documents of this release), alone
+     - 34 min 44 s
+     - ``ci: every step passed``: lock, design, bench (16 of 16) and
+       coverage pass and the mutant draw is open as listed; the flow to
+       release 1.0's routed database, both ECOs and the GDS, with the
+       floorplan, grid share, reset and SLVT checks on the grid ECO's
+       layout; frozen, grid, macros, electrical, slack, routing and ``ir``
+       (at the locked 3%) pass on it; early sign-off; the final netlist
+       equivalent to the patched RTL; scan shift and reset simulations pass
 
 Summary lines of the release run::
 

@@ -161,8 +161,9 @@ detailed routing, both ECOs and the GDS with the floorplan, grid, reset and
 SLVT checks, sign-off's routing, macros, grid, slack, electrical, `frozen`
 and `ir` groups on the grid ECO's layout, the early sign-off on the placed
 design, equivalence of the final netlist with the patched RTL, and the scan
-shift and reset simulations of that netlist. Its run on a clean clone
-is recorded in runs/release_1.2.rst.
+shift and reset simulations of that netlist. On a clean clone of 4027209 it
+passed alone in 35 minutes (runs/release_1.2.rst), under the 45 minutes
+allowed.
 
 | Command | Result |
 |---|---|
