@@ -16,7 +16,7 @@ include $(wildcard tools/*.mk)
 
 export TOP WINDOW_DEPTH THREADS TECH_DIR BUILD_DIR SDC_HELPER_DIR PNR_HOOKS
 
-.PHONY: eco grid-eco signoff-1.1 layout final-equivalence final-sims signoff-1.0 all tech synth floorplan pdn scan place cts global_route route gds views check-views clock-report picture-route ci-flow route-checks vt-share signoff picture check-floorplan grid-share model early function-checks ci check-async-resets clean-flow FORCE
+.PHONY: eco grid-eco release-1.2 picture-grid ir-estimate signoff-1.2 signoff-1.1 layout final-equivalence final-sims signoff-1.0 all tech synth floorplan pdn scan place cts global_route route gds views check-views clock-report picture-route ci-flow route-checks vt-share signoff picture check-floorplan grid-share model early function-checks ci check-async-resets clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -80,10 +80,13 @@ $(BUILD_DIR)/floorplan/inputs.sha256: flow/floorplan.tcl $(NETLIST) $(STAGE_COMM
 $(BUILD_DIR)/floorplan/floorplan.odb: $(BUILD_DIR)/floorplan/inputs.sha256
 	$(call run_stage,floorplan,floorplan)
 
-$(BUILD_DIR)/pdn/inputs.sha256: flow/pdn.tcl $(BUILD_DIR)/floorplan/floorplan.odb $(STAGE_COMMON) FORCE
+# release 2.0 builds its own grid (flow/pdn_2.0.tcl); the releases before take flow/pdn.tcl
+PDN_SCRIPT ?= flow/pdn.tcl
+PDN_INPUTS ?=
+$(BUILD_DIR)/pdn/inputs.sha256: $(PDN_SCRIPT) $(PDN_INPUTS) $(BUILD_DIR)/floorplan/floorplan.odb $(STAGE_COMMON) FORCE
 	$(call record_inputs,)
 $(BUILD_DIR)/pdn/pdn.odb: $(BUILD_DIR)/pdn/inputs.sha256
-	$(call run_stage,pdn,pdn)
+	$(call run_stage,$(basename $(notdir $(PDN_SCRIPT))),pdn)
 
 $(BUILD_DIR)/scan/inputs.sha256: flow/scan_swap.tcl $(BUILD_DIR)/pdn/pdn.odb $(STAGE_COMMON) FORCE
 	$(call record_inputs,)
@@ -210,9 +213,36 @@ $(GRID_GDS): $(GRID_DIR)/gds/inputs.sha256
 	$(PYTHON) scripts/check_gds_layers.py $@ $(KIT_DIR)/KLayout/asap7.lyt > $(@D)/layers.log || { cat $(@D)/layers.log; rm -f $@; exit 1; }
 	@tail -1 $(@D)/layers.log
 
-# The release that the checks, views and sign-off below take: 1.2 (the grid ECO) unless
-# RELEASE=1.1 or RELEASE=1.0 names an earlier one.
-RELEASE ?= 1.2
+# release 2.0: scripted ECO on its routed database for the last misses against release 1.2's
+# slack, then setup and hold in each mode at each corner, each in a session of its own
+RESPIN_ECO_DIR := $(BUILD_DIR)/respin_eco
+RESPIN_ECO_GDS := $(RESPIN_ECO_DIR)/gds/$(TOP).gds
+TIMING_CORNERS := slow typical fast
+TIMING_MODES := func shift
+
+$(RESPIN_ECO_DIR)/inputs.sha256: flow/respin_eco.tcl flow/stage_timing.tcl $(BUILD_DIR)/route/route.odb $(NETLIST_SDC) constraints/shift.sdc $(TECH_DIR)/rcx_patterns.rules $(STAGE_COMMON) FORCE
+	$(call record_inputs,corners=$(TIMING_CORNERS) modes=$(TIMING_MODES))
+$(RESPIN_ECO_DIR)/respin_eco.odb: $(RESPIN_ECO_DIR)/inputs.sha256
+	$(call run_stage,respin_eco,respin_eco)
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	    TIMING_STAGE=respin_eco TIMING_MODE=$$mode TIMING_CORNER=$$corner $(pnr_run) flow/stage_timing.tcl \
+	        > $(RESPIN_ECO_DIR)/timing_$${mode}_$$corner.log 2>&1 || { tail -30 $(RESPIN_ECO_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@grep -h '^respin_eco:' $(RESPIN_ECO_DIR)/respin_eco.log $(RESPIN_ECO_DIR)/timing_*.log | grep -v 'tightened\|hold slack by group'
+
+$(RESPIN_ECO_DIR)/gds/inputs.sha256: flow/gds.py scripts/check_gds_layers.py $(RESPIN_ECO_DIR)/respin_eco.odb $(TECH_STAMP) FORCE
+	$(call record_inputs,)
+$(RESPIN_ECO_GDS): $(RESPIN_ECO_DIR)/gds/inputs.sha256
+	GDS_DEF=$(RESPIN_ECO_DIR)/$(TOP).def GDS_OUT=$@ $(PYTHON) flow/gds.py > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
+	$(PYTHON) scripts/check_gds_layers.py $@ $(KIT_DIR)/KLayout/asap7.lyt > $(@D)/layers.log || { cat $(@D)/layers.log; rm -f $@; exit 1; }
+	@tail -1 $(@D)/layers.log
+
+# The release that the checks, views and sign-off below take: 2.0 (the re-spin) unless
+# RELEASE=1.2, 1.1 or 1.0 names an earlier one. Release 2.0 is built by the same stages in a
+# folder of its own, $(BUILD_DIR)/respin, from release 1.1's patched RTL and with its own grid:
+# the targets below hand it to make there with RELEASE=2.0-flow.
+RELEASE ?= 2.0
+RESPIN_DIR := $(BUILD_DIR)/respin
 ifeq ($(RELEASE),1.0)
 FINAL_STAGE := route
 FINAL_GDS := $(GDS)
@@ -231,15 +261,26 @@ FINAL_DESIGN := $(ECO_DESIGN)
 SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)-1.1
 FINAL_CHECKSIM_DIR := $(ECO_DIR)/checksim
-else
+else ifeq ($(RELEASE),1.2)
 FINAL_STAGE := grid_eco
 FINAL_GDS := $(GRID_GDS)
 FINAL_RTL := $(GRID_RTL)
 FINAL_SYNTH_DIR := $(ECO_DIR)/synth
 FINAL_DESIGN := $(GRID_DESIGN)
 SIGNOFF_CONFIG := signoff/$(TOP)_grid_eco.toml
-SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)
+SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)-1.2
 FINAL_CHECKSIM_DIR := $(GRID_DIR)/checksim
+else
+# 2.0, and 2.0-flow inside its folder: the whole flow's routed design after its ECO, release
+# 1.1's RTL and release 1.2's bench (the patched sources that release 1.2 builds)
+FINAL_STAGE := respin_eco
+FINAL_GDS := $(RESPIN_ECO_GDS)
+FINAL_RTL := $(RTL_SOURCES)
+FINAL_SYNTH_DIR := $(SYNTH_DIR)
+FINAL_DESIGN := $(GRID_DESIGN)
+SIGNOFF_CONFIG := signoff/$(TOP)_2.0.toml
+SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)
+FINAL_CHECKSIM_DIR := $(BUILD_DIR)/scansim
 endif
 FINAL_DIR := $(BUILD_DIR)/$(FINAL_STAGE)
 FINAL_ODB := $(FINAL_DIR)/$(FINAL_STAGE).odb
@@ -247,13 +288,27 @@ FINAL_DEF := $(FINAL_DIR)/$(TOP).def
 FINAL_SPEF := $(FINAL_DIR)/$(TOP).spef
 FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
 
+ifeq ($(RELEASE),2.0)
+# Release 2.0: these targets run in its own folder, with release 1.1's patched RTL, which
+# release 1.2's source folder holds with release 1.2's bench.
+RESPIN_TARGETS := layout views check-views clock-report check-floorplan check-async-resets vt-share \
+    grid-share picture picture-route picture-grid ci-flow ir-estimate early final-equivalence final-sims
+respin_make = $(MAKE) BUILD_DIR=$(RESPIN_DIR) RELEASE=2.0-flow PDN_SCRIPT=flow/pdn_2.0.tcl PDN_INPUTS=flow/pins_1.2.txt \
+    RTL_SOURCES="$(GRID_RTL)" FINAL_DESIGN=$(GRID_DESIGN) SIGNOFF_OUT=$(SIGNOFF_OUT) \
+    REFERENCE_VIEWS=$(GRID_DIR)/views REFERENCE_DEF=$(GRID_DIR)/$(TOP).def
+$(RESPIN_TARGETS): $(GRID_DESIGN)
+	+$(respin_make) $@
+# release 1.2's layout and views, which 2.0's frozen check and views read-back compare with
+release-1.2:
+	$(MAKE) RELEASE=1.2 layout views
+else
 # the routed design of the release with its GDS, and after an ECO the patched sources and
 # the patched RTL's netlist
 layout: $(FINAL_GDS) $(FINAL_SYNTH_DIR)/$(TOP).v $(FINAL_DESIGN)
 
 # hand-off views: Liberty for each corner and SDC for each mode, each in a session of its own
 VIEWS_DIR := $(FINAL_DIR)/views
-ifeq ($(RELEASE),1.0)
+ifneq ($(filter route,$(FINAL_STAGE)),)
 VIEWS_DIR := $(BUILD_DIR)/views
 endif
 VIEW_CORNERS := slow typical fast
@@ -274,7 +329,9 @@ $(VIEWS_DIR)/views.sha256: $(VIEWS_DIR)/inputs.sha256
 	cd $(VIEWS_DIR) && sha256sum $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(addprefix $(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS)) $(addsuffix .sdc,$(VIEW_MODES))) > $(notdir $@)
 	@cat $@
 
-# hand-off views read back as the chip team reads them, each corner in sessions of its own
+# hand-off views read back as the chip team reads them, each corner in sessions of its own, and
+# for release 2.0 compared with release 1.2's
+REFERENCE_VIEWS ?=
 VIEWS_CHECK_DIR := $(FINAL_DIR)/check_views
 check-views: $(VIEWS_DIR)/views.sha256
 	mkdir -p $(VIEWS_CHECK_DIR)
@@ -282,6 +339,9 @@ check-views: $(VIEWS_DIR)/views.sha256
 	    openroad -no_init -no_splash -exit scripts/check_views.tcl > $(VIEWS_CHECK_DIR)/check.log 2>&1 \
 	    || { grep -E '^(FAIL|check_views)' $(VIEWS_CHECK_DIR)/check.log; exit 1; }
 	@grep -E '^(pass|note|check_views)' $(VIEWS_CHECK_DIR)/check.log
+	$(if $(REFERENCE_VIEWS),$(PYTHON) scripts/compare_views.py $(REFERENCE_VIEWS) $(VIEWS_DIR) $(TOP) > $(VIEWS_CHECK_DIR)/compare.log \
+	    || { cat $(VIEWS_CHECK_DIR)/compare.log; exit 1; })
+	$(if $(REFERENCE_VIEWS),@cat $(VIEWS_CHECK_DIR)/compare.log)
 
 # skew and insertion delay of the routed clocks, one session for each corner
 clock-report: $(FINAL_ODB)
@@ -292,7 +352,7 @@ clock-report: $(FINAL_ODB)
 	done; exit $${failed:-0}
 
 # checks on the floorplan, the placed design and, after an ECO, its layout
-CHECKED_STAGES := floorplan place $(filter eco grid_eco,$(FINAL_STAGE))
+CHECKED_STAGES := floorplan place $(filter eco grid_eco respin_eco,$(FINAL_STAGE))
 check-floorplan: $(BUILD_DIR)/place/place.odb $(FINAL_ODB)
 	for stage in $(CHECKED_STAGES); do \
 	    CHECK_DEF=$(BUILD_DIR)/$$stage/$(TOP).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
@@ -301,7 +361,7 @@ check-floorplan: $(BUILD_DIR)/place/place.odb $(FINAL_ODB)
 	@grep -hE '^(FAIL|check_floorplan)' $(foreach stage,$(CHECKED_STAGES),$(BUILD_DIR)/$(stage)/check.log)
 
 # only the reset synchronizers may have an asynchronous clear (second review, case 2)
-ASYNC_STAGE := $(if $(filter eco grid_eco,$(FINAL_STAGE)),$(FINAL_STAGE),place)
+ASYNC_STAGE := $(if $(filter eco grid_eco respin_eco,$(FINAL_STAGE)),$(FINAL_STAGE),place)
 check-async-resets: $(BUILD_DIR)/place/place.odb $(FINAL_ODB)
 	CHECK_DEF=$(BUILD_DIR)/$(ASYNC_STAGE)/$(TOP).def openroad -no_init -no_splash -exit scripts/check_async_resets.tcl \
 	    > $(BUILD_DIR)/$(ASYNC_STAGE)/async_resets.log 2>&1 || { grep -E '^(FAIL|check)' $(BUILD_DIR)/$(ASYNC_STAGE)/async_resets.log; exit 1; }
@@ -313,22 +373,37 @@ vt-share: $(FINAL_ODB)
 	    || { cat $(FINAL_DIR)/vt_share.log; exit 1; }
 	@cat $(FINAL_DIR)/vt_share.log
 
-GRID_STAGE := $(if $(filter eco grid_eco,$(FINAL_STAGE)),$(FINAL_STAGE),pdn)
+GRID_STAGE := $(if $(filter eco grid_eco respin_eco,$(FINAL_STAGE)),$(FINAL_STAGE),pdn)
 grid-share: $(BUILD_DIR)/pdn/pdn.odb $(FINAL_ODB)
 	GRID_DEF=$(BUILD_DIR)/$(GRID_STAGE)/$(TOP).def openroad -no_init -no_splash -exit scripts/grid_share.tcl \
 	    > $(BUILD_DIR)/$(GRID_STAGE)/grid_share.log 2>&1 || { grep -vE '^\[' $(BUILD_DIR)/$(GRID_STAGE)/grid_share.log; exit 1; }
 	@grep -E '^(M[4-7] |layer|grid_share)' $(BUILD_DIR)/$(GRID_STAGE)/grid_share.log
+
+# the flow's own static drop estimate of both rails on the placed design (or IR_ESTIMATE_STAGE),
+# for judging a grid or a placement before routing
+IR_ESTIMATE_STAGE ?= place
+IR_ESTIMATE_DIR := $(BUILD_DIR)/ir_estimate/$(IR_ESTIMATE_STAGE)
+ir-estimate: $(BUILD_DIR)/$(IR_ESTIMATE_STAGE)/$(IR_ESTIMATE_STAGE).odb
+	mkdir -p $(IR_ESTIMATE_DIR)
+	IR_STAGE=$(IR_ESTIMATE_STAGE) IR_OUT=$(IR_ESTIMATE_DIR) $(pnr_run) flow/ir_estimate.tcl > $(IR_ESTIMATE_DIR)/ir.log 2>&1 \
+	    || { tail -30 $(IR_ESTIMATE_DIR)/ir.log; exit 1; }
+	@grep -E '^(Net|Total power|Worstcase IR|Percentage)' $(IR_ESTIMATE_DIR)/ir.log
 
 # layout picture of the placed design
 picture: $(BUILD_DIR)/place/place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(BUILD_DIR)/place/picture.log 2>&1
 	@ls -l $(RUNS_DIR)/placement.png
 
-# layout picture of the routed design
+# layout picture of the routed design, with the M5 and M6 straps for release 2.0
 picture-route: $(FINAL_ODB)
-	PICTURE_ROUTED=1 PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(RUNS_DIR)/routed.png \
+	PICTURE_ROUTED=1 $(if $(filter 2.0-flow,$(RELEASE)),PICTURE_GRID=1) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(RUNS_DIR)/routed.png \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 	@ls -l $(RUNS_DIR)/routed.png
+
+# release 2.0's supply straps against release 1.2's
+REFERENCE_DEF ?=
+picture-grid: $(FINAL_ODB)
+	$(PYTHON) runs/grid_diff.py $(REFERENCE_DEF) $(FINAL_DEF) $(TECH_DIR)/lef $(RUNS_DIR)/grid_2.0.png
 
 # full-size flow through detailed routing, the ECO and the GDS, as CI runs it, with the floorplan,
 # grid, reset and threshold checks
@@ -337,27 +412,12 @@ ci-flow:
 	$(MAKE) THREADS=8 check-floorplan grid-share check-async-resets vt-share
 	@ls -l $(BUILD_DIR)/place/$(TOP).def $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 
-# sign-off groups that judge the routed layout without the decks: router markers, opens and shorts,
-# macros, supplies, slack in both modes at both corners, and slews and loads, and after an ECO
-# what it kept of the release before. Unconstrained endpoints, constraints that match nothing
-# and exceptions are judged by the early run on the placed design, and the clocks' latency and
-# skew by the whole run and the clock report.
-ROUTE_CHECKS ?= routing,macros,grid,slack,electrical$(if $(filter eco grid_eco,$(FINAL_STAGE)),$(comma)frozen)$(if $(filter grid_eco,$(FINAL_STAGE)),$(comma)ir)
-comma := ,
-route-checks: layout
-	signoff run $(SIGNOFF_CONFIG) --only $(ROUTE_CHECKS) -j 8 --out $(BUILD_DIR)/signoff/route
 
-model:
-	$(MAKE) -C protocol
-
-# constraints and taps of the placed design, in every mode and corner; the ECO leaves them as they are
+# constraints and taps of the placed design, in every mode and corner; the ECOs of 1.1 and 1.2 leave
+# them as they are, and release 2.0 takes its own
+EARLY_CONFIG := $(if $(filter 2.0-flow,$(RELEASE)),$(SIGNOFF_CONFIG),signoff/$(TOP).toml)
 early: $(BUILD_DIR)/place/place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/place/$(TOP).def --out $(BUILD_DIR)/signoff/early
-
-# function checks that CI runs on every landing, with the release's RTL and bench
-CI_CHECKS ?= lock,design,bench,coverage,mutants
-function-checks: $(FINAL_DESIGN)
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(BUILD_DIR)/signoff/function
+	signoff run $(EARLY_CONFIG) --early $(BUILD_DIR)/place/$(TOP).def --out $(BUILD_DIR)/signoff/early
 
 # the release's routed netlist against its RTL, and the scan and reset simulations on it
 final-equivalence: layout
@@ -365,6 +425,27 @@ final-equivalence: layout
 
 final-sims: layout
 	$(MAKE) ROUTED_NETLIST=$(FINAL_NETLIST) RTL_SOURCES="$(FINAL_RTL)" CHECKSIM_DIR=$(FINAL_CHECKSIM_DIR) scan-sim reset-sim
+
+endif
+
+# sign-off groups that judge the routed layout without the decks: router markers, opens and shorts,
+# macros, supplies, slack in both modes at both corners, and slews and loads, and after an ECO
+# what it kept of the release before. Unconstrained endpoints, constraints that match nothing
+# and exceptions are judged by the early run on the placed design, and the clocks' latency and
+# skew by the whole run and the clock report.
+ROUTE_CHECKS ?= routing,macros,grid,slack,electrical$(if $(filter eco grid_eco 2.0,$(FINAL_STAGE) $(RELEASE)),$(comma)frozen)$(if $(filter grid_eco 2.0,$(FINAL_STAGE) $(RELEASE)),$(comma)ir)
+comma := ,
+route-checks: layout
+	$(if $(filter 2.0,$(RELEASE)),$(MAKE) THREADS=8 RELEASE=1.2 layout)
+	signoff run $(SIGNOFF_CONFIG) --only $(ROUTE_CHECKS) -j 8 --out $(BUILD_DIR)/signoff/route
+
+model:
+	$(MAKE) -C protocol
+
+# function checks that CI runs on every landing, with the release's RTL and bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+function-checks: $(FINAL_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(BUILD_DIR)/signoff/function
 
 # the test command: function checks, the full-size flow and the ECO, the early sign-off and equivalence
 ci:
@@ -377,15 +458,20 @@ ci:
 	$(MAKE) final-sims
 	@echo "ci: every step passed"
 
-# every result from the committed files: the flow to the GDS, both ECOs and the hand-off views,
-# the own checks, the simulations of the scan chains and of the reset, then the whole sign-off
-# run of release 1.2 (SIGNOFF_ARGS=--record renews runs/signoff.csv); signoff-1.1 and
-# signoff-1.0 do the same for the releases before
+# every result from the committed files: the flow to the GDS and the hand-off views, the own
+# checks, the simulations of the scan chains and of the reset, then the whole sign-off run of
+# release 2.0 (SIGNOFF_ARGS=--record renews runs/signoff.csv), after release 1.2's layout and
+# views, which 2.0 is compared with; signoff-1.2, signoff-1.1 and signoff-1.0 do the same for
+# the releases before
 signoff:
+	$(if $(filter 2.0,$(RELEASE)),$(MAKE) THREADS=8 release-1.2)
 	$(MAKE) THREADS=8 layout views
 	$(MAKE) THREADS=8 check-floorplan grid-share check-async-resets vt-share clock-report check-views
 	$(MAKE) final-sims
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
+
+signoff-1.2:
+	$(MAKE) RELEASE=1.2 signoff
 
 signoff-1.1:
 	$(MAKE) RELEASE=1.1 signoff

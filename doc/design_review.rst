@@ -500,3 +500,111 @@ fault:
        from the fall, and that firmware which starts a run near a core reset
        reads ``STATUS.CORE_RESET``. No RTL change.
      - ``test=core_reset`` (START sweep, offsets -30 to +10)
+
+Release 2.0 grid
+----------------
+
+The grid of release 2.0 (Feale-DRE specification, Power grid, Release 2.0
+grid, and Pins) was reviewed against the requirements from the grid stage's
+and the first routed layout's DEFs, release 1.2's routed DEF and sign-off's
+node drops of release 1.2, by hand and with the open solver on the routed
+layout at release 1.2's per-cell loads. The cases were the drop recomputed at
+release 1.2's worst points, the track shares, the bus, snoop and map pin
+escapes, the vias on every macro supply pin, M7 shape by shape, and the bound
+on free rail ends. No fault was found in the strap positions that the section
+gives, the M7 straps and pins (identical to release 1.2's), the macro pins
+(every M4 supply pin of the 20 macros, end pins included, has three or four
+V4 vias, against one or two before) or the bound (the longest free end is
+3.73 um, the longest span 4.968 um, and no rail segment lacks a stack). The
+snoop tree uses no M7 and 5 um of M6, so the grid takes nothing from it. The
+faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The hand estimate took the M2 to M5 stack as single cuts (46 ohm), the
+       V5 array as about 2 ohm and the V6 array as 0.46 ohm. The grid's arrays
+       are three V2, two V3 and two V4 cuts (20.2 ohm), two V5 bar cuts
+       (0.74 ohm as the solver models them) and 28 V6 cuts (0.29 ohm). The
+       busiest rows come to 13.3 mV on release 1.2's grid and 7.3 mV on
+       2.0's, not 17.1 and 9.4 mV.
+     - minor
+     - The plan's resistances and both tables are corrected. The errors lay
+       on the safe side.
+     - ``ir``
+   * - R2
+     - The estimate left out the west core edge. No VDD M7 strap lies west of
+       x = 12.53 um, so each VDD M6 strap carries the strip x = 2.16 to
+       12.4 um over 7.6 um fed from one end. At the busiest density that path
+       comes to 14.3 mV (9.0 mV in M6), over the 14.0 mV share, and the
+       plan's bound does not hold there. At the strip's own load it gives
+       about 8.4 mV by hand and 4.1 mV in the solver.
+     - serious
+     - M7 must stay as release 1.2's, so the plan states the edge strips (VDD
+       west, VSS west and east) as bounded by their placement, with the
+       estimate at the strip's own density (5.4 mV). Sign-off measured
+       6.09 mV there (run record Release 2.0 grid).
+     - ``ir``, drop maps of release 2.0
+   * - R3
+     - Release 1.2's worst points, by hand on the 2.0 grid at 1.2's loads:
+       4.4 mV at the top rows west of descriptor bank 0, 8.2 mV at descriptor
+       bank 1, 4.5 mV east of the bitmaps and 8.4 mV at the west edge. The
+       solver gave 2.99, 6.11, 2.68 and 4.10 mV, worst 6.14 mV on VDD and
+       6.24 mV on VSS.
+     - none
+     - The plan gives the figures as 2.0's placement with 1.2's loads, not a
+       sign-off run.
+     - ``ir``
+   * - R4
+     - The shares are as stated (M4 0.00, M5 11.65, M6 10.73, M7 14.69%), but
+       4.968 um is 103.5 M5 tracks, so the rule that pitches are whole
+       numbers of tracks does not hold for 2.0's M5, and the M4 share leaves
+       out the M4 pads of the stacks (28,067 against 15,270).
+     - clarification
+     - The plan gives the straps' track phases (6 and 18 nm off track) and the
+       pad count.
+     - ``make grid-share``
+   * - R5
+     - The plan's wire counts over the bank row and in the north band came
+       from the first 2.0 layout, which was replaced (186, 17 and 35 wires;
+       the next layout routed 165, 15 and 32).
+     - minor
+     - The counts are taken from the released layout and stand in the run
+       record, with the layout named.
+     - ``runs/cut_tracks.py``
+   * - R6
+     - The map pins stand at x = 169.07 to 195.37 um on a 96 nm pitch, two M5
+       tracks a pin, not over x = 108.9 to 193.3 um at 0.46 um as the Pins
+       table said, and the snoop pins at x = 79.98 to 110.99 um. The
+       section's cut over the whole pin span left out 22 map pins. Over the
+       map pins' own window release 2.0 leaves 492 of 554 M5 tracks
+       (1.2: 530), and 27 map pins lie on a track that a strap blocks
+       (1.2: 15). The layout routed with no marker.
+     - minor
+     - The Pins table gives the regions and the placed spans and pitches,
+       and the plan takes the north capacity over the pins' own windows.
+       The pins cannot move, since they are release 1.2's.
+     - ``routing``, ``frozen``
+   * - R7
+     - V6 gains 60 VDD arrays under the M7 straps, where they cross the two
+       VDD edge straps. Their M7 enclosure lies inside the straps, so M7 and
+       the pins do not change, but release 1.2's rule that V6 stays does not
+       hold.
+     - clarification
+     - The plan says that M7 keeps every shape and that V6 gains 60 arrays.
+     - ``frozen`` (pins), ``make check-views``
+   * - R8
+     - The VDD edge straps share M6 tracks with five pins on the west and
+       east edges (``rd_ppa[24]``, ``rd_ppa[26]``, ``rd_ppa[29]``,
+       ``out_lba[1]``, ``out_lba[18]``), besides the 25 that already shared
+       tracks with the regular straps. They routed clean.
+     - minor
+     - The plan names them. The pins are release 1.2's and stay.
+     - ``routing``

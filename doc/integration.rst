@@ -11,19 +11,28 @@ specification.
 Views
 -----
 
-The views are those of release 1.2, the grid ECO of release 1.1 (Feale-DRE
-specification, sections Release 1.1 and Release 1.2). They are written by the
-hand-off step of the flow (``make views``) from the ECO's routed database into
-``build/grid_eco/views``. ``make views RELEASE=1.1`` writes release 1.1's into
-``build/eco/views`` and ``RELEASE=1.0`` release 1.0's into ``build/views``.
-Against release 1.1, the grid ECO leaves the LEF unchanged, since its straps
-lie inside the block on layers that the abstract already obstructs, and the
-supply pins on M7 are the same shapes. It moves the Liberty views' port
-windows by at most 0.7 ps (hold at ``out_ready``, slow corner) and the clock
-insertion by 0.1 ps (read back by ``make check-views``). Against release 1.0,
-release 1.1's one gate left the LEF unchanged and moved no port window or
-clock insertion by more than 0.01 ps. The Liberty area
-grows by 0.088 um². Each Liberty view is written
+The views are those of release 2.0, a re-spin on new base layers with the
+grid of Feale-DRE specification, Power grid, Release 2.0 grid, on release
+1.2's outline, pins and M7 straps (sections Release 1.2 and Release 2.0).
+They are written by the hand-off step of the flow (``make views``) from the
+routed database of release 2.0's ECO stage into ``build/respin/respin_eco/views``.
+``make views RELEASE=1.2`` writes release 1.2's into ``build/grid_eco/views``,
+and ``RELEASE=1.1`` and ``RELEASE=1.0`` the earlier ones. ``make check-views``
+compares release 2.0's views with release 1.2's (``scripts/compare_views.py``).
+The LEF keeps the size and every pin, signal and supply, shape for shape,
+and its obstructions still cover the whole outline on M1 to M7. The design
+is placed, clocked and routed again, so the Liberty views change: per pin and
+table point, against release 1.2, the port windows move by up to 356 ps at
+the slow corner (``apb_pwdata[1]`` setup, inside its 2.48 ns share), the
+clock-to-output delays by up to 236 ps (``out_data[74]``, at the table's
+largest load), and the clock-tree paths by up to 33 ps (``apb_clk``).
+``core_clk``'s insertion from the pin is 270.0 ps at the slow corner against
+release 1.2's 277.0 ps. The chip must time the block again with these views.
+Release 1.2's own figures against release 1.1, which moved no pin, were
+stated here as at most 0.7 ps on port windows: that was the change of each
+edge's worst margin. Per pin, the grid ECO moved setup and hold windows by up
+to 8.3 ps and clock-to-output by up to 16 ps, on the nets that it routed
+again. Each Liberty view is written
 in a session of its own with only its corner loaded, because a timing model
 made with several corners loaded mixes them.
 
@@ -237,40 +246,40 @@ and the latest arrival over all clock sinks as their clock-tree path.
      - Liberty clock-tree path
    * - ``core_clk``
      - slow
-     - 277.0 ps
-     - 281.7 ps
-     - 210.1 to 314.7 ps
+     - 270.0 ps
+     - 274.7 ps
+     - 207.5 to 305.0 ps
    * - ``core_clk``
      - typical
-     - 206.3 ps
-     - 209.5 ps
-     - 158.6 to 238.2 ps
+     - 202.2 ps
+     - 205.3 ps
+     - 154.4 to 227.2 ps
    * - ``core_clk``
      - fast
+     - 164.6 ps
      - 167.1 ps
-     - 169.7 ps
-     - 127.9 to 195.0 ps
+     - 124.8 to 184.6 ps
    * - ``apb_clk``
      - slow
-     - 111.7 ps
-     - 134.5 ps
-     - 107.2 to 118.7 ps
+     - 136.7 ps
+     - 142.0 ps
+     - 131.0 to 143.7 ps
    * - ``apb_clk``
      - typical
-     - 82.8 ps
-     - 97.4 ps
-     - 79.5 to 89.3 ps
+     - 103.0 ps
+     - 106.4 ps
+     - 98.5 to 108.7 ps
    * - ``apb_clk``
      - fast
-     - 66.8 ps
-     - 77.1 ps
-     - 64.2 to 73.1 ps
+     - 84.2 ps
+     - 87.0 ps
+     - 80.1 to 89.5 ps
 
 The port registers lie within 30 ps of the mean. The chip must deliver each
 clock to the block's pin earlier than to the peers' registers by the
 insertion delay from the pin, so that the peers and the block's port
 registers see the same edge. The 12 fF ``apb_clk`` pin slows the SDC's
-driver, so that the driver alone takes 10 to 23 ps of ``apb_clk``.
+driver, so that the driver alone takes 3 to 5 ps of ``apb_clk``.
 
 Port timing
 -----------
@@ -354,32 +363,32 @@ block's share. The worst port of each edge, from the read-back:
      - Output margin
    * - West
      - slow
-     - 316.6 of 409.6 ps
-     - 93.0 ps
-     - 298.3 of 409.6 ps
-     - 111.3 ps
+     - 328.8 of 409.6 ps
+     - 80.8 ps
+     - 283.6 of 409.6 ps
+     - 126.0 ps
    * - East
      - slow
-     - 320.8 of 389.6 ps
-     - 68.8 ps
-     - 254.6 of 389.6 ps
-     - 135.0 ps
+     - 342.5 of 389.6 ps
+     - 47.1 ps
+     - 284.4 of 389.6 ps
+     - 105.2 ps
    * - North
      - slow
-     - 261.5 of 294.6 ps
-     - 33.1 ps
-     - 191.1 of 294.6 ps
-     - 103.5 ps
+     - 237.7 of 294.6 ps
+     - 56.9 ps
+     - 196.6 of 294.6 ps
+     - 98.0 ps
    * - South
      - slow
-     - 1,000.5 of 2,480 ps
-     - 1,479.5 ps
-     - 380.6 of 2,480 ps
-     - 2,099.4 ps
+     - 900.7 of 2,480 ps
+     - 1,579.3 ps
+     - 439.8 of 2,480 ps
+     - 2,040.2 ps
 
 The typical and fast corners leave more setup margin on every edge (at
-least 102.7 ps and 139.2 ps, on the north inputs). The tightest input is
-``map_req_ready``.
+least 124.4 ps and 158.6 ps, on the north inputs). The tightest input is
+``pg_valid`` on the east edge (release 1.2: ``map_req_ready``).
 
 Hold at the ports
 ~~~~~~~~~~~~~~~~~
@@ -399,25 +408,25 @@ external delay of 0. Hold is tightest at the fast corner:
      - Output, Liberty
      - Output, flat
    * - West
-     - 24.3 ps (``in_data``)
-     - 9.2 ps
-     - 97.6 ps
-     - 99.1 ps
+     - 28.7 ps (``in_lba``)
+     - 13.4 ps
+     - 95.6 ps
+     - 97.5 ps
    * - East
-     - 40.5 ps
-     - 25.5 ps
-     - 34.8 ps (``out_tag``)
-     - 39.3 ps
+     - 34.8 ps (``pg_tag``)
+     - 19.6 ps
+     - 44.8 ps (``out_lba``)
+     - 49.2 ps
    * - North
-     - 29.0 ps (``snp_lba``)
-     - 14.1 ps
-     - 43.1 ps
-     - 47.6 ps
+     - 28.0 ps (``snp_lba``)
+     - 12.7 ps
+     - 46.2 ps
+     - 50.9 ps
    * - South
-     - 13.2 ps (``apb_pwdata``)
-     - 10.8 ps
-     - 85.1 ps
-     - 80.3 ps
+     - 20.3 ps (``apb_pwdata``)
+     - 14.6 ps
+     - 64.1 ps
+     - 62.5 ps
 
 The Liberty column is the margin that the chip sees when it times the block
 by its Liberty view with the clock at the pin on time. The flat column is
@@ -427,7 +436,8 @@ block's SDC, against the early arrival of the reference register, with the
 about 15 ps of the ``core_clk`` input hold margin at the fast corner (26 ps
 at slow) and 2 to 8 ps on APB. The chip's own skew and derates between a
 peer register and the block's clock pin may take at most the flat figure,
-9.2 ps on the west inputs at the fast corner. A chip that times the block by
+12.7 ps on the north inputs at the fast corner (release 1.2: 9.2 ps on the
+west inputs). A chip that times the block by
 its Liberty view must still leave this much, because the view does not carry
 the block's internal derate on the reference side.
 
@@ -552,30 +562,31 @@ workload.
      - Chip, supply to straps
      - Worst point in the block
    * - VDD
-     - 2.77% (19.4 mV)
-     - 0.23% (1.6 mV)
-     - top rows west of the descriptor macros
+     - 0.92% (6.46 mV)
+     - 2.08% (14.5 mV)
+     - a clock leaf buffer in the channel of the last page-buffer pair
    * - VSS
-     - 1.64% (11.5 mV)
-     - 1.36% (9.5 mV)
-     - east of the map-update queue, at the bank row's north-east corner
+     - 0.89% (6.24 mV)
+     - 2.11% (14.8 mV)
+     - descriptor bank 0
 
-The figures are those of release 1.2 (whole sign-off run 7). The block's
-share is meant to be 2.0% on each rail, which leaves the chip 1.0%. VSS keeps
-to it. VDD does not, at one hot spot: the M1 and M2 rails of the top rows end
-at descriptor bank 0 7.7 um past their last via stack, and the M5 straps carry
-the top rows' current 6.3 um up from the last VDD M6 strap, beside the dense
-commit logic and the ``map_`` pins. Release 1.2 feeds the other rail ends
-that were fed from one side, where VDD now drops under 5 mV instead of 12 to
-14 mV, but not that corner, because every fix there would change M7
-(Feale-DRE specification, Power grid, Release 1.2 straps). Elsewhere the block
-drops at most 13.9 mV (1.99%), and over most of the core under 10 mV. Until the
-hot spot is fixed, the chip's share on VDD is small: the drop along a strap
-grows with the square of the distance between its feed points, and feed
-points about 24 um apart along each M7 strap (scaled from the specification's
-strap estimate) would spend 1.6 mV on M7 alone, so the chip must feed every
-strap more closely than that, or from a mesh above M7 that holds the straps at
-the supply.
+The figures are those of release 2.0, from sign-off's ``ir`` group on the
+released layout (run record Release 2.0 grid). The block's share is 2.0% on
+each rail, which would leave the chip 1.0%, and both rails now keep well
+under it. Release 1.2 took 2.77% of VDD (0.23% left to the chip) and 1.64%
+of VSS. Release 2.0's denser M5 grid and the VDD M6 straps along the north
+and south edges remove the free rail ends and the top-row band that set
+release 1.2's drop, and the descriptor macros drop 6.1 mV (11.7 mV before).
+The ``in_`` input buffers on the west edge drop 6.09 mV, since the VDD M6
+straps there are fed over 7.6 um from the first VDD M7 strap. The chip may
+take the rest of the 3%, so feed points along each M7 strap may stand about
+twice as far apart as release 1.2 allowed.
+
+What the re-spin means for the chip: the outline, pins, pin order and M7
+straps are release 1.2's, so the floorplan, the supply connection and the
+routing to the pins stay. The Liberty views, the clock insertion (above) and
+the block's power change and must be taken again. The LEF obstructs M1 to
+M7 over the whole outline, as before.
 
 SRAM power and timing
 ---------------------

@@ -838,6 +838,24 @@ database (Power grid, Release 1.2 straps). No cell, fill, tap, pin or clock
 wire changes, and M7 keeps every wire. The RTL is release 1.1's, and the bench
 adds the checks of the reset gaps that the interface now states.
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is a re-spin on new base layers: the grid of Power grid, Release
+2.0 grid, with the design placed, clocked and routed again around it by the
+whole flow. The RTL is release 1.1's (the frozen RTL with its patch) and the
+bench is release 1.2's. The outline, the ports, the signal pins shape for
+shape and the M7 straps, which are the supply pins, are release 1.2's, so the
+chip sees the same pins and the same supply connection. The grid stage places
+the pins from a list generated from release 1.2's routed DEF, since the pin
+placer would choose others for this netlist. A scripted ECO stage on the
+routed database repairs what would give away slack against release 1.2: the
+APB ports' paths, which the functional period leaves over a nanosecond in
+hand and so no repair touches, yet which set shift mode's setup slack, and
+the few short paths under 23 ps of hold at the slow and typical corners.
+Release 1.0's, 1.1's and 1.2's scripts and settings stay, and each of them is
+still built and signed off.
+
 Bank row
 ~~~~~~~~
 
@@ -929,39 +947,47 @@ Pins
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 38 10 14 26
+   :widths: 12 38 10 22 18
 
    * - Edge
      - Ports
      - Pins
-     - Span (um)
-     - Pitch
+     - Region; placed span (um)
+     - Placed pitch
    * - West
      - ``in_`` 241 (north part), ``rd_`` 51 (south part)
      - 292
-     - 194 (``rd_`` y = 0 to 56.2, ``in_`` above)
-     - 0.67 um, M4 and M6
+     - ``rd_`` y = 0 to 56.2, ``in_`` above; ``rd_`` 2.19 to 58.28,
+       ``in_`` 58.38 to 192.20
+     - 60 to 68 nm, M4 and M6
    * - East
      - ``out_`` 279, ``pg_`` 11
      - 290
-     - 194
-     - 0.67 um, M4 and M6
+     - whole edge; ``out_`` 28.14 to 196.52, ``pg_`` 191.89 to 194.99
+     - 68 nm, M4 and M6
    * - North
-     - ``snp_`` 37 over the window (x = 62.2 to 108.9), ``map_`` 248 over
-       commit (x = 108.9 to 193.3)
+     - ``snp_`` 37 over the window, ``map_`` 248 over commit
      - 285
-     - 131 (x = 62.2 to 193.3)
-     - 0.46 um, M5
+     - x = 62.2 to 193.3; ``snp_`` 79.98 to 110.99, ``map_`` 169.07 to
+       195.37
+     - 192 nm (``snp_``), 96 nm (``map_``), M5
    * - South
      - APB 81, ``irq``, clocks and resets 4, scan 34
      - 120
-     - 181 (x = 119.8 to 301.0)
-     - 1.5 um, M5
+     - x = 119.8 to 301.0; 122.03 to 232.81
+     - 192 nm, M5
 
-The 987 signal pins fit with at least 9 routing tracks per pin on every
-edge, the fewest on the north edge (0.46 um on the 0.048 um M5 pitch). The
-north pins stay west of the north-east macros so that the map port
-registers can sit next to them. The supply pins are the M7 straps.
+The regions give each edge at least 9 routing tracks per pin on average, but
+the pin placer packs each group near its logic, so the placed pitch is two
+to four tracks (the placed spans are pin centres in die coordinates, the
+pitch is the median). The map pins take two M5 tracks a pin, and a pin whose
+track a strap blocks has its wire step to another layer in the margin above
+the core. The north pins
+stay west of the north-east macros so that the map port registers can sit
+next to them. The supply pins are the M7 straps. From release 2.0 on, the
+signal pins are no longer placed by the flow: the grid stage places release
+1.2's pins, shape for shape, from a list generated from its routed DEF
+(``flow/pins_1.2.txt``, by ``scripts/pins_from_def.py``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1181,6 +1207,210 @@ second M5 strap beside each VDD strap over the top rows, with two straps at
 each rail end, took VDD to 2.52% but cost 3.6 ps of setup slack and moved
 seven more M7 vias of neighbouring nets, and was not taken (run record Grid
 ECO). The drop there stays open (signoff/pending).
+
+Release 2.0 grid
+~~~~~~~~~~~~~~~~
+
+The drop maps of releases 1.1 and 1.2 (run record Grid ECO) place the drop
+in the base grid, below M7. Where a VDD rail ran 8 to 10 um from its last
+strap, or a descriptor macro had one strap of a net over its pins, the node
+dropped 12 to 19.5 mV. On the busiest rows even a rail fed from both sides
+dropped about 17 mV, of which the rail, its single-cut via stack and the
+M5 strap above it took about 12 mV, because one 0.120 um M5 strap of each net
+every 9.936 um carried the current of 9.936 um of rails. Release 2.0 therefore
+halves the current that each M5 strap, via stack and rail span carries, and
+feeds the rows along the core's edges. M7 stays as it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 12 17 62
+
+   * - Layer
+     - Width
+     - Pitch of a net
+     - Place
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails on every row, as before
+   * - M5
+     - 0.120 um
+     - 4.968 um (92 sites)
+     - VDD and VSS evenly interleaved, 2.484 um apart, over the core's full
+       height, macros included. A strap of each net stands 1.242 um either
+       side of the centre of every bank channel, so a bank pair (39.744 um) is
+       eight pitches. The first strap is 0.27 um inside the core's west edge
+       (VSS) and the last 0.27 um inside its east edge (VDD)
+   * - M6
+     - 0.288 um
+     - 8.640 um
+     - release 1.0's straps (VSS from 2.16 um above the core's south edge,
+       VDD 4.32 um above each VSS), and one VDD strap three rows (0.81 um)
+       inside the core's south and north edges, since VDD's regular straps
+       stop 6.48 um from either edge while VSS's stop 2.16 um from them. An
+       edge strap is added for any net whose last regular strap lies more
+       than 3 um from the edge
+   * - M7
+     - 0.544 um
+     - 10.368 um
+     - release 1.0's straps, unchanged: they are the supply pins
+   * - M4
+     - none
+     -
+     - the macros' supply pins only
+
+Every strap is found by query: the M5 offset from the first mirrored bank's
+channel, the M6 edge straps from the core's height and the regular straps'
+last positions, and the macros' grid from their masters (flow/pdn_2.0.tcl).
+M5 and M6 meet by the grid's via arrays, M2 and M5 by its single-cut stacks
+on every rail of the strap's net, and M6 and M7 by arrays at a 78 nm cut
+pitch, as in release 1.0.
+
+Bound on free rail ends. Since each net has a strap every 4.968 um, a rail
+that ends against a macro or the core's edge runs at most 4.968 um from its
+net's last strap, and a rail between two straps spans at most 4.968 um. At
+the core's west edge the rails end 0.27 um (VSS) and 2.75 um (VDD) beyond the
+first straps, and at the east edge 0.27 um (VDD) and 2.75 um (VSS). The grid
+stage's database gives 3.7 um as the longest free end of either net (1.0's
+grid: 9.85 um). Above and below the last M6 strap of a net, the M5 straps run
+at most 2.16 um (VSS) and 0.81 um (VDD) to the core's edge, and the top M5
+span of VDD, between its last regular strap and the edge strap, is 5.67 um.
+
+Macro pins. A macro's M4 supply pins run along its width, and every M5 strap
+that crosses the macro connects to every pin of its net by the macro grid's
+M4 to M5 vias. The straps run the core's full height, so the end pins of a
+macro are reached as its middle pins are. Each 16.72 um wide macro has three
+straps of one net and four of the other (release 1.0: one and two).
+
+Hand estimate. The drop is taken at sign-off's loads (Release 1.2 straps),
+along one path from a cell or macro pin to the nearest M7 strap, each segment
+fed from both ends, with the flow's RC table and the grid's own via arrays:
+rails of M1 and M2 together 28 ohm/um, M5 3.86 ohm/um, M6 1.32 ohm/um, the
+M2 to M5 stack of three V2, two V3 and two V4 cuts 20.2 ohm, the V5 array of
+two bar cuts 0.74 ohm as the solver models it, and the V6 array of 28 cuts
+0.29 ohm. The busiest rows draw about 8 uA per um of rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Segment, busiest rows (mV)
+     - 1.2 grid
+     - 2.0 grid
+   * - rail between its net's M5 straps (9.936 um, 4.968 um)
+     - 2.8
+     - 0.7
+   * - M2 to M5 via stack (79 uA, 40 uA a stack)
+     - 1.6
+     - 0.8
+   * - M5 strap between its net's M6 straps, 8.64 um (147, 74 uA/um)
+     - 5.3
+     - 2.7
+   * - M5 to M6 via array (1.27, 0.64 mA)
+     - 0.9
+     - 0.5
+   * - M6 strap between M7 straps, 10.37 um
+     - 2.3
+     - 2.3
+   * - M6 to M7 via array
+     - 0.4
+     - 0.4
+   * - total, rail fed from both sides
+     - 13.3
+     - 7.3 (1.04%)
+   * - total with a free rail end at the bound (4.968 um, +2.1 mV)
+     - 
+     - 9.3 (1.33%)
+
+With a free rail end of 7.97 um, the 1.2 column gives 19.1 mV, against the
+19.4 mV that sign-off measured at the worst node of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Macro, worst pin (mV)
+     - 1.2 grid
+     - 2.0 grid
+   * - descriptor (4.8 mW, 16.72 x 21.6 um): M5 3.8, V5 0.7, M4 to M5 vias
+       0.5, M6 over the pair 2.9, V6 0.4
+     - 10.7 with two straps (sign-off 11.7)
+     - 8.2 with three straps (1.17%)
+   * - queue or bitmap (5.2 mW, 42 um high): M5 2.1, V5 0.4, M6 1.5, V6 0.2
+     -
+     - 4.2
+   * - bank (6.0 mW, 84 um high): M5 1.2, V5 0.2, M6 0.9, V6 0.2
+     -
+     - 2.5
+
+The core's west and east edges are the exception to these paths. M7 keeps
+release 1.2's straps, and the first VDD M7 strap stands at x = 12.53 um, so
+the VDD M6 straps carry the strip west of it (x = 2.16 to 12.4 um) over
+7.6 um fed from its east end only. At the busiest density that strip would
+drop 14.3 mV (9.0 mV of it in M6), above the share. The strip holds the
+``in_`` port registers and draws about 3 uA per um of rail in release 2.0's
+placement, which gives about 5.4 mV there. VSS has the same kind of strip at
+the west edge (x = 2.16 to 7.3 um, first VSS M7 strap at 7.34 um) and at the
+east edge (last VSS M7 strap at 308.0 um), each about 7.5 mV at the busiest
+density. These strips are bounded by their placement, not by the grid, and
+the drop maps of release 2.0 are read there (run record Release 2.0 grid).
+
+The estimates for 1.2's busiest node and descriptor came out within 1.5% and
+9% of what sign-off measured. The worst planned node away from the edges is
+a busy rail with a free end at the bound, 9.3 mV (1.33%), 4.7 mV under the
+block's 14.0 mV share, and the worst macro is a descriptor, 8.2 mV. No
+placement measure is planned: a density limit near the map port would cost
+wire length on the map port's paths, and is kept in hand should the drop maps
+show current density setting the drop.
+
+Track cost. The grid share check counts the tracks that the straps block on
+each layer, on the routed database. The M4 share counts straps only: the M4
+pads of the M2 to M5 stacks (28,067 in release 2.0, 15,270 in 1.2) cut an M4
+track at rail height once every 4.968 um of each net. Since 4.968 um is
+103.5 M5 tracks, the straps of one net lie 6 nm and those of the other 18 nm
+off their tracks, and each blocks 6 tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Layer
+     - Release 1.2
+     - Release 2.0
+     - Remark
+   * - M4
+     - 0%
+     - 0%
+     - no grid
+   * - M5
+     - 6.0%
+     - 11.6%
+     - twice the straps
+   * - M6
+     - 10.1%
+     - 10.7% (bank row 10.1%)
+     - the two VDD edge straps, outside the bank row
+   * - M7
+     - 14.7%
+     - 14.7%
+     - unchanged
+
+All four stay within 20%. Over the bank row, M6 is unchanged: across the row's
+middle (x = 157.68 um, y = 58.32 to 142.32 um) 1,179 of 1,312 tracks are free
+for the 400 bus tracks budgeted. The map port's 248 pins stand at
+x = 169.07 to 195.37 um on a 96 nm pitch, two M5 tracks a pin (Pins). Across
+that window, just under the core's north edge, release 2.0's straps block 62
+of the 554 M5 tracks (1.2: 24), which leaves 492 for 248 pin wires, and 27 map
+pins lie on a track that a strap blocks (1.2: 15), so their wires step to
+another layer in the margin above the core. The snoop pins (x = 79.98 to
+110.99 um) keep all but two of their tracks. In the north band (y = 186.56 to
+196.56 um), M6 keeps 134 of 156 tracks (1.2: 141) and M4 all 208. The VDD edge
+straps share M6 tracks with five pins on the west and east edges
+(``rd_ppa[24]``, ``rd_ppa[26]``, ``rd_ppa[29]``, ``out_lba[1]``,
+``out_lba[18]``), as 25 pins already did with the regular straps. What the
+routed layouts use there, against release 1.2, is in the run record Release
+2.0 grid. M7 keeps every strap and shape; V6 gains 60 arrays under the M7
+straps, where they cross the two VDD edge straps.
 
 Verification
 ------------

@@ -36,6 +36,14 @@ if {[info exists ::env(PICTURE_ROUTED)]} {
     gui::set_display_controls "Layers/M4" visible false
     gui::set_display_controls "Layers/M7" visible true
     gui::set_display_controls "Layers/M7" color "#b08850"
+
+    # the grid below M7 as well, for a release whose grid differs
+    if {[info exists ::env(PICTURE_GRID)]} {
+        gui::set_display_controls "Layers/M5" visible true
+        gui::set_display_controls "Layers/M5" color "#e0e0e0"
+        gui::set_display_controls "Layers/M6" visible true
+        gui::set_display_controls "Layers/M6" color "#d070ff"
+    }
     gui::set_display_controls "Shape Types/Pins" visible false
 
     # Core cells are below a pixel and are not drawn as instances, so they are shown as a
@@ -111,7 +119,11 @@ if {[info exists ::env(PICTURE_ROUTED)]} {
 
     # legend
     set y 122.0
-    foreach {text color} {"M4 pins" "#40c0ff" "M5 pins" "#ffe040" "M6 pins" "#ff6090" "M7 straps" "#b08850"} {
+    set legend {"M4 pins" "#40c0ff" "M5 pins" "#ffe040" "M6 pins" "#ff6090" "M7 straps" "#b08850"}
+    if {[info exists ::env(PICTURE_GRID)]} {
+        lappend legend "M6 straps" "#d070ff" "M5 straps" "#e0e0e0"
+    }
+    foreach {text color} $legend {
         gui::add_label [expr {$die_width - 4.0}] $y $text "right center" $color 7
         set y [expr {$y - 4.0}]
     }

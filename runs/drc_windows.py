@@ -7,7 +7,8 @@ The deck cuts the die into 32 x 20 windows and checks a draw of them, each clipp
 small halo into DRC_FOLDER/windowN.gds. A window is taken as drawn when the centre of the via
 cuts in its clip (V1 to V6) falls in it. Changed metal is every supply shape or via that AFTER adds and
 every wire or via of a signal net whose routing differs; a wire counts in each window that it
-crosses.
+crosses. BEFORE given as - takes all of AFTER's metal as changed, for a layout on new base
+layers.
 """
 import re
 import sys
@@ -68,7 +69,8 @@ def windows_of(box, width, height):
 def main():
     if len(sys.argv) < 4:
         sys.exit(__doc__)
-    before, after = sections(sys.argv[1]), sections(sys.argv[2])
+    before = sections(sys.argv[1]) if sys.argv[1] != "-" else {"SPECIALNETS": {}, "NETS": {}}
+    after = sections(sys.argv[2])
     units = None
     with open(sys.argv[2]) as handle:
         for line in handle:

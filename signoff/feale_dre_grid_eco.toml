@@ -1,5 +1,5 @@
 # release 1.2: the metal-only grid ECO on release 1.1's routed database
-name = "feale_dre"
+name = "feale_dre-1.2"
 include = ["signoff/feale_dre.limits.toml", "signoff/common.toml"]
 design = "$build/grid_eco/source/design.json"
 
@@ -13,9 +13,9 @@ synth = "$build/eco/synth/feale_dre.v"
 def = "$build/grid_eco/feale_dre.def"
 gds = "$build/grid_eco/gds/feale_dre.gds"
 
-# The block's share of the 3% static drop, which leaves the chip grid 1% of each rail. The
-# sign-off command refuses a tightened [limits] ir_drop_pct over the locked file's value,
-# although its help allows a tightening, so the share is a goal on the same figure.
+# The block's share of the 3% static drop, which leaves the chip grid 1% of each rail. Included
+# files add up and none overrides another, and the locked file sets ir_drop_pct, so the share
+# is stated, as the command's help has it, as a goal on the same figure.
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.0

@@ -8,15 +8,24 @@ stripe, sends each sector to the write path with a new address, and commits
 the new address to the logical-to-physical map unless a host update got there
 first. It is one flat block, `feale_dre`, in ASAP7 on a seven-layer stack
 (M1 to M7) at 1.45 GHz, with 20 SRAM macros and a relocation window of 192
-entries. This is release 1.2, commit c3014e6: release 1.1 (commit 7458992)
-with a metal-only ECO of its power grid. Release 1.1 is release 1.0 (commit
-81875b8) with one functional ECO on its routed database.
+entries. This is release 2.0: a re-spin on new base layers, with a power
+grid designed at the cause of release 1.2's static drop, on release 1.2's
+outline, pins and supply straps. Release 1.2 (commit c3014e6) is release 1.1
+(commit 7458992) with a metal-only ECO of its power grid, and release 1.1 is
+release 1.0 (commit 81875b8) with one functional ECO on its routed database.
 
-<img src="runs/routed.png" width="600" alt="Routed block, 315 x 199 um: the twelve 256x128 banks as a row of blue macros across the middle (accumulators 0 to 3 west, page buffers 0 to 7 east), valid bitmaps at the south-west, descriptor table and map-update queue at the north-east, standard cells in green, M7 supply straps as tan lines, pins as ticks on the edges coloured by layer; pins closer together than a tick merge into one bar, so the 285 north pins show as a few bars">
+<img src="runs/routed.png" width="600" alt="Routed block of release 2.0, 315 x 199 um: the twelve 256x128 banks as a row of blue macros across the middle (accumulators 0 to 3 west, page buffers 0 to 7 east), valid bitmaps at the south-west, descriptor table and map-update queue at the north-east, standard cells in green, M7 supply straps as tan lines, M6 straps as violet lines and the M5 straps as thin grey lines, pins as ticks on the edges coloured by layer; pins closer together than a tick merge into one bar, so the 285 north pins show as a few bars">
+
+The grid of release 2.0 against release 1.2's ([runs/grid_2.0.png](runs/grid_2.0.png),
+drawn by `runs/grid_diff.py`): new M5 straps in green, release 1.2's in red,
+the M6 lines that both keep in grey with the two new VDD edge straps in
+magenta, and M7 unchanged in brown.
 
 ## Targets and results
 
-Every figure below is from release 1.2: commit c3014e6 built from a clean
+Until release 2.0's whole sign-off run is recorded in
+[runs/release_2.0.rst](runs/release_2.0.rst), every figure below is from
+release 1.2: commit c3014e6 built from a clean
 checkout with an empty `build/` by `make signoff SIGNOFF_ARGS=--record`
 (75 minutes), recorded in [runs/release_1.2.rst](runs/release_1.2.rst)
 as run 7. All run records are in [runs/](runs/README.rst). The design is
@@ -49,6 +58,43 @@ rest on the SRAMs' typical-only views, so they are estimates.
 | Grid ECO on release 1.1 | ports, pins, outline, placement, clock tree, netlist, base layers, V6 and M7 kept; slack at every corner and mode within 2 ps of 1.1; no cell added, removed, moved or resized | all kept, one net's M6-M7 via moved 64 nm and excepted with its reason (`frozen` PASS); setup 1.3 ps under 1.1 at SS, hold equal; 0 cells changed, 565 nets routed again; netlist equivalent to the patched RTL | sign-off `frozen`, `goals`, `equiv` |
 | ECO on release 1.0 | ports, pins, outline, placement and clock tree kept; slack at every corner and mode within 2 ps of 1.0; cells added at most the ECO's own count (1) | all kept (`frozen` PASS); slack equal to 1.0's at every corner and mode; 1 cell added, 0 removed, moved or resized, 4 nets routed again; ECO netlist equivalent to the patched RTL | sign-off `frozen`, `goals`, `equiv` |
 
+## Release 2.0
+
+Release 1.2 left VDD at 2.77% static drop against the block's 2.0% share of
+the 3% limit, and its review placed the cause in the base grid: rail ends fed
+from one side over 8 to 10 um at macros, the top rows fed through 6.3 um of
+M5, and one or two straps over each macro's pins. Release 2.0 is built by the
+whole flow again in `build/respin`, from release 1.1's patched RTL (the same
+synthesized netlist, byte for byte), with the grid of the Feale-DRE
+specification, Power grid, Release 2.0 grid (`flow/pdn_2.0.tcl`): one M5
+strap of each net every 4.968 um, VDD and VSS evenly interleaved, so that no
+rail runs more than 4.968 um from a strap of its net, and a VDD M6 strap three
+rows inside the core's north and south edges. M7 keeps release 1.2's straps,
+which are the supply pins, and the grid stage places release 1.2's signal
+pins shape for shape from a list generated from its routed DEF. A scripted ECO
+stage on the routed database (`flow/respin_eco.tcl`) repairs the APB paths
+that set shift mode's setup slack and the few short paths under 23 ps of
+hold at the slow and typical corners, so that no corner or mode gives away
+more than 3 ps against release 1.2.
+
+Sign-off's `ir` group on the released layout measured 0.92% on VDD (6.46 mV)
+and 0.89% on VSS (6.24 mV), from 2.77% and 1.64%. The grid takes 11.6% of
+the M5 tracks (6.0% before), 10.7% of M6 and 14.7% of M7. The plan, its
+hand estimates, the independent review of the grid (Feale-DRE design review,
+section Release 2.0 grid), the drop maps and each attempt are in
+[runs/grid_2.0.rst](runs/grid_2.0.rst). The views keep release 1.2's LEF, and
+`make check-views` compares them with release 1.2's (Feale-DRE integration,
+section Views).
+
+The sign-off configuration of release 2.0 (`signoff/feale_dre_2.0.toml`)
+holds the ports, pins, pin order and outline to release 1.2's DEF, the drop
+to the 2.0% share, and every slack figure to within 3 ps of release 1.2's
+run 7. The share is a goal on `ir_drop_pct` because included files add up
+and none overrides another, and the locked file already sets that figure, as
+the sign-off command's help says. `make signoff-1.2`, `make signoff-1.1` and
+`make signoff-1.0` (or `RELEASE=1.2`, `1.1` or `1.0` on the targets below)
+still build and sign off the earlier releases.
+
 ## Release 1.2
 
 Release 1.1 dropped 2.79% of VDD inside the block, which left the chip grid
@@ -68,9 +114,8 @@ Release 1.2 straps; Feale-DRE design review, section Release 1.2 power grid).
 
 The bench adds checks of the reset gaps that the interface now states, with
 the status crossings swept ([runs/interface_gaps.rst](runs/interface_gaps.rst),
-`eco/bench_1.2.patch`). The RTL is release 1.1's. `make signoff-1.1` and
-`make signoff-1.0` (or `RELEASE=1.1` and `RELEASE=1.0` on any target below)
-still build and sign off the earlier releases.
+`eco/bench_1.2.patch`). The RTL is release 1.1's. Release 2.0 keeps this
+bench.
 
 ## Release 1.1
 
@@ -100,16 +145,19 @@ builds and signs off release 1.0.
 
 The RTL is frozen at commit 11d8540, whose one change since the first
 freeze takes the page-buffer banks in rotation so that all eight take
-traffic. Release 1.1 changes it only through the ECO patch, and release 1.2
-not at all. The outline is fixed in the flow's settings (see the Feale-DRE
-specification, sections RTL freeze, Release 1.0, Release 1.1 and Release 1.2).
+traffic. Release 1.1 changes it only through the ECO patch, and releases 1.2
+and 2.0 not at all. The outline is fixed in the flow's settings, and from
+release 2.0 on the pins are fixed by a list (see the Feale-DRE specification,
+sections RTL freeze, Release 1.0 to Release 2.0, and Pins).
 
 Closed: the specification and review tables ([doc/](doc/)), the
 commit-protocol models, the RTL, the testbench (12 runs, with the reset
 sweeps), the seven-layer technology, synthesis, floorplan, power grid, 16
-scan chains, placement, clock tree, routing, both ECOs, GDS and the hand-off
-views with their read-back, and every sign-off group but the mutant draw and
-the goal on VDD's drop share. The own checks pass: the floorplan
+scan chains, placement, clock tree, routing, the ECOs of releases 1.1 and 1.2,
+release 2.0's re-spin with its grid and ECO stage, GDS and the hand-off views
+with their read-back and comparison with release 1.2's, and every sign-off
+group but the mutant draw. Release 2.0 meets the block's 2.0% share of the
+static drop on both rails. The own checks pass: the floorplan
 and scan check, grid share, SLVT share, asynchronous clears, the clock
 report, the GDS layer check, the views read-back, the scan shift simulation
 through every chain and the four-state reset simulation.
@@ -123,66 +171,71 @@ Open, in [signoff/pending](signoff/pending):
   change no value that is used (the reason for each is in the pending row).
   Four rounds of tests were written for this draw, and neither the reset
   sweeps nor the checks of release 1.2 catch any of the five.
-- VDD's static drop, 2.77% (19.4 mV) against the block's 2.0% share, at the
-  top rows west of descriptor bank 0 (above). The chip grid may take only
-  0.23% on VDD there (Feale-DRE integration, section Static drop). The
-  sign-off command refuses `[limits] ir_drop_pct = 2.0` over the locked 3.0
-  with "already set, to another value, by an included file", although its
-  help says that `[limits]` can tighten a bar, so the share is a goal on the
-  same figure (`ir_drop_pct`).
+- for release 1.2 only (`make signoff-1.2`), VDD's static drop of 2.77%
+  against the 2.0% share; release 2.0 replaces it. The row is keyed to the
+  1.2 configuration's name, `feale_dre-1.2`.
+- the DRC draws on release 2.0's GDS have not yet checked four fifths of the
+  die's windows (the count and the reason are in
+  [runs/release_2.0.rst](runs/release_2.0.rst)).
 
 Weaknesses found and left:
 
-- 193 VDD and 94 VSS rails keep a free end where held wires leave no room
-  for a via stack, east of the bitmaps (13.9 mV) among them, and the west
-  core edge (12.7 mV) is untreated. The VSS strap over descriptor bank 0
-  reaches 27 of its 28 pins. One net's M7 via moved 64 nm and is excepted in
-  the frozen table.
-- Hold at the fast corner has 7.9 ps left inside the block, and at the west
-  inputs the chip's own skew and derates may take at most 9.2 ps (Feale-DRE
+- The VDD M6 straps at the west core edge are fed from the first VDD M7
+  strap, 7.6 um in, from one side only, because M7 keeps release 1.2's
+  straps. At the busiest rows' density that strip would drop 14.3 mV, over
+  the share; at its own load sign-off measured 6.09 mV (review row R2).
+- 27 map pins lie on an M5 track that a strap blocks, and five M6 edge pins
+  share a track with the VDD edge straps; they routed clean (rows R6, R8).
+- The flow's own drop estimate reads the macros about twice as high as
+  sign-off, so it ranks grids but does not judge the share.
+- Hold at the fast corner has 10.4 ps left inside the block, and at the north
+  inputs the chip's own skew and derates may take at most 12.7 ps (Feale-DRE
   integration, section Hold at the ports).
-- The DRC deck runs on a fifth of the die's windows in a run. The grid ECO's
-  new metal and changed nets touch 238 windows, and seven draws together
-  checked 156 of them (66%) ([runs/grid_eco.rst](runs/grid_eco.rst)).
 - The SRAMs are black boxes with typical-only timing and power.
 - A `CTRL.START` whose access phase ends 5 to 20 ns after `core_rst_n` falls
   can be accepted and lost without `RUN_END`; the interface states it and
   firmware reads `STATUS.CORE_RESET` (review row B3). Three branches of the
-  new gap checks were never seen failing alone, and one stated case (a
-  clean primary sent in full after the abort) rests on reading the RTL only
+  gap checks were never seen failing alone, and one stated case (a clean
+  primary sent in full after the abort) rests on reading the RTL only
   ([runs/interface_gaps.rst](runs/interface_gaps.rst)).
+- Release 1.2's integration notes gave its port windows as moving at most
+  0.7 ps against release 1.1; that was each edge's worst margin, and per pin
+  they moved up to 8.3 ps.
 
 ## Building and testing
 
 The test command is `make ci`, which CI runs through `.ci/run`. It checks
-what ships, release 1.2: sign-off's lock, design, bench, coverage and mutant
-checks with the patched RTL and bench, the flow at full size through
-detailed routing, both ECOs and the GDS with the floorplan, grid, reset and
-SLVT checks, sign-off's routing, macros, grid, slack, electrical, `frozen`
-and `ir` groups on the grid ECO's layout, the early sign-off on the placed
-design, equivalence of the final netlist with the patched RTL, and the scan
-shift and reset simulations of that netlist. On a clean clone of 4027209 it
-passed alone in 35 minutes (runs/release_1.2.rst), under the 45 minutes
-allowed.
+what ships, release 2.0: sign-off's lock, design, bench, coverage and mutant
+checks with the patched RTL and bench, release 2.0's flow at full size
+through detailed routing, its ECO stage and the GDS with the floorplan, grid,
+reset and SLVT checks, release 1.2's layout, which 2.0 is compared with,
+sign-off's routing, macros, grid, slack, electrical, `frozen` and `ir` groups
+on release 2.0's layout, the early sign-off on its placed design, equivalence
+of its final netlist with the patched RTL, and the scan shift and reset
+simulations of that netlist. Its time on a clean clone is in
+[runs/release_2.0.rst](runs/release_2.0.rst); 45 minutes are allowed.
 
 | Command | Result |
 |---|---|
 | `make place`, `make route`, `make gds` | the flow of release 1.0 to each stage under `build/` |
 | `make eco` | release 1.1: the patches of [eco/](eco/) on a copy of the sources, the patched RTL's synthesis, and the ECO on the routed database with its GDS, under `build/eco/` |
 | `make grid-eco` | release 1.2: the grid ECO on release 1.1's database, timed in both modes at both corners, with its GDS and the sources with the bench patch of 1.2, under `build/grid_eco/` |
+| `make layout` | release 2.0: the whole flow under `build/respin/` with its grid and release 1.2's pins, the ECO stage timed in both modes at three corners, and the GDS |
+| `make ir-estimate` | the flow's own static drop estimate of both rails on the placed design (`IR_ESTIMATE_STAGE` names another stage) |
+| `make picture-grid` | the picture of release 2.0's straps against release 1.2's, `runs/grid_2.0.png` |
 | `make views` | hand-off views: GDS, LEF, Liberty for slow, typical and fast (one session each), netlist, SPEF, SDC for both modes |
 | `make function-checks` | sign-off's lock, design, bench, coverage and mutant checks on the release's RTL and bench |
 | `make ci-flow` | the flow to the GDS and the ECO at 8 threads, then `check-floorplan`, `grid-share`, `check-async-resets` and `vt-share` |
-| `make route-checks` | sign-off's routing, macros, grid, slack, electrical and (after an ECO) frozen groups on the routed design, and for release 1.2 `ir` |
+| `make route-checks` | sign-off's routing, macros, grid, slack, electrical and (after an ECO and for release 2.0) frozen groups on the routed design, and for releases 1.2 and 2.0 `ir` |
 | `make early` | `signoff run --early` on the placed design: constraints, unconstrained endpoints and exceptions in every mode and corner |
 | `make equivalence` | equivalence of a netlist (`EQUIVALENCE_NETLIST`, the placed one by default) with the RTL |
 | `make final-equivalence`, `make final-sims` | equivalence, scan shift and reset simulations of the release's routed netlist against its RTL |
 | `make scan-sim`, `make reset-sim` | the scan shift simulation of the routed netlist and the four-state reset simulation |
 | `make clock-report` | skew and insertion delay of each clock at each corner |
-| `make check-views` | the hand-off views read back as the chip reads them: LEF outline, pins, straps and obstructions, Liberty port windows against the budgets at each corner |
+| `make check-views` | the hand-off views read back as the chip reads them: LEF outline, pins, straps and obstructions, Liberty port windows against the budgets at each corner; for release 2.0, compared with release 1.2's |
 | `make picture`, `make picture-route` | the placement density picture and the routed layout picture in `runs/` |
-| `make signoff` | everything above from the committed files, then the whole sign-off run of release 1.2 |
-| `make signoff-1.1`, `make signoff-1.0` | the same for release 1.1 or 1.0; `RELEASE=1.1` or `RELEASE=1.0` gives any target above that release's design |
+| `make signoff` | everything above from the committed files, release 1.2's layout and views among them, then the whole sign-off run of release 2.0 |
+| `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for an earlier release; `RELEASE=1.2`, `1.1` or `1.0` gives any target above that release's design |
 | `make sim` or `make sim TEST=abort` | the testbench in the simulator, on the frozen sources of release 1.0 (the patched bench runs in `make function-checks`) |
 | `make model` | the Murphi models of the commit protocol (needs the Debian package rumur; not in CI) |
 
@@ -205,9 +258,9 @@ and their versions are listed in [tools/README.rst](tools/README.rst).
 | `tb/` | testbench, reference model, scan shift and reset benches |
 | `protocol/` | Murphi models of the commit protocol |
 | `constraints/` | SDC for the functional and shift modes |
-| `flow/` | one script per stage, settings, and the seven-layer technology derivation |
-| `scripts/` | own checks: floorplan and scan, grid share, SLVT share, asynchronous resets, clock report, hand-off views, GDS layers, scan chain parameters, CRC basis tables |
+| `flow/` | one script per stage, settings, the seven-layer technology derivation, and release 1.2's pin list for release 2.0 (generated) |
+| `scripts/` | own checks: floorplan and scan, grid share, SLVT share, asynchronous resets, clock report, hand-off views and their comparison with the release before, GDS layers, scan chain parameters, CRC basis tables, the pin list of a DEF |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, commit protocol, review table, integration notes |
-| `runs/` | run table and records, the drop maps with their script, and the lookup of the DRC windows that an ECO changed |
+| `runs/` | run table and records, the drop maps and grid picture with their scripts, the track counts across a cut line, and the lookup of the DRC windows that a change touched |
 | `tools/` | everything that names a particular tool |
