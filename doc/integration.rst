@@ -570,8 +570,7 @@ workload.
      - 2.11% (14.8 mV)
      - descriptor bank 0
 
-The figures are those of release 2.0, from sign-off's ``ir`` group on the
-released layout (run record Release 2.0 grid). The block's share is 2.0% on
+The figures are those of release 2.0 (whole sign-off run 8). The block's share is 2.0% on
 each rail, which would leave the chip 1.0%, and both rails now keep well
 under it. Release 1.2 took 2.77% of VDD (0.23% left to the chip) and 1.64%
 of VSS. Release 2.0's denser M5 grid and the VDD M6 straps along the north
@@ -625,9 +624,10 @@ the macros' early clock tap.
      - 0.8 mW
      - 1.6 mW
 
-Sign-off's power analysis of release 1.0, which takes the macros' power
-from their Liberty views and these figures, at the typical corner with the
-activity of the sustained workload (``test=workload``, 7.2 us), gives:
+Sign-off's power analysis of release 2.0 (whole sign-off run 8), which takes
+the macros' power from their Liberty views and these figures, at the typical
+corner with the activity of the sustained workload (``test=workload``,
+7.2 us), gives:
 
 .. list-table::
    :header-rows: 1
@@ -636,15 +636,15 @@ activity of the sustained workload (``test=workload``, 7.2 us), gives:
    * - Part
      - Power
    * - whole block
-     - 163.3 mW
+     - 163.1 mW
    * - SRAM macros
      - 113.5 mW
    * - clock network
-     - 11.2 mW
+     - 11.0 mW
    * - registers
-     - 26.2 mW
+     - 26.1 mW
    * - combinational cells
-     - 12.3 mW
+     - 12.5 mW
    * - leakage, all cells
      - 2.7 mW
 

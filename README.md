@@ -23,29 +23,28 @@ magenta, and M7 unchanged in brown.
 
 ## Targets and results
 
-Until release 2.0's whole sign-off run is recorded in
-[runs/release_2.0.rst](runs/release_2.0.rst), every figure below is from
-release 1.2: commit c3014e6 built from a clean
+Every figure below is from release 2.0: commit 3e0778b built from a clean
 checkout with an empty `build/` by `make signoff SIGNOFF_ARGS=--record`
-(75 minutes), recorded in [runs/release_1.2.rst](runs/release_1.2.rst)
-as run 7. All run records are in [runs/](runs/README.rst). The design is
-**not signed off**: the whole sign-off run ended `SIGNOFF OPEN`, with
-27 groups passing, the mutant draw open (25 of 30 caught, 26 needed) and
-VDD's static drop over the block's 2.0% share (2.77%). Slack, power and drop
-rest on the SRAMs' typical-only views, so they are estimates.
+(93 minutes, release 1.2's layout and views included), recorded in
+[runs/release_2.0.rst](runs/release_2.0.rst) as run 8. All run records are in
+[runs/](runs/README.rst). The design is **not signed off**: the whole
+sign-off run ended `SIGNOFF OPEN`, with 28 groups passing and only the mutant
+draw open (25 of 30 caught, 26 needed). Slack, power and drop rest on the
+SRAMs' typical-only views, so they are estimates.
 
-| Target | Specification | Measured (run 7, commit c3014e6) | Source |
+| Target | Specification | Measured (run 8, commit 3e0778b) | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 689.6 ps | +18.1 ps setup (`map_req_ready` to commit) | sign-off `slack` |
-| Hold, every corner, 8 ps uncertainty, both modes | met | +8.0 ps at FF | sign-off `slack` |
-| APB clock and scan shift | 5 ns, 10 ns | pass in both modes (shift setup +6,502 ps) | sign-off `slack` |
-| Port budgets (west 260 ps, east 280 ps, north 375/345 ps, south 2.5 ns) | in SDC, in the views | sign-off `sdc`, `constrained`, `exceptions`: PASS; port registers within 17.0 ps of the mean arrival; every port window of the Liberty views within its budget at slow, typical and fast | sign-off `clocks`, `make check-views` |
-| Outline | fixed at RTL freeze, die at most 62,669 um² | die 315.36 x 198.72 um (62,668 um², 1.587:1, the core in whole 2.16 um macro grid steps), core 311.04 x 194.40 um | sign-off `goals`, `make check-floorplan` |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 689.6 ps | +31.7 ps setup | sign-off `slack` |
+| Hold, every corner, 8 ps uncertainty, both modes | met | +10.4 ps at FF, +21.4 at TT, +33.7 at SS | sign-off `slack` |
+| APB clock and scan shift | 5 ns, 10 ns | pass in both modes (shift setup +6,592.7 ps at SS) | sign-off `slack` |
+| Slack against release 1.2 (run 7) | within 3 ps at every corner and mode | all 12 figures within (func setup SS/TT/FF +31.7/+111.7/+147.1 ps against +18.1/+93.6/+131.9; shift setup +6,592.7/+6,875.7/+7,031.8 against +6,502.5/+6,820.3/+6,996.0; hold +33.7/+21.4/+10.4 against +23.4/+14.6/+8.0) | sign-off `goals` |
+| Port budgets (west 260 ps, east 280 ps, north 375/345 ps, south 2.5 ns) | in SDC, in the views | sign-off `sdc`, `constrained`, `exceptions`: PASS; port registers within 28.7 ps of the mean arrival; every port window of the Liberty views within its budget at slow, typical and fast | sign-off `clocks`, `make check-views` |
+| Outline, ports, pins | release 1.2's | die 315.36 x 198.72 um (62,668 um², 1.587:1), core 311.04 x 194.40 um; ports, pins, pin order and outline equal to release 1.2's DEF; LEF pins and supply straps equal to release 1.2's, shape for shape | sign-off `frozen`, `goals`, `make check-floorplan`, `make check-views` |
 | Routing layers | M1 to M7, no shape above M7 | routed on M2 to M7 (M1 holds cell pins), 0 router markers, no shape above M7 in the GDS or the views | sign-off `routing`, `make gds`, `make check-views` |
-| DRC and LVS | kit's deck clean | `drc` (128 of 640 windows) and `lvs`: PASS; six more DRC draws clean, 156 of the 238 windows that the grid ECO changed checked | sign-off `drc`, `lvs` |
-| Static IR drop | 3% per rail, of which the block takes at most 2.0% | VDD **2.77%** (19.4 mV, open), VSS 1.64% (11.5 mV), at 163.3 mW | sign-off `ir`, `power`, `goals` |
-| Power grid share, M4 to M7 | at most 20% each | 0, 6.0, 10.1, 14.7% | `make grid-share` |
-| SLVT cells | at most 35% | 5.3% of 96,707 logic cells | `make vt-share` |
+| DRC and LVS | kit's deck clean | `drc` (128 of 640 windows) and `lvs`: PASS; 22 draws together checked 476 of the 640 windows (74%, four fifths asked for), all clean | sign-off `drc`, `lvs` |
+| Static IR drop | 3% per rail, of which the block takes at most 2.0% | VDD 0.92% (6.46 mV), VSS 0.89% (6.24 mV), at 163.1 mW | sign-off `ir`, `power`, `goals` |
+| Power grid share, M4 to M7 | at most 20% each | 0, 11.6, 10.7, 14.7% | `make grid-share` |
+| SLVT cells | at most 35% | 5.3% of 96,464 logic cells | `make vt-share` |
 | Clean sector, last ingress beat to first egress beat | at most 10 cycles | 8 | sign-off `goals` (bench) |
 | Clean sector throughput | 256 cycles | 256 | sign-off `goals`, bench `test=workload` |
 | Rebuild member beats | 2.0 cycles | 2.0 | sign-off `goals`, bench `test=rebuild` |
@@ -53,10 +52,8 @@ rest on the SRAMs' typical-only views, so they are estimates.
 | Snoop blocks a commit to its entry in the next cycle | held | model-checked; bench `test=races` passes | `make model`, bench |
 | Coverage | 90% of lines and branches | 98.96%, 98.02% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | **25 of 30** (open), 19 of 20 | sign-off `mutants` |
-| Clock skew and insertion, per corner | port registers within 5% or 30 ps of the mean; slew at most 60 ps at typical | core_clk at SS: 280.8 ps mean, 45.1 ps skew, port registers within 17.1 ps of the mean, SRAM pins at 243.5 ps; slew 33.1 ps at typical | sign-off `clocks`, `make clock-report` |
-| Size | about 80,000 instances | 96,707 placed logic cells (release 1.0's 96,706 and release 1.1's gate); 82,438 cells in the patched RTL's synthesis, the equivalence reference | sign-off `size`, `placement` |
-| Grid ECO on release 1.1 | ports, pins, outline, placement, clock tree, netlist, base layers, V6 and M7 kept; slack at every corner and mode within 2 ps of 1.1; no cell added, removed, moved or resized | all kept, one net's M6-M7 via moved 64 nm and excepted with its reason (`frozen` PASS); setup 1.3 ps under 1.1 at SS, hold equal; 0 cells changed, 565 nets routed again; netlist equivalent to the patched RTL | sign-off `frozen`, `goals`, `equiv` |
-| ECO on release 1.0 | ports, pins, outline, placement and clock tree kept; slack at every corner and mode within 2 ps of 1.0; cells added at most the ECO's own count (1) | all kept (`frozen` PASS); slack equal to 1.0's at every corner and mode; 1 cell added, 0 removed, moved or resized, 4 nets routed again; ECO netlist equivalent to the patched RTL | sign-off `frozen`, `goals`, `equiv` |
+| Clock skew and insertion, per corner | port registers within 5% or 30 ps of the mean; slew at most 60 ps at typical | core_clk at SS: 277.8 ps mean, 47.4 ps skew, port registers within 28.7 ps of the mean; slew 33.0 ps at typical | sign-off `clocks`, `make clock-report` |
+| Size | about 80,000 instances | 96,464 placed logic cells; 82,438 cells in the patched RTL's synthesis, the equivalence reference | sign-off `size`, `placement` |
 
 ## Release 2.0
 
@@ -174,9 +171,13 @@ Open, in [signoff/pending](signoff/pending):
 - for release 1.2 only (`make signoff-1.2`), VDD's static drop of 2.77%
   against the 2.0% share; release 2.0 replaces it. The row is keyed to the
   1.2 configuration's name, `feale_dre-1.2`.
-- the DRC draws on release 2.0's GDS have not yet checked four fifths of the
-  die's windows (the count and the reason are in
-  [runs/release_2.0.rst](runs/release_2.0.rst)).
+
+Open outside the sign-off command:
+
+- DRC coverage: 22 draws on release 2.0's GDS checked 476 of the die's 640
+  windows (74%), all clean, short of the four fifths (512) asked for. The
+  draws seldom take windows wholly over a macro, and the 164 left lie mostly
+  there ([runs/release_2.0.rst](runs/release_2.0.rst)).
 
 Weaknesses found and left:
 
