@@ -35,9 +35,10 @@ What was run
        a release a pending row no longer stands; ``goals`` passes 17 of 17,
        and ``record`` passes 18 of 18 against runs/signoff.csv. It ran beside
        two DRC draws
-   * - ``make ci`` through ``.ci/run`` on a clean clone of CI_COMMIT
-     - CI_TIME
-     - CI_RESULT
+   * - ``make ci`` through ``.ci/run`` on a clean clone of the commit after 3fcf695 (3e0778b with the records and
+       documents of this release), alone
+     - not yet run when this was written
+     - 
 
 Summary lines of the whole run::
 
