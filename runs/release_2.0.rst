@@ -35,10 +35,16 @@ What was run
        a release a pending row no longer stands; ``goals`` passes 17 of 17,
        and ``record`` passes 18 of 18 against runs/signoff.csv. It ran beside
        two DRC draws
-   * - ``make ci`` through ``.ci/run`` on a clean clone of the commit after 3fcf695 (3e0778b with the records and
-       documents of this release), alone
-     - not yet run when this was written
-     - 
+   * - ``make ci`` through ``.ci/run`` on a clean clone of db3231c (3e0778b with the records and documents of
+       this release), beside the last two DRC draws for its first minutes
+     - 39 min 43 s
+     - ``ci: every step passed``: lock, design, bench and coverage pass and
+       the mutant draw is open as listed; release 2.0's flow, ECO stage and
+       GDS with the floorplan, grid share, reset and SLVT checks; release
+       1.2's layout; routing, macros, grid, slack, electrical, ``frozen`` and
+       ``ir`` pass on release 2.0's layout; early sign-off on its placed
+       design; the final netlist equivalent to the patched RTL; scan shift
+       and reset simulations pass
 
 Summary lines of the whole run::
 

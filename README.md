@@ -213,8 +213,9 @@ reset and SLVT checks, release 1.2's layout, which 2.0 is compared with,
 sign-off's routing, macros, grid, slack, electrical, `frozen` and `ir` groups
 on release 2.0's layout, the early sign-off on its placed design, equivalence
 of its final netlist with the patched RTL, and the scan shift and reset
-simulations of that netlist. Its time on a clean clone is in
-[runs/release_2.0.rst](runs/release_2.0.rst); 45 minutes are allowed.
+simulations of that netlist. On a clean clone of db3231c it passed in
+40 minutes ([runs/release_2.0.rst](runs/release_2.0.rst)), under the 45
+minutes allowed.
 
 | Command | Result |
 |---|---|
