@@ -121,46 +121,119 @@ DRC draws
 
 The deck checks 128 of the die's 640 windows in a run, and every base layer
 of release 2.0 is new, so every window counts. ``runs/drc_windows.py`` with
-``-`` as the layout before finds which windows each draw checked:
+``-`` as the layout before finds which windows each draw checked.
+
+At the release, 22 draws (run 8's, the release run's and ``--seed 2`` to
+``--seed 21``), all clean in the rules that sign-off judges, had checked 476
+of the 640 windows (74%). Run 8 and the release run take the same seed and
+drew the same 128 windows. The draws do not spread evenly: windows wholly over
+a macro are seldom drawn, so each further seed adds few new windows.
+
+After the release, ten further draws were run whole on the same GDS, each
+``signoff run signoff/feale_dre_2.0.toml --only drc --seed N -j 6`` (15 to 18
+minutes each): seeds 22, 23, 24, 25, 27, 36, 37, 47, 48 and 49, all ``PASS``,
+3 of 3 items, 0 markers in the judged rules. They were chosen as follows. A
+draw writes its 128 window clips in its first two minutes, before the deck
+runs, and the draw for a seed is fixed. Seeds 22 to 37 and 46 to 52 were each
+started and stopped once their clips were written, and read with the same
+window lookup. The ten seeds that added the most windows not yet checked (3 to
+6 each) were then run whole. To count all draws in one lookup, seeds 2 to 21
+were started again and stopped once their clips were written. Their windows
+together with run 8's came to the same 476 as the draws had checked. Those
+runs checked nothing new. The lookup over all 32 draws:
 
 .. code-block:: text
 
     run 8 (whole run): 128 windows drawn, 128 of the 640 changed ones
     release run: 128 windows drawn, 128 of the 640 changed ones
-    --seed 2: 128 windows drawn, 128 of the 640 changed ones
-    --seed 3: 128 windows drawn, 128 of the 640 changed ones
-    --seed 4: 128 windows drawn, 128 of the 640 changed ones
-    --seed 5: 128 windows drawn, 128 of the 640 changed ones
-    --seed 6: 128 windows drawn, 128 of the 640 changed ones
-    --seed 7: 128 windows drawn, 128 of the 640 changed ones
-    --seed 8: 128 windows drawn, 128 of the 640 changed ones
-    --seed 9: 128 windows drawn, 128 of the 640 changed ones
-    --seed 10: 128 windows drawn, 128 of the 640 changed ones
-    --seed 11: 128 windows drawn, 128 of the 640 changed ones
-    --seed 12: 128 windows drawn, 128 of the 640 changed ones
-    --seed 13: 128 windows drawn, 128 of the 640 changed ones
-    --seed 14: 128 windows drawn, 128 of the 640 changed ones
-    --seed 15: 128 windows drawn, 128 of the 640 changed ones
-    --seed 16: 128 windows drawn, 128 of the 640 changed ones
-    --seed 17: 128 windows drawn, 128 of the 640 changed ones
-    --seed 18: 128 windows drawn, 128 of the 640 changed ones
-    --seed 19: 128 windows drawn, 128 of the 640 changed ones
-    --seed 20: 128 windows drawn, 128 of the 640 changed ones
-    --seed 21: 128 windows drawn, 128 of the 640 changed ones
+    --seed 2 (clips): 128 windows drawn, 128 of the 640 changed ones
+    --seed 3 (clips): 128 windows drawn, 128 of the 640 changed ones
+    --seed 4 (clips): 128 windows drawn, 128 of the 640 changed ones
+    --seed 5 (clips): 128 windows drawn, 128 of the 640 changed ones
+    --seed 6 (clips): 128 windows drawn, 128 of the 640 changed ones
+    --seed 7 (clips): 128 windows drawn, 128 of the 640 changed ones
+    --seed 8 (clips): 128 windows drawn, 128 of the 640 changed ones
+    --seed 9 (clips): 128 windows drawn, 128 of the 640 changed ones
+    --seed 10 (clips): 128 windows drawn, 128 of the 640 changed ones
+    --seed 11 (clips): 128 windows drawn, 128 of the 640 changed ones
+    --seed 12 (clips): 128 windows drawn, 128 of the 640 changed ones
+    --seed 13 (clips): 128 windows drawn, 128 of the 640 changed ones
+    --seed 14 (clips): 128 windows drawn, 128 of the 640 changed ones
+    --seed 15 (clips): 128 windows drawn, 128 of the 640 changed ones
+    --seed 16 (clips): 128 windows drawn, 128 of the 640 changed ones
+    --seed 17 (clips): 128 windows drawn, 128 of the 640 changed ones
+    --seed 18 (clips): 128 windows drawn, 128 of the 640 changed ones
+    --seed 19 (clips): 128 windows drawn, 128 of the 640 changed ones
+    --seed 20 (clips): 128 windows drawn, 128 of the 640 changed ones
+    --seed 21 (clips): 128 windows drawn, 128 of the 640 changed ones
+    --seed 22: 128 windows drawn, 128 of the 640 changed ones
+    --seed 23: 128 windows drawn, 128 of the 640 changed ones
+    --seed 24: 128 windows drawn, 128 of the 640 changed ones
+    --seed 25: 128 windows drawn, 128 of the 640 changed ones
+    --seed 27: 128 windows drawn, 128 of the 640 changed ones
+    --seed 36: 128 windows drawn, 128 of the 640 changed ones
+    --seed 37: 128 windows drawn, 128 of the 640 changed ones
+    --seed 47: 128 windows drawn, 128 of the 640 changed ones
+    --seed 48: 128 windows drawn, 128 of the 640 changed ones
+    --seed 49: 128 windows drawn, 128 of the 640 changed ones
     changed windows: 640 of 640 (99733 signal nets routed again and the new supply metal)
-    checked by the draws together: 476 of 640 (74%)
+    checked by the draws together: 514 of 640 (80%)
+    not checked (column, row): 0,1 0,2 0,3 0,4 1,0 1,1 1,3 1,4 1,5 2,0 2,1 2,3 3,0 3,1 3,2 3,3 4,0 4,1 4,2 4,3 4,5 4,6 4,7 4,8 4,9 4,12 5,6 7,0 7,3 7,6 7,8 7,9 7,10 7,11 7,12 7,13 8,0 8,1 8,2 8,6 8,7 8,9 8,11 8,13 9,9 9,19 10,9 11,0 11,1 11,2 11,9 11,10 11,12 11,13 12,6 12,7 12,9 12,11 12,13 15,6 15,7 15,8 15,10 15,12 15,13 16,6 16,7 16,9 16,10 16,11 16,12 17,6 17,8 18,7 18,8 19,7 19,9 19,10 19,13 20,9 20,10 20,12 20,18 20,19 23,9 23,10 23,11 23,12 23,18 24,0 24,7 24,9 24,10 24,11 24,12 24,13 24,16 24,19 25,17 26,0 27,7 27,8 27,11 27,12 27,13 27,14 27,15 27,19 28,12 29,11 29,18 30,0 30,8 30,9 30,12 30,17 30,18 31,0 31,1 31,2 31,6 31,7 31,9 31,11 31,14 31,16
 
-The draws do not spread evenly: over release 1.2's and 2.0's draws alike,
-windows that lie wholly over a macro were seldom drawn, so each further draw
-adds fewer new windows. Twenty-two draws (run 8's, the release run's and
-``--seed 2`` to ``--seed 21``), all clean in the rules that sign-off judges,
-checked 476 of the 640 windows (74%), short of the four fifths (512) asked
-for. The 164 windows left are mostly over the macros, which the draws seldom
-take. The count stays open (README), and further seeds can be run on the same
-GDS with ``signoff run signoff/feale_dre_2.0.toml --only drc --seed N``.
+The 32 draws, all clean, have checked 514 of the die's 640 windows (80%),
+over the four fifths (512) asked for. Of the 126 windows left, 67 lie wholly
+over a macro (the die has 110 such windows), 27 partly and 32 clear of the
+macros. Most are over the page-buffer and accumulator banks of the bank row
+(49 and 25 windows touch them).
+
+After the release
+-----------------
+
+CI on 186d3b7 (the release with its records) ended part-way through the
+routed-design sign-off in a stack trace, after 1,640 s. The output shown of
+it stopped at the first line of that trace. A clean-clone run on a disk with
+145 MB free stopped earlier, in release 1.2's ECO stage, with "cannot write the
+database: No space left on device". ``.ci/run`` (75bf31c) now checks that
+20 GB are free for ``build/`` before the flows start (seen failing when the
+bound was raised over the free space). On a failure it prints the free space
+and the last lines of the run. The full build and the routed-design sign-off
+take about 11 GB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Command
+     - Time
+     - Result
+   * - ``make ci`` through ``.ci/run`` on a clean clone of 75bf31c, beside
+       one DRC lane of 6 threads throughout
+     - 41 min 50 s
+     - ``ci: 83 GB free for build/``, then ``ci: every step passed``, with the
+       same steps and results as on db3231c above
+   * - ``make signoff-1.2 SIGNOFF_ARGS=--record`` (run 9) on the working build
+       at 75bf31c, beside the DRC draws
+     - 88 min
+     - release 1.2's whole sign-off under its own name ``feale_dre-1.2``:
+       ``SIGNOFF FAIL``, 27 groups pass (``frozen``, ``ir``, ``drc`` and
+       ``lvs`` among them), ``goals`` open on VDD's 2.765% under the narrowed
+       row ``feale_dre-1.2:goals:ir_drop_pct`` (20 of 21 goals pass), and
+       ``mutants`` failing (25 of 30, the same five survivors) because the
+       mutant row was keyed ``feale_dre`` and release 2.0 had given release
+       1.2's configuration its own name. Setup +18.1 ps, hold +8.0 ps, power
+       163.3 mW, as in run 7. It recorded release 1.2's figures into
+       runs/signoff.csv under ``feale_dre-1.2`` and left release 2.0's rows
+       as they were, so ``make signoff-1.2`` now has a record of its own to
+       compare with
+
+The mutant row is now keyed ``feale_dre*:mutants:all``, which covers both
+names. ``signoff run ... --only mutants`` on both configurations with that row
+gives ``OPEN  mutants`` (25 of 30 caught, the same survivors) for
+``feale_dre-1.2`` and for ``feale_dre`` alike.
 
 Not run or not checked
 ----------------------
 
-The earlier releases' whole sign-off runs were not repeated for this
-release; their configurations are unchanged but for release 1.2's name.
+The earlier releases' whole sign-off runs were not repeated for release 2.0
+but for release 1.2's run 9 above; release 1.0's and 1.1's configurations
+are unchanged.

@@ -41,7 +41,7 @@ SRAMs' typical-only views, so they are estimates.
 | Port budgets (west 260 ps, east 280 ps, north 375/345 ps, south 2.5 ns) | in SDC, in the views | sign-off `sdc`, `constrained`, `exceptions`: PASS; port registers within 28.7 ps of the mean arrival; every port window of the Liberty views within its budget at slow, typical and fast | sign-off `clocks`, `make check-views` |
 | Outline, ports, pins | release 1.2's | die 315.36 x 198.72 um (62,668 um², 1.587:1), core 311.04 x 194.40 um; ports, pins, pin order and outline equal to release 1.2's DEF; LEF pins and supply straps equal to release 1.2's, shape for shape | sign-off `frozen`, `goals`, `make check-floorplan`, `make check-views` |
 | Routing layers | M1 to M7, no shape above M7 | routed on M2 to M7 (M1 holds cell pins), 0 router markers, no shape above M7 in the GDS or the views | sign-off `routing`, `make gds`, `make check-views` |
-| DRC and LVS | kit's deck clean | `drc` (128 of 640 windows) and `lvs`: PASS; 22 draws together checked 476 of the 640 windows (74%, four fifths asked for), all clean | sign-off `drc`, `lvs` |
+| DRC and LVS | kit's deck clean | `drc` (128 of 640 windows) and `lvs`: PASS; 32 draws together checked 514 of the 640 windows (80%, four fifths asked for), all clean | sign-off `drc`, `lvs` |
 | Static IR drop | 3% per rail, of which the block takes at most 2.0% | VDD 0.92% (6.46 mV), VSS 0.89% (6.24 mV), at 163.1 mW | sign-off `ir`, `power`, `goals` |
 | Power grid share, M4 to M7 | at most 20% each | 0, 11.6, 10.7, 14.7% | `make grid-share` |
 | SLVT cells | at most 35% | 5.3% of 96,464 logic cells | `make vt-share` |
@@ -162,7 +162,8 @@ through every chain and the four-state reset simulation.
 Open, in [signoff/pending](signoff/pending):
 
 - the mutant draw over all modules, 25 of 30 caught against 26 needed, the
-  same draw and survivors on release 1.0 and 1.1. No run of the bench tells
+  same draw and survivors on releases 1.0 to 2.0. The row is keyed
+  `feale_dre*` so that it covers release 1.2's configuration name too. No run of the bench tells
   the five survivors from the design. One moves a drain's end by a cycle and
   reorders its records, which the interface leaves free, and the others
   change no value that is used (the reason for each is in the pending row).
@@ -170,14 +171,17 @@ Open, in [signoff/pending](signoff/pending):
   sweeps nor the checks of release 1.2 catch any of the five.
 - for release 1.2 only (`make signoff-1.2`), VDD's static drop of 2.77%
   against the 2.0% share; release 2.0 replaces it. The row is keyed to the
-  1.2 configuration's name, `feale_dre-1.2`.
+  1.2 configuration's name, `feale_dre-1.2`. Release 1.2's whole sign-off
+  (run 9, `make signoff-1.2 SIGNOFF_ARGS=--record`) took this row for its
+  `goals` and recorded release 1.2's figures into runs/signoff.csv under that
+  name. It also showed that its mutant draw was not covered by the row as
+  then keyed (`feale_dre`), and failed; the row now covers both names.
 
-Open outside the sign-off command:
-
-- DRC coverage: 22 draws on release 2.0's GDS checked 476 of the die's 640
-  windows (74%), all clean, short of the four fifths (512) asked for. The
-  draws seldom take windows wholly over a macro, and the 164 left lie mostly
-  there ([runs/release_2.0.rst](runs/release_2.0.rst)).
+DRC coverage: 32 draws on release 2.0's GDS, all clean, checked 514 of the
+die's 640 windows (80%, four fifths asked for). Ten of them were run after
+the release on seeds chosen by the windows they add; 67 of the 126 windows
+left lie wholly over a macro ([runs/release_2.0.rst](runs/release_2.0.rst),
+section DRC draws).
 
 Weaknesses found and left:
 
@@ -214,8 +218,11 @@ sign-off's routing, macros, grid, slack, electrical, `frozen` and `ir` groups
 on release 2.0's layout, the early sign-off on its placed design, equivalence
 of its final netlist with the patched RTL, and the scan shift and reset
 simulations of that netlist. On a clean clone of db3231c it passed in
-40 minutes ([runs/release_2.0.rst](runs/release_2.0.rst)), under the 45
-minutes allowed.
+40 minutes, and on one of 75bf31c in 41 min 50 s beside a DRC run of 6
+threads ([runs/release_2.0.rst](runs/release_2.0.rst)), under the 45
+minutes allowed. The whole build takes about 11 GB: `.ci/run` stops at once
+with less than 20 GB free for `build/`, because a disk that fills part-way
+stops a stage or the sign-off command without a verdict.
 
 | Command | Result |
 |---|---|
