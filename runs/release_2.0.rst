@@ -211,6 +211,12 @@ take about 11 GB.
      - 41 min 50 s
      - ``ci: 83 GB free for build/``, then ``ci: every step passed``, with the
        same steps and results as on db3231c above
+   * - ``make ci`` through ``.ci/run`` on a clean clone of d6121d2 (these
+       records), alone
+     - 42 min 53 s
+     - ``ci: 86 GB free for build/``, then ``ci: every step passed``; the
+       mutant draw open under the row keyed ``feale_dre*``, ``frozen`` and
+       ``ir`` pass
    * - ``make signoff-1.2 SIGNOFF_ARGS=--record`` (run 9) on the working build
        at 75bf31c, beside the DRC draws
      - 88 min

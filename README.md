@@ -218,9 +218,10 @@ sign-off's routing, macros, grid, slack, electrical, `frozen` and `ir` groups
 on release 2.0's layout, the early sign-off on its placed design, equivalence
 of its final netlist with the patched RTL, and the scan shift and reset
 simulations of that netlist. On a clean clone of db3231c it passed in
-40 minutes, and on one of 75bf31c in 41 min 50 s beside a DRC run of 6
-threads ([runs/release_2.0.rst](runs/release_2.0.rst)), under the 45
-minutes allowed. The whole build takes about 11 GB: `.ci/run` stops at once
+40 minutes, on one of 75bf31c in 41 min 50 s beside a DRC run of 6
+threads, and on one of d6121d2 alone in 42 min 53 s
+([runs/release_2.0.rst](runs/release_2.0.rst)), under the 45 minutes
+allowed but with little room. The whole build takes about 11 GB: `.ci/run` stops at once
 with less than 20 GB free for `build/`, because a disk that fills part-way
 stops a stage or the sign-off command without a verdict.
 
