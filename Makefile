@@ -1,4 +1,9 @@
 TOP := feale_dre
+# the release that the targets take (see below where the releases are told apart)
+RELEASE ?= 3.0
+# releases 2.0 and 3.0 are built in folders of their own, where their stage names are forwarded;
+# elsewhere a stage's name stands for its database in this build folder
+STAGE_ALIASES := $(if $(filter 2.0 3.0,$(RELEASE)),,yes)
 WINDOW_DEPTH ?= 192
 THREADS ?= 8
 
@@ -9,14 +14,19 @@ RUNS_DIR := runs
 
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
 FUNC_SDC := constraints/func.sdc
+# the core clock's period, read ahead of the functional constraints: 1.45 GHz unless a release
+# folder names another grade's file
+PERIOD_SDC ?= constraints/period.sdc
+# settings of a release's flow that differ from flow/settings.tcl, sourced at its end
+FLOW_SETTINGS ?=
 SDC_HELPER_DIR := /opt/signoff
 
 include $(wildcard tools/*.mk)
 .DEFAULT_GOAL := all
 
-export TOP WINDOW_DEPTH THREADS TECH_DIR BUILD_DIR SDC_HELPER_DIR PNR_HOOKS
+export TOP WINDOW_DEPTH THREADS TECH_DIR BUILD_DIR SDC_HELPER_DIR PNR_HOOKS PIN_LIST FLOW_SETTINGS
 
-.PHONY: eco grid-eco release-1.2 picture-grid ir-estimate signoff-1.2 signoff-1.1 layout final-equivalence final-sims signoff-1.0 all tech synth floorplan pdn scan place cts global_route route gds views check-views clock-report picture-route ci-flow route-checks vt-share signoff picture check-floorplan grid-share model early function-checks ci check-async-resets clean-flow FORCE
+.PHONY: eco grid-eco release-1.2 release-2.0 signoff-2.0 picture-grid ir-estimate signoff-1.2 signoff-1.1 layout final-equivalence final-sims signoff-1.0 all tech synth floorplan pdn scan place cts global_route route gds views check-views clock-report picture-route ci-flow route-checks vt-share signoff picture check-floorplan grid-share model early function-checks ci check-async-resets clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -49,18 +59,21 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 NETLIST_SDC := $(SYNTH_DIR)/$(TOP).sdc
 
+ifdef STAGE_ALIASES
 synth: $(NETLIST)
+endif
 
-$(SYNTH_DIR)/inputs.sha256: $(RTL_SOURCES) tools/synth.tcl $(FUNC_SDC) $(TECH_STAMP) FORCE
+$(SYNTH_DIR)/inputs.sha256: $(RTL_SOURCES) tools/synth.tcl $(PERIOD_SDC) $(FUNC_SDC) $(TECH_STAMP) FORCE
 	$(call record_inputs,top=$(TOP) depth=$(WINDOW_DEPTH) effort=$(SYNTH_EFFORT))
 
-# synthesize SOURCES into FOLDER
+# synthesize SOURCES into FOLDER, against the functional constraints with the period ahead of
+# them, which the later stages read from the same folder
 define synthesize
 	@mkdir -p $(1)
+	cat $(PERIOD_SDC) $(FUNC_SDC) > $(1)/$(TOP).sdc
 	SYNTH_DIR=$(1) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(abspath $(2))" \
-	SYNTH_SDC=$(FUNC_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_SDC=$(1)/$(TOP).sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(synth_run) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
-	cp $(FUNC_SDC) $(1)/$(TOP).sdc
 	@grep -h "cells$$" $(1)/cells.txt | head -1
 endef
 
@@ -68,22 +81,25 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(SYNTH_DIR),$(RTL_SOURCES))
 
 # floorplan, power grid, scan flops and placement, one database each
+ifdef STAGE_ALIASES
 floorplan: $(BUILD_DIR)/floorplan/floorplan.odb
 pdn: $(BUILD_DIR)/pdn/pdn.odb
 scan: $(BUILD_DIR)/scan/scan.odb
 place: $(BUILD_DIR)/place/place.odb
+endif
 
-STAGE_COMMON := flow/settings.tcl $(TECH_STAMP) $(wildcard tools/pnr_hooks.tcl)
+STAGE_COMMON := flow/settings.tcl $(FLOW_SETTINGS) $(TECH_STAMP) $(wildcard tools/pnr_hooks.tcl)
 
 $(BUILD_DIR)/floorplan/inputs.sha256: flow/floorplan.tcl $(NETLIST) $(STAGE_COMMON) FORCE
 	$(call record_inputs,)
 $(BUILD_DIR)/floorplan/floorplan.odb: $(BUILD_DIR)/floorplan/inputs.sha256
 	$(call run_stage,floorplan,floorplan)
 
-# release 2.0 builds its own grid (flow/pdn_2.0.tcl); the releases before take flow/pdn.tcl
+# releases 2.0 and 3.0 build their own grid (flow/pdn_2.0.tcl) and place an earlier release's
+# pins from PIN_LIST; the releases before take flow/pdn.tcl
 PDN_SCRIPT ?= flow/pdn.tcl
-PDN_INPUTS ?=
-$(BUILD_DIR)/pdn/inputs.sha256: $(PDN_SCRIPT) $(PDN_INPUTS) $(BUILD_DIR)/floorplan/floorplan.odb $(STAGE_COMMON) FORCE
+PIN_LIST ?=
+$(BUILD_DIR)/pdn/inputs.sha256: $(PDN_SCRIPT) $(PIN_LIST) $(BUILD_DIR)/floorplan/floorplan.odb $(STAGE_COMMON) FORCE
 	$(call record_inputs,)
 $(BUILD_DIR)/pdn/pdn.odb: $(BUILD_DIR)/pdn/inputs.sha256
 	$(call run_stage,$(basename $(notdir $(PDN_SCRIPT))),pdn)
@@ -99,7 +115,9 @@ $(BUILD_DIR)/place/place.odb: $(BUILD_DIR)/place/inputs.sha256
 	$(call run_stage,place,place)
 
 # clock tree with timing repair at both corners
+ifdef STAGE_ALIASES
 cts: $(BUILD_DIR)/cts/cts.odb
+endif
 
 $(BUILD_DIR)/cts/inputs.sha256: flow/cts.tcl $(BUILD_DIR)/place/place.odb $(NETLIST_SDC) $(STAGE_COMMON) FORCE
 	$(call record_inputs,)
@@ -107,7 +125,9 @@ $(BUILD_DIR)/cts/cts.odb: $(BUILD_DIR)/cts/inputs.sha256
 	$(call run_stage,cts,cts)
 
 # global route with repair on its parasitics; it stops on overflow
+ifdef STAGE_ALIASES
 global_route: $(BUILD_DIR)/global_route/global_route.odb
+endif
 
 $(BUILD_DIR)/global_route/inputs.sha256: flow/global_route.tcl $(BUILD_DIR)/cts/cts.odb $(NETLIST_SDC) $(STAGE_COMMON) FORCE
 	$(call record_inputs,)
@@ -115,7 +135,9 @@ $(BUILD_DIR)/global_route/global_route.odb: $(BUILD_DIR)/global_route/inputs.sha
 	$(call run_stage,global_route,global_route)
 
 # detailed route, fill, netlist and extraction
+ifdef STAGE_ALIASES
 route: $(BUILD_DIR)/route/route.odb
+endif
 
 $(BUILD_DIR)/route/inputs.sha256: flow/route.tcl $(BUILD_DIR)/global_route/global_route.odb $(NETLIST_SDC) $(TECH_DIR)/rcx_patterns.rules $(STAGE_COMMON) FORCE
 	$(call record_inputs,)
@@ -156,7 +178,7 @@ $(ECO_DESIGN): $(ECO_SOURCE_DIR)/inputs.sha256
 	python3 scripts/eco_design.py design.json $(ECO_SOURCE_DIR) > $@
 $(ECO_RTL): $(ECO_DESIGN)
 
-$(ECO_DIR)/synth/inputs.sha256: $(ECO_DESIGN) tools/synth.tcl $(FUNC_SDC) $(TECH_STAMP) FORCE
+$(ECO_DIR)/synth/inputs.sha256: $(ECO_DESIGN) tools/synth.tcl $(PERIOD_SDC) $(FUNC_SDC) $(TECH_STAMP) FORCE
 	$(call record_inputs,top=$(TOP) depth=$(WINDOW_DEPTH) effort=$(SYNTH_EFFORT))
 $(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha256
 	$(call synthesize,$(ECO_DIR)/synth,$(ECO_RTL))
@@ -220,7 +242,7 @@ RESPIN_ECO_GDS := $(RESPIN_ECO_DIR)/gds/$(TOP).gds
 TIMING_CORNERS := slow typical fast
 TIMING_MODES := func shift
 
-$(RESPIN_ECO_DIR)/inputs.sha256: flow/respin_eco.tcl flow/stage_timing.tcl $(BUILD_DIR)/route/route.odb $(NETLIST_SDC) constraints/shift.sdc $(TECH_DIR)/rcx_patterns.rules $(STAGE_COMMON) FORCE
+$(RESPIN_ECO_DIR)/inputs.sha256: flow/respin_eco.tcl flow/routed_eco.tcl flow/stage_timing.tcl $(BUILD_DIR)/route/route.odb $(NETLIST_SDC) constraints/shift.sdc $(TECH_DIR)/rcx_patterns.rules $(STAGE_COMMON) FORCE
 	$(call record_inputs,corners=$(TIMING_CORNERS) modes=$(TIMING_MODES))
 $(RESPIN_ECO_DIR)/respin_eco.odb: $(RESPIN_ECO_DIR)/inputs.sha256
 	$(call run_stage,respin_eco,respin_eco)
@@ -237,12 +259,40 @@ $(RESPIN_ECO_GDS): $(RESPIN_ECO_DIR)/gds/inputs.sha256
 	$(PYTHON) scripts/check_gds_layers.py $@ $(KIT_DIR)/KLayout/asap7.lyt > $(@D)/layers.log || { cat $(@D)/layers.log; rm -f $@; exit 1; }
 	@tail -1 $(@D)/layers.log
 
-# The release that the checks, views and sign-off below take: 2.0 (the re-spin) unless
-# RELEASE=1.2, 1.1 or 1.0 names an earlier one. Release 2.0 is built by the same stages in a
-# folder of its own, $(BUILD_DIR)/respin, from release 1.1's patched RTL and with its own grid:
-# the targets below hand it to make there with RELEASE=2.0-flow.
-RELEASE ?= 2.0
+# release 3.0: scripted ECO on its routed database for the last misses at 1.55 GHz, then setup
+# and hold in each mode at each corner, each in a session of its own
+SPEED_ECO_DIR := $(BUILD_DIR)/speed_eco
+SPEED_ECO_GDS := $(SPEED_ECO_DIR)/gds/$(TOP).gds
+
+$(SPEED_ECO_DIR)/inputs.sha256: flow/speed_eco.tcl flow/routed_eco.tcl flow/stage_timing.tcl $(BUILD_DIR)/route/route.odb $(NETLIST_SDC) constraints/shift.sdc $(TECH_DIR)/rcx_patterns.rules $(STAGE_COMMON) FORCE
+	$(call record_inputs,corners=$(TIMING_CORNERS) modes=$(TIMING_MODES))
+$(SPEED_ECO_DIR)/speed_eco.odb: $(SPEED_ECO_DIR)/inputs.sha256
+	export SPEED_ECO_PASS=setup && $(call run_stage,speed_eco,speed_eco_setup)
+	export SPEED_ECO_PASS=hold && $(call run_stage,speed_eco,speed_eco)
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	    TIMING_STAGE=speed_eco TIMING_MODE=$$mode TIMING_CORNER=$$corner $(pnr_run) flow/stage_timing.tcl \
+	        > $(SPEED_ECO_DIR)/timing_$${mode}_$$corner.log 2>&1 || { tail -30 $(SPEED_ECO_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@grep -h '^speed_eco:' $(SPEED_ECO_DIR)/speed_eco.log $(SPEED_ECO_DIR)/timing_*.log | grep -v 'by group'
+
+$(SPEED_ECO_DIR)/gds/inputs.sha256: flow/gds.py scripts/check_gds_layers.py $(SPEED_ECO_DIR)/speed_eco.odb $(TECH_STAMP) FORCE
+	$(call record_inputs,)
+$(SPEED_ECO_GDS): $(SPEED_ECO_DIR)/gds/inputs.sha256
+	GDS_DEF=$(SPEED_ECO_DIR)/$(TOP).def GDS_OUT=$@ $(PYTHON) flow/gds.py > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
+	$(PYTHON) scripts/check_gds_layers.py $@ $(KIT_DIR)/KLayout/asap7.lyt > $(@D)/layers.log || { cat $(@D)/layers.log; rm -f $@; exit 1; }
+	@tail -1 $(@D)/layers.log
+
+# The release that the checks, views and sign-off below take: 3.0 (the 1.55 GHz grade) unless
+# RELEASE=2.0, 1.2, 1.1 or 1.0 names an earlier one. Releases 2.0 and 3.0 are built by the same
+# stages in folders of their own, $(BUILD_DIR)/respin and $(BUILD_DIR)/speed, from release 1.1's
+# patched RTL and with release 2.0's grid: the targets below hand them to make there with
+# RELEASE=2.0-flow or 3.0-flow.
 RESPIN_DIR := $(BUILD_DIR)/respin
+SPEED_DIR := $(BUILD_DIR)/speed
+# release 3.0's design description: release 1.2's patched sources and bench, with the period
+# of constraints/period_3.0.sdc
+SPEED_PERIOD_SDC := constraints/period_3.0.sdc
+SPEED_DESIGN := $(SPEED_DIR)/design.json
 ifeq ($(RELEASE),1.0)
 FINAL_STAGE := route
 FINAL_GDS := $(GDS)
@@ -270,7 +320,7 @@ FINAL_DESIGN := $(GRID_DESIGN)
 SIGNOFF_CONFIG := signoff/$(TOP)_grid_eco.toml
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)-1.2
 FINAL_CHECKSIM_DIR := $(GRID_DIR)/checksim
-else
+else ifneq ($(filter 2.0 2.0-flow,$(RELEASE)),)
 # 2.0, and 2.0-flow inside its folder: the whole flow's routed design after its ECO, release
 # 1.1's RTL and release 1.2's bench (the patched sources that release 1.2 builds)
 FINAL_STAGE := respin_eco
@@ -279,6 +329,16 @@ FINAL_RTL := $(RTL_SOURCES)
 FINAL_SYNTH_DIR := $(SYNTH_DIR)
 FINAL_DESIGN := $(GRID_DESIGN)
 SIGNOFF_CONFIG := signoff/$(TOP)_2.0.toml
+SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)-2.0
+FINAL_CHECKSIM_DIR := $(BUILD_DIR)/scansim
+else
+# 3.0, and 3.0-flow inside its folder: as 2.0, at 1.55 GHz, after its own ECO stage
+FINAL_STAGE := speed_eco
+FINAL_GDS := $(SPEED_ECO_GDS)
+FINAL_RTL := $(RTL_SOURCES)
+FINAL_SYNTH_DIR := $(SYNTH_DIR)
+FINAL_DESIGN := $(SPEED_DESIGN)
+SIGNOFF_CONFIG := signoff/$(TOP)_3.0.toml
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)
 FINAL_CHECKSIM_DIR := $(BUILD_DIR)/scansim
 endif
@@ -288,19 +348,34 @@ FINAL_DEF := $(FINAL_DIR)/$(TOP).def
 FINAL_SPEF := $(FINAL_DIR)/$(TOP).spef
 FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
 
-ifeq ($(RELEASE),2.0)
-# Release 2.0: these targets run in its own folder, with release 1.1's patched RTL, which
-# release 1.2's source folder holds with release 1.2's bench.
-RESPIN_TARGETS := layout views check-views clock-report check-floorplan check-async-resets vt-share \
-    grid-share picture picture-route picture-grid ci-flow ir-estimate early final-equivalence final-sims
-respin_make = $(MAKE) BUILD_DIR=$(RESPIN_DIR) RELEASE=2.0-flow PDN_SCRIPT=flow/pdn_2.0.tcl PDN_INPUTS=flow/pins_1.2.txt \
+# release 3.0's design description, from release 1.2's patched one
+$(SPEED_DIR)/design.inputs: $(GRID_DESIGN) $(SPEED_PERIOD_SDC) scripts/eco_design.py FORCE
+	$(call record_inputs,)
+$(SPEED_DESIGN): $(SPEED_DIR)/design.inputs
+	python3 scripts/eco_design.py design.json $(GRID_SOURCE_DIR) $(SPEED_PERIOD_SDC) > $@
+
+# the folders of releases 2.0 and 3.0, and release 1.2's and 2.0's layout and views, which
+# 2.0's and 3.0's frozen checks and views read-back compare with
+RELEASE_TARGETS := layout views check-views clock-report check-floorplan check-async-resets vt-share \
+    grid-share picture picture-route picture-grid ci-flow ir-estimate early final-equivalence final-sims \
+    synth floorplan pdn scan place cts global_route route
+respin_make = $(MAKE) BUILD_DIR=$(RESPIN_DIR) RELEASE=2.0-flow PDN_SCRIPT=flow/pdn_2.0.tcl PIN_LIST=flow/pins_1.2.txt \
     RTL_SOURCES="$(GRID_RTL)" FINAL_DESIGN=$(GRID_DESIGN) SIGNOFF_OUT=$(SIGNOFF_OUT) \
     REFERENCE_VIEWS=$(GRID_DIR)/views REFERENCE_DEF=$(GRID_DIR)/$(TOP).def
-$(RESPIN_TARGETS): $(GRID_DESIGN)
-	+$(respin_make) $@
-# release 1.2's layout and views, which 2.0's frozen check and views read-back compare with
+speed_make = $(MAKE) BUILD_DIR=$(SPEED_DIR) RELEASE=3.0-flow PDN_SCRIPT=flow/pdn_2.0.tcl PIN_LIST=flow/pins_2.0.txt \
+    PERIOD_SDC=$(SPEED_PERIOD_SDC) FLOW_SETTINGS=flow/settings_3.0.tcl \
+    RTL_SOURCES="$(GRID_RTL)" FINAL_DESIGN=$(SPEED_DESIGN) SIGNOFF_OUT=$(SIGNOFF_OUT) \
+    REFERENCE_VIEWS=$(RESPIN_DIR)/respin_eco/views REFERENCE_DEF=$(RESPIN_DIR)/respin_eco/$(TOP).def
 release-1.2:
 	$(MAKE) RELEASE=1.2 layout views
+release-2.0:
+	$(MAKE) RELEASE=2.0 layout views
+ifeq ($(RELEASE),2.0)
+$(RELEASE_TARGETS): $(GRID_DESIGN)
+	+$(respin_make) $@
+else ifeq ($(RELEASE),3.0)
+$(RELEASE_TARGETS): $(GRID_DESIGN) $(SPEED_DESIGN)
+	+$(speed_make) $@
 else
 # the routed design of the release with its GDS, and after an ECO the patched sources and
 # the patched RTL's netlist
@@ -346,13 +421,13 @@ check-views: $(VIEWS_DIR)/views.sha256
 # skew and insertion delay of the routed clocks, one session for each corner
 clock-report: $(FINAL_ODB)
 	for corner in slow typical fast; do \
-	    CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_CORNER=$$corner \
+	    CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_SDC=$(FINAL_SYNTH_DIR)/$(TOP).sdc CLOCK_CORNER=$$corner \
 	    openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(FINAL_DIR)/clock_$$corner.rpt 2>&1 \
 	    || failed=1; grep -hE '^(clock|core_clk|apb_clk|FAIL)' $(FINAL_DIR)/clock_$$corner.rpt; \
 	done; exit $${failed:-0}
 
 # checks on the floorplan, the placed design and, after an ECO, its layout
-CHECKED_STAGES := floorplan place $(filter eco grid_eco respin_eco,$(FINAL_STAGE))
+CHECKED_STAGES := floorplan place $(filter eco grid_eco respin_eco speed_eco,$(FINAL_STAGE))
 check-floorplan: $(BUILD_DIR)/place/place.odb $(FINAL_ODB)
 	for stage in $(CHECKED_STAGES); do \
 	    CHECK_DEF=$(BUILD_DIR)/$$stage/$(TOP).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
@@ -361,7 +436,7 @@ check-floorplan: $(BUILD_DIR)/place/place.odb $(FINAL_ODB)
 	@grep -hE '^(FAIL|check_floorplan)' $(foreach stage,$(CHECKED_STAGES),$(BUILD_DIR)/$(stage)/check.log)
 
 # only the reset synchronizers may have an asynchronous clear (second review, case 2)
-ASYNC_STAGE := $(if $(filter eco grid_eco respin_eco,$(FINAL_STAGE)),$(FINAL_STAGE),place)
+ASYNC_STAGE := $(if $(filter eco grid_eco respin_eco speed_eco,$(FINAL_STAGE)),$(FINAL_STAGE),place)
 check-async-resets: $(BUILD_DIR)/place/place.odb $(FINAL_ODB)
 	CHECK_DEF=$(BUILD_DIR)/$(ASYNC_STAGE)/$(TOP).def openroad -no_init -no_splash -exit scripts/check_async_resets.tcl \
 	    > $(BUILD_DIR)/$(ASYNC_STAGE)/async_resets.log 2>&1 || { grep -E '^(FAIL|check)' $(BUILD_DIR)/$(ASYNC_STAGE)/async_resets.log; exit 1; }
@@ -373,7 +448,7 @@ vt-share: $(FINAL_ODB)
 	    || { cat $(FINAL_DIR)/vt_share.log; exit 1; }
 	@cat $(FINAL_DIR)/vt_share.log
 
-GRID_STAGE := $(if $(filter eco grid_eco respin_eco,$(FINAL_STAGE)),$(FINAL_STAGE),pdn)
+GRID_STAGE := $(if $(filter eco grid_eco respin_eco speed_eco,$(FINAL_STAGE)),$(FINAL_STAGE),pdn)
 grid-share: $(BUILD_DIR)/pdn/pdn.odb $(FINAL_ODB)
 	GRID_DEF=$(BUILD_DIR)/$(GRID_STAGE)/$(TOP).def openroad -no_init -no_splash -exit scripts/grid_share.tcl \
 	    > $(BUILD_DIR)/$(GRID_STAGE)/grid_share.log 2>&1 || { grep -vE '^\[' $(BUILD_DIR)/$(GRID_STAGE)/grid_share.log; exit 1; }
@@ -394,11 +469,12 @@ picture: $(BUILD_DIR)/place/place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(BUILD_DIR)/place/picture.log 2>&1
 	@ls -l $(RUNS_DIR)/placement.png
 
-# layout picture of the routed design, with the M5 and M6 straps for release 2.0
+# layout picture of the routed design, with the M5 and M6 straps from release 2.0 on
+ROUTED_PNG := $(RUNS_DIR)/$(if $(filter 2.0-flow,$(RELEASE)),routed_2.0.png,routed.png)
 picture-route: $(FINAL_ODB)
-	PICTURE_ROUTED=1 $(if $(filter 2.0-flow,$(RELEASE)),PICTURE_GRID=1) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(RUNS_DIR)/routed.png \
+	PICTURE_ROUTED=1 $(if $(filter 2.0-flow 3.0-flow,$(RELEASE)),PICTURE_GRID=1) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(ROUTED_PNG) \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
-	@ls -l $(RUNS_DIR)/routed.png
+	@ls -l $(ROUTED_PNG)
 
 # release 2.0's supply straps against release 1.2's
 REFERENCE_DEF ?=
@@ -414,8 +490,8 @@ ci-flow:
 
 
 # constraints and taps of the placed design, in every mode and corner; the ECOs of 1.1 and 1.2 leave
-# them as they are, and release 2.0 takes its own
-EARLY_CONFIG := $(if $(filter 2.0-flow,$(RELEASE)),$(SIGNOFF_CONFIG),signoff/$(TOP).toml)
+# them as they are, and releases 2.0 and 3.0 take their own
+EARLY_CONFIG := $(if $(filter 2.0-flow 3.0-flow,$(RELEASE)),$(SIGNOFF_CONFIG),signoff/$(TOP).toml)
 early: $(BUILD_DIR)/place/place.odb
 	signoff run $(EARLY_CONFIG) --early $(BUILD_DIR)/place/$(TOP).def --out $(BUILD_DIR)/signoff/early
 
@@ -432,7 +508,8 @@ endif
 # macros, supplies, slack in both modes at both corners, and slews and loads, and after an ECO
 # what it kept of the release before. Unconstrained endpoints, constraints that match nothing
 # and exceptions are judged by the early run on the placed design, and the clocks' latency and
-# skew by the whole run and the clock report.
+# skew by the whole run and the clock report. Release 3.0's frozen and drop checks, which need
+# release 2.0's layout and the drop analysis, run in the whole sign-off (make signoff).
 ROUTE_CHECKS ?= routing,macros,grid,slack,electrical$(if $(filter eco grid_eco 2.0,$(FINAL_STAGE) $(RELEASE)),$(comma)frozen)$(if $(filter grid_eco 2.0,$(FINAL_STAGE) $(RELEASE)),$(comma)ir)
 comma := ,
 route-checks: layout
@@ -460,15 +537,19 @@ ci:
 
 # every result from the committed files: the flow to the GDS and the hand-off views, the own
 # checks, the simulations of the scan chains and of the reset, then the whole sign-off run of
-# release 2.0 (SIGNOFF_ARGS=--record renews runs/signoff.csv), after release 1.2's layout and
-# views, which 2.0 is compared with; signoff-1.2, signoff-1.1 and signoff-1.0 do the same for
-# the releases before
+# release 3.0 (SIGNOFF_ARGS=--record renews runs/signoff.csv), after release 2.0's layout and
+# views, which 3.0 is compared with; signoff-2.0, signoff-1.2, signoff-1.1 and signoff-1.0 do the
+# same for the releases before
 signoff:
 	$(if $(filter 2.0,$(RELEASE)),$(MAKE) THREADS=8 release-1.2)
+	$(if $(filter 3.0,$(RELEASE)),$(MAKE) THREADS=8 release-2.0)
 	$(MAKE) THREADS=8 layout views
 	$(MAKE) THREADS=8 check-floorplan grid-share check-async-resets vt-share clock-report check-views
 	$(MAKE) final-sims
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
+
+signoff-2.0:
+	$(MAKE) RELEASE=2.0 signoff
 
 signoff-1.2:
 	$(MAKE) RELEASE=1.2 signoff

@@ -1,7 +1,14 @@
 # times in ps, loads in fF (the cell library's units)
 
+# The core clock's period is the speed grade's, set in one place: constraints/period.sdc
+# (1.45 GHz, releases 1.0 to 2.0) or constraints/period_3.0.sdc (1.55 GHz, release 3.0) is
+# read ahead of this file. Every bound below that follows the period is taken from it.
+if {![info exists core_clk_period]} {
+    error "func.sdc: core_clk_period is not set; read a period file first"
+}
+
 # clocks
-create_clock -name core_clk -period 689.6 [get_ports core_clk]
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 create_clock -name apb_clk -period 5000 [get_ports apb_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -79,13 +86,13 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend scan_core_out [get_ports "scan_out\[$chain\]"]
 }
 set_output_delay {*}$core_edge -min 0 $scan_core_out
-set_output_delay {*}$core_edge -max 172.4 $scan_core_out
+set_output_delay {*}$core_edge -max [expr {$core_clk_period / 4.0}] $scan_core_out
 set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_edge -max 1250 [get_ports {scan_out[15]}]
 
 # resets
 # asynchronous reset pin: the two synchronizer clears of its domain stay within one core_clk period
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 689.6
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_clk_period
 # asynchronous reset pin: the two synchronizer clears of its domain stay within one apb_clk period
 set_max_delay -ignore_clock_latency -from [get_ports apb_rst_n] 5000
 # asynchronous reset pins have no removal relation to either clock
@@ -93,10 +100,10 @@ set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # crossings between core_clk and apb_clk
 # asynchronous clocks: one core_clk period keeps Gray pointer bits and held words within a core cycle
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk] 689.6
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk] $core_clk_period
 # the capturing clock is asynchronous, so there is no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # asynchronous clocks: the same one-period bound towards the core
-set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk] 689.6
+set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk] $core_clk_period
 # the capturing clock is asynchronous, so there is no hold relation
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]

@@ -3,11 +3,14 @@ source flow/settings.tcl
 read_stage floorplan
 flow_hook pdn_start
 
-# The pins are release 1.2's, shape for shape, in place of those that the pin placer chose for
-# this netlist.
+# The pins are an earlier release's, shape for shape, in place of those that the pin placer
+# chose for this netlist: the list that PIN_LIST names, generated from that release's routed DEF
+# (flow/pins_1.2.txt for release 2.0, flow/pins_2.0.txt for release 3.0).
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set pin_list [open flow/pins_1.2.txt]
+set pin_list_file $::env(PIN_LIST)
+set pin_list [open $pin_list_file]
+gets $pin_list pin_list_header
 set placed 0
 foreach line [split [read $pin_list] "\n"] {
     if {$line eq "" || [string index $line 0] eq "#"} continue
@@ -35,7 +38,7 @@ foreach port [$block getBTerms] {
 if {$placed != $signal_ports} {
     error "pdn: $placed pins placed from the list, $signal_ports signal ports"
 }
-puts "pdn: $placed signal pins placed as release 1.2's"
+puts "pdn: $placed signal pins placed from $pin_list_file ([string trimleft $pin_list_header {# }])"
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground

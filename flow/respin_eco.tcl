@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/routed_eco.tcl
 
 # The fast corner's hold is held by the flow's own margin; this stage takes the slow and typical.
 read_stage_corners route {slow typical}
@@ -25,30 +26,9 @@ proc eco_slack {label} {
     }
 }
 
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
 eco_slack "routed"
 
-# every net and cell as routed, so that only what the repair changes is placed and routed again
-set signatures [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set signatures [$net getName] [net_signature $net]
-}
-set routed_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set routed_cells [$inst getName] [[$inst getMaster] getName]
-}
+eco_snapshot $block
 
 remove_fillers
 global_route -start_incremental
@@ -70,47 +50,8 @@ set hold_margin 23
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
 eco_slack "after hold repair"
 
-# new and resized cells are legalized around the cells that stay
-set kept 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        incr kept
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-set cells [llength [$block getInsts]]
-puts "respin_eco: [expr {$cells - $kept}] cells new, resized or moved, $kept kept"
-filler_placement $filler_cells
-global_connect
-check_placement
-
-# nets whose pins changed lose their wires and are routed again
-set rerouted {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
-    lappend rerouted $name
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "respin_eco: [llength $rerouted] nets routed again"
-global_route -end_incremental
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $eco_dir/drc.rpt -verbose 1
-set report [open $eco_dir/drc.rpt r]
-puts "respin_eco: [regexp -all -line {^\s*violation type} [read $report]] router violations"
-close $report
-puts "respin_eco: [check_antennas] antenna violations"
+eco_legalize $block respin_eco
+eco_reroute $block respin_eco $eco_dir/drc.rpt
 
 write_db $eco_dir/respin_eco.odb
 write_def $eco_dir/$top.def

@@ -143,3 +143,8 @@ proc snap {value step} {
 proc snap_down {value step} {
     return [expr {floor($value / $step + 1e-9) * $step}]
 }
+
+# a release's own settings (FLOW_SETTINGS names the file), read last so that they take over
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

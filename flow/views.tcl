@@ -21,7 +21,7 @@ if {[info exists ::env(VIEWS_CORNER)]} {
 
     # The timing model is made without set_driving_cell, which would count the clock port's
     # driver into every arc; the integrator's SDC gives the drivers instead.
-    set source [open constraints/func.sdc r]
+    set source [open $netlist_sdc r]
     set constraints [open $views/func_no_drivers.sdc w]
     foreach line [split [read $source] "\n"] {
         if {![string match "set_driving_cell *" [string trim $line]]} {
@@ -38,7 +38,11 @@ if {[info exists ::env(VIEWS_CORNER)]} {
     set mode $::env(VIEWS_MODE)
     read_stage_corners $stage typical
     source $tech_dir/setRC.tcl
-    read_sdc constraints/$mode.sdc
+    if {$mode eq "func"} {
+        read_sdc $netlist_sdc
+    } else {
+        read_sdc constraints/$mode.sdc
+    }
     read_spef $build_dir/$stage/$top.spef
     write_sdc $views/${top}_$mode.sdc
     if {$mode eq "func"} {

@@ -18,7 +18,8 @@ foreach lib [corner_libraries $process] {
     read_liberty $lib
 }
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+# the functional constraints with the release's period, as the flow read them
+read_sdc $::env(CLOCK_SDC)
 source $tech_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {

@@ -3,13 +3,8 @@
 lef = ["build/tech/lef/asap7_tech_1x_201209.lef", "build/tech/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
 gds = ["build/tech/gds/asap7sc7p5t_28_*_220121a.gds"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# the modes, with the core clock's period, are in signoff/modes.toml (1.45 GHz) and
+# signoff/modes_3.0.toml (1.55 GHz)
 
 # every port, both modes
 [[timing.port]]

@@ -1,4 +1,4 @@
-include = ["signoff/feale_dre.limits.toml", "signoff/common.toml"]
+include = ["signoff/feale_dre.limits.toml", "signoff/common.toml", "signoff/modes.toml"]
 design = "design.json"
 
 # build folder of the flow; -D build=FOLDER judges another build

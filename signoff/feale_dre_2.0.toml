@@ -1,7 +1,7 @@
 # release 2.0: the re-spin with the grid of the specification's Power grid, Release 2.0 grid, on
 # release 1.2's outline, ports and pins
-name = "feale_dre"
-include = ["signoff/feale_dre.limits.toml", "signoff/common.toml"]
+name = "feale_dre-2.0"
+include = ["signoff/feale_dre.limits.toml", "signoff/common.toml", "signoff/modes.toml"]
 design = "$build/grid_eco/source/design.json"
 
 # build folder of the flow; -D build=FOLDER judges another build

@@ -1,6 +1,6 @@
 # release 1.1: the functional ECO on release 1.0's routed database
 name = "feale_dre"
-include = ["signoff/feale_dre.limits.toml", "signoff/common.toml"]
+include = ["signoff/feale_dre.limits.toml", "signoff/common.toml", "signoff/modes.toml"]
 design = "$build/eco/source/design.json"
 
 # build folder of the flow; -D build=FOLDER judges another build

@@ -1,6 +1,6 @@
 # release 1.2: the metal-only grid ECO on release 1.1's routed database
 name = "feale_dre-1.2"
-include = ["signoff/feale_dre.limits.toml", "signoff/common.toml"]
+include = ["signoff/feale_dre.limits.toml", "signoff/common.toml", "signoff/modes.toml"]
 design = "$build/grid_eco/source/design.json"
 
 # build folder of the flow; -D build=FOLDER judges another build
