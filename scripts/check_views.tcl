@@ -565,7 +565,9 @@ foreach corner $corners {
         }
         lassign [lmap value $budget {expr {1000 * $value}}] least most
         lassign [lmap value $clock_uncertainty {expr {1000 * $value}}] hold_limit setup_limit
-        set share [expr {1000 * $clock_period - $setup_limit - $most}]
+        # a speed grade runs the clock faster than the limits' longest period, and its ports get
+        # what its own period leaves after the same external delays
+        set share [expr {min($period, 1000 * $clock_period) - $setup_limit - $most}]
         set mean [dict get $insertion $clock]
         lassign [dict get $model port $port] setup_slack hold_slack
         lassign [dict get $flat port $port] flat_setup flat_hold
