@@ -524,11 +524,18 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 function-checks: $(FINAL_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(BUILD_DIR)/signoff/function
 
-# the test command: function checks, the full-size flow and the ECO, the early sign-off and equivalence
+# the test command: function checks, the full-size flow and the ECO of release 3.0, the routed
+# design's checks, the early sign-off and equivalence
+# The function checks run beside the flow, once the patched sources that both read are made,
+# and their log is shown when both have ended.
 ci:
 	signoff lock
-	$(MAKE) function-checks
-	$(MAKE) ci-flow
+	$(MAKE) $(FINAL_DESIGN)
+	mkdir -p $(BUILD_DIR)/signoff
+	{ signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(BUILD_DIR)/signoff/function \
+	    > $(BUILD_DIR)/signoff/function.log 2>&1; echo $$? > $(BUILD_DIR)/signoff/function.status; } & \
+	    $(MAKE) ci-flow; flow=$$?; wait; cat $(BUILD_DIR)/signoff/function.log; \
+	    test $$flow -eq 0 && test "$$(cat $(BUILD_DIR)/signoff/function.status)" -eq 0
 	$(MAKE) route-checks
 	$(MAKE) early
 	$(MAKE) final-equivalence

@@ -608,3 +608,269 @@ faults found:
      - minor
      - The plan names them. The pins are release 1.2's and stay.
      - ``routing``
+Release 3.0 speed grade
+-----------------------
+
+The section Speed grade of the Feale-DRE specification (with Path classes,
+Class budgets, Clock latency, Hold and Result) was reviewed against the requirements
+of the 1.55 GHz grade. The data read were the path-class
+listings of release 2.0's layout and of release 3.0's layout at 645.1 ps, the
+sign-off slack group on release 2.0's layout at 645.1 ps and on release 3.0's
+layout (figures and the setup and hold reports of every corner in both modes),
+the flow's own timing reports of release 3.0's ECO stage, the threshold shares
+of both releases, the clock reports of both releases at the three corners, the
+read-back of release 3.0's Liberty views, the ECO stage and its settings, the
+clock tree script and the port-delay procedure that the functional
+constraints source. The bounds table, the "to gain" column and the SLVT total
+were recomputed by hand. The worst setup path to each of the 487 endpoints was
+timed again with the open timer at SS with sign-off's parasitics (four
+threads), on release 2.0's layout to count the cells on those paths, and on
+release 3.0's layout for the same endpoints to count the SLVT cells there.
+The two-corner ECO run that the Hold subsection describes was not repeated,
+and neither were the extraction, the trees or any repair. The per-macro SRAM
+clock arrival was read only from the tree stage's estimates, not at TT or FF.
+Every count and worst slack in the class table matches the listings, apart
+from the two merges below, and the period, the port budgets, the hold figures
+and the SLVT total are right. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The row "Other register-to-register paths", 31 endpoints at +15.3 ps,
+       takes in the 5 port inputs from ``snp_lba`` to ``u_commit`` (+16.5 ps,
+       67 to 83 ps of hold buffers). The register-to-register paths are 26
+       (commit 4, window 12, descriptors 5, scanner 2, scanner to window 1,
+       scanner to egress 2). The run record already counts 98 snoop and 26
+       other endpoints.
+     - The snoop row covers ``snp_lba`` into ``u_window`` and ``u_commit`` (98
+       endpoints, +0.7 ps), and the register row gives 26 endpoints.
+     - The snoop row covers ``snp_lba`` into ``u_window`` and ``u_commit``
+       (98 endpoints, +0.7 ps), and the register row gives 26 endpoints.
+     - path-class listing of release 2.0 at 645.1 ps
+   * - S2
+     - The row "Ingress and accumulator CRC", 46 endpoints, includes 9 of
+       the ingress unit's bank-rotation endpoints (``bank_free_q``,
+       ``beat_bank_q`` from ``last_bank_q`` and ``bank_free_q``, 11 to 13
+       levels, fanout 16, worst +7.8 ps). The CRC cause does not describe
+       them. The CRC paths themselves are 37 (15 ingress, 22 accumulator),
+       with drivers at 60 to 133 ps of slew into full adders, which is close
+       to the stated 80 to 90 ps.
+     - The bank rotation has a row of its own (9, +7.8 ps), and the CRC row
+       gives 37 endpoints.
+     - A row of its own for the bank rotation, and 37 endpoints in the CRC
+       row.
+     - path-class listing of release 2.0 at 645.1 ps
+   * - S3
+     - "Wire is about 2% of their delay". Over the 487 paths wire is 4.1% of
+       the data delay (median 4.7% a path): 1.4% on the register paths and
+       6.4% on the port inputs, with 13 to 15% on ``rd_ready``, ``in_valid``
+       and ``out_ready``. The conclusion that placement is a minor lever still
+       holds. "No ... crossing path comes within 30 ps" is right for the
+       max-delay crossings (at least 178 ps), but the list then shows the
+       event crossing's Gray decode, which is a ``core_clk`` register path
+       inside the crossing unit.
+     - The section gives both wire shares and says that the crossing class is a
+       ``core_clk`` path inside the crossing unit.
+     - The section gives the two wire shares and says that the crossing
+       class is a register path within the crossing.
+     - path-class listing of release 2.0 at 645.1 ps
+   * - S4
+     - "Port inputs lose 43 to 53 ps of skew on every path". By path the
+       range is 38.7 to 58.2 ps (both ends on ``snp_lba`` into the window,
+       40.9 ps on ``map_rsp_valid``), and the paths from ``out_ready`` to the
+       clock gates lose 121 to 185 ps because the gates' clock is early. The
+       28 ps of derate is 10% of the 277.8 ps mean insertion, as stated.
+     - The section gives the classes' typical skew and names the clock gates'
+       paths apart.
+     - The range is given as the classes' typical skew (40.9 to 52.8 ps),
+       and the gate paths are excluded by name.
+     - path-class listing of release 2.0 at 645.1 ps
+   * - S5
+     - The ``rd_ready`` and ``in_valid`` cause names a fanout of 41. The
+       largest load count on their paths is 24 (``rd_ready``) and 13
+       (``in_valid``), and the input buffer of ``rd_ready`` drives one load. The class
+       stands at +12.9 ps, 2.1 ps short of the section's own 15 ps aim, but
+       its "to gain" reads "none".
+     - The fanout reads 24, and the row gives 2 ps to gain, accepted because
+       the class is wire-bound.
+     - The fanout is taken from the listing, and the row either gives 2 ps to
+       gain or says the class is accepted below the aim because it is
+       wire-bound.
+     - path-class listing of release 2.0 at 645.1 ps
+   * - S6
+     - The fix given for ``snp_lba`` and ``map_rsp_*`` (14 and 5 ps to gain)
+       is hold repair that sees each corner alone, "so that it adds no more
+       buffering than hold at FF needs". The fast corner alone read less hold
+       slack, not more (+7.1 against +12.1 ps on ``map_rsp_entry[17]``, +2.4 ps
+       on the routed design), so the one-corner pass added cells (136 resized
+       or added) and cannot take any buffering out. On release 3.0 the classes
+       still carry 139 to 147 ps (``map_rsp_*``) and a median 83 ps (``snp_lba``
+       into the window, 81 ps on release 2.0) of hold buffers at SS, while the
+       map port's inputs keep 21.4 ps of hold at FF in the views, 9 ps over
+       the ECO's 12 ps margin. The classes met their aim (+13.9 and +19.2 ps)
+       by other means. The worst endpoint of the grade, ``snp_lba[34]`` at
+       +13.9 ps with 97 ps of hold buffers, lies in this class, and the run
+       record itself lists the setup-aware hold repair as not done.
+     - The row gives what closed the two classes, as measured, and names the
+       lever left (hold repair with a setup margin, or taking out the
+       hold buffering that FF does not need) as not in the flow. The run
+       record lists it under what was not done.
+     - The row gives what closed the two classes, as measured, and names the
+       remaining lever (hold repair with a setup margin, or removal of the
+       surplus hold buffers on the map and snoop inputs) without claiming it
+       is in place.
+     - sign-off slack, path-class listing of release 3.0, ``make
+       check-views``
+   * - S7
+     - "The flow aims at about 15 ps" has no setting behind it. The ECO's
+       setup margin is 5 ps, and the earlier repairs use none. Release 3.0
+       reached +18.1 ps in the flow with nothing for the ECO to repair. With
+       sign-off reading 4.2 ps less than the flow on this layout, a path
+       repaired to the 5 ps margin would come to about +0.8 ps. The 1.7 ps
+       figure for release 2.0 is from its own period (flow +30.0 ps, sign-off
+       +31.7 ps at 689.6 ps, run 8), which the sentence does not say. The
+       "to gain" figures are right against 15 ps (27.8, 18.6, 19.8, 14.3, 5.1
+       and 6.0 ps).
+     - The section states the flow's aims (0 ps, the ECO's 5 ps) and names the
+       run of the 1.7 ps figure.
+     - The ECO's setup margin is set to the aim, or the section states the
+       5 ps margin. The 1.7 ps figure names its period and run.
+     - sign-off slack, the flow's timing reports
+   * - S8
+     - The SLVT total is right (5.3 + 0.3 + 9.4 = 15.0%, 20 points under 35%),
+       and release 3.0 uses 11.1% (10,817 of 97,499 logic cells, 5.8 points
+       over release 2.0's 5,119 of 96,464). The per-class split is not
+       derived. The 1,632 cells on the 487 paths (recounted exactly) include
+       470 hold buffers, so of the 1,070 non-SLVT drivers only 600 are
+       candidates for SLVT. The 9.4 points for the register classes is the
+       remainder to 15%, not an estimate. On release 3.0 the worst paths to
+       the same 487 endpoints hold 831 SLVT cells (0.9 points), so most of the
+       5.8 points went to paths outside the window, which no run attributes
+       by class.
+     - The register classes' figure is stated as an allowance, with release
+       3.0's use against it, and the section says that no run splits
+       SLVT by class.
+     - The section states the register-class figure as an allowance and gives
+       release 3.0's use against it. The per-class split is not checked by
+       any run.
+     - ``make vt-share`` (total only)
+   * - S9
+     - The fix given for ``pg_valid`` and ``map_req_ready`` ("SLVT on the
+       adder chain, a wider ready tree, about 200 cells") is half borne out.
+       ``pg_valid`` now meets with +43.6 ps through one SLVT full adder. The
+       ``map_req_ready`` class gained mainly by losing its hold buffer (median
+       29.8 ps to none) and by SLVT (151 of the 184 cells on its paths). The
+       worst path's largest fanout rose from 23 to 37, so the ready tree is
+       not wider, and no run counts the 200 cells.
+     - The row says what the run did for each class and drops the cell count.
+     - The row says what the run did for each class and drops the cell count
+       or takes it from a run.
+     - path-class listings of both releases
+   * - S10
+     - Result lists the 177 endpoints as ``snp_lba`` into the window, the map
+       port into the commit unit and ``rd_ready``. It leaves out ``snp_lba``
+       into ``u_commit`` (4 endpoints, +24.4 ps) and ``snp_valid`` into
+       ``u_window`` (1, +29.9 ps). The sum 50 + 69 + 47 + 4 + 4 + 2 + 1 = 177
+       and the other figures (+13.9 ps setup, +11.0 ps hold, 11.1% SLVT of
+       97,499) are right.
+     - Result names all seven classes.
+     - Both are named.
+     - path-class listing of release 3.0, sign-off slack
+   * - S11
+     - Hold goal. Sign-off reads +24.3, +18.6 and +11.0 ps at SS, TT and FF,
+       the same in ``func`` and ``shift`` (the worst paths end on scan inputs,
+       which both modes time), against at least +7.4 ps at FF. The flow reads
+       +23.9, +18.3 and +12.1 ps, again in both modes. The Hold subsection and
+       Result state only the FF figure and not that it holds in both modes.
+     - Result gives the three corners in both modes.
+     - Result gives the three corners in both modes.
+     - sign-off slack, the flow's timing reports
+   * - S12
+     - The Hold subsection says that with both corners loaded "the port
+       delays ... take the slow corner's arrival at the fast corner too". The
+       port-delay procedure that the functional constraints source picks one
+       reference register, the one with the smallest worst gap to the mean
+       over every loaded corner, and the timer then takes that register's own
+       arrival at each corner. The hidden 5 ps comes from a reference register
+       chosen for two corners, which can lie a few ps from the fast corner's
+       mean, not from a slow arrival. One-corner ECO passes match sign-off,
+       which times one corner at a time, so the fix is sound. The clock tree
+       and global-route stages still repair hold with the slow and fast
+       corners loaded together, and the release 3.0 settings describe the
+       hold margin as applied "at every corner" although the pass is at FF
+       only.
+     - The section and the ECO stage's comment give the reference register as
+       the mechanism, and the settings' comment says FF.
+     - The section and the ECO's comment state the mechanism as the choice of
+       reference register, and the settings comment says FF only. The
+       two-corner case was not repeated here.
+     - sign-off slack (one corner at a time)
+   * - S13
+     - "The SRAMs keep release 2.0's early taps ... about 40 ps at SS" while
+       the next sentence says the taps are chosen again for the new tree, which
+       is what the flow does. The mean lead is 38.1, 29.0 and 23.9 ps at SS, TT
+       and FF on release 3.0 against 27.6, 22.7 and 20.3 ps on release 2.0.
+       The tree stage's estimates spread it per macro from 21.5 to 56.6 ps
+       (release 2.0: 14.2 to 61.3 ps). SRAM hold still gives about 50 ps. No
+       SRAM path is within 30 ps on either layout, and sign-off times them at
+       every corner as estimates from typical-only views, but the clock report
+       gives only the mean macro arrival, so no run shows each tap at TT and
+       FF.
+     - The section says that the taps are chosen again with the 40 ps target,
+       and gives the mean lead at each corner and the spread by macro.
+     - The section says that the taps are chosen again with the 40 ps target
+       and gives the mean lead at each corner and the spread by macro. SRAM
+       hold's 50 ps is brought in line with the setting.
+     - sign-off slack, ``make clock-report``
+   * - S14
+     - Clock gates. No constraint or flow step sets a latency for them. The
+       tree builder places them, at 122.4 to 220.2 ps at SS (release 2.0:
+       120.4 to 216.8 ps), so their early clock is not an adjustment that
+       needs a reason. The ``out_ready`` class that depends on it left the
+       window on release 3.0. "Stay as release 2.0's" is loose, since the tree
+       is new.
+     - The row says that the gates' clock is where the tree builder places
+       them.
+     - The row says "as the tree builder places them".
+     - ``make clock-report``, sign-off slack
+   * - S15
+     - "A later clock on ``pg_ready`` or the map request registers, which have
+       65 to 205 ps on their own outgoing paths" is not backed by a run. On
+       release 2.0's layout at 645.1 ps sign-off reads +55.1 ps from
+       ``u_commit.map_req_valid`` to its pin (release 3.0: +83.9 ps on
+       ``map_req_lba[27]``).
+     - The clause is dropped.
+     - The range is taken from a named run or the clause is dropped. No
+       adjustment was made, so nothing else changes.
+     - sign-off slack
+   * - S16
+     - The clock report's port-register bar is the larger of 5% of the period
+       and 30 ps, so 32.3 ps at 645.1 ps (34.5 ps at 689.6 ps), looser than the
+       specification's 30 ps. Release 3.0's port registers lie within 15.6,
+       12.7 and 12.3 ps at SS, TT and FF, and release 2.0's 28.7 ps (27.6 ps in
+       its clock report), so both pass 30 ps. The section's 30 ps and 4.7% are
+       right (5% is 32.3 ps).
+     - The clock report holds port registers to the smaller of 30 ps and 5% of
+       the period, which is 30 ps at both grades
+       (``scripts/clock_report.tcl``).
+     - The clock report holds to 30 ps, the smaller of the two. The design is
+       unchanged.
+     - ``make clock-report``
+   * - S17
+     - Bounds table. 1 / 1.55 GHz = 645.16 ps, and 645.1 - 20 - 260, 280, 375
+       and 345 give 365.1, 345.1, 250.1 and 280.1 ps. A quarter period is
+       161.3 ps, and the reset and crossing bounds follow the period in the
+       constraints. The views' read-back uses the same inside figures and
+       passes at every corner, worst setup margin 34.8 ps (``map_req_ready``,
+       SS) and worst hold margin 17.0 ps (``apb_pwdata[22]``, FF). APB's
+       2.48 ns is unchanged and not in the table.
+     - none
+     -
+     - ``make check-views``

@@ -3,7 +3,8 @@ Feale-DRE integration
 
 ``feale_dre`` is delivered as one flat hard block in ASAP7, routed on M1 to
 M7 with no shape above M7. It has two asynchronous clocks, ``core_clk`` at
-1.45 GHz and ``apb_clk`` at 200 MHz, one supply pair, VDD and VSS, brought out
+1.55 GHz (release 3.0's grade, which serves the 1.45 GHz bin too) and
+``apb_clk`` at 200 MHz, one supply pair, VDD and VSS, brought out
 as M7 straps, and 16 scan chains. Its ports, registers and reset behaviour are
 defined in Feale-DRE interface, and its internal structure in the Feale-DRE
 specification.
@@ -11,28 +12,25 @@ specification.
 Views
 -----
 
-The views are those of release 2.0, a re-spin on new base layers with the
-grid of Feale-DRE specification, Power grid, Release 2.0 grid, on release
-1.2's outline, pins and M7 straps (sections Release 1.2 and Release 2.0).
-They are written by the hand-off step of the flow (``make views``) from the
-routed database of release 2.0's ECO stage into ``build/respin/respin_eco/views``.
-``make views RELEASE=1.2`` writes release 1.2's into ``build/grid_eco/views``,
-and ``RELEASE=1.1`` and ``RELEASE=1.0`` the earlier ones. ``make check-views``
-compares release 2.0's views with release 1.2's (``scripts/compare_views.py``).
-The LEF keeps the size and every pin, signal and supply, shape for shape,
-and its obstructions still cover the whole outline on M1 to M7. The design
-is placed, clocked and routed again, so the Liberty views change: per pin and
-table point, against release 1.2, the port windows move by up to 356 ps at
-the slow corner (``apb_pwdata[1]`` setup, inside its 2.48 ns share), the
-clock-to-output delays by up to 236 ps (``out_data[74]``, at the table's
-largest load), and the clock-tree paths by up to 33 ps (``apb_clk``).
-``core_clk``'s insertion from the pin is 270.0 ps at the slow corner against
-release 1.2's 277.0 ps. The chip must time the block again with these views.
-Release 1.2's own figures against release 1.1, which moved no pin, were
-stated here as at most 0.7 ps on port windows: that was the change of each
-edge's worst margin. Per pin, the grid ECO moved setup and hold windows by up
-to 8.3 ps and clock-to-output by up to 16 ps, on the nets that it routed
-again. Each Liberty view is written
+The views are those of release 3.0, the 1.55 GHz grade (Feale-DRE
+specification, Speed grade), placed, clocked and routed again on release
+2.0's outline, pins, M7 straps and grid. They are written by the hand-off
+step of the flow (``make views``) from the routed database of release 3.0's
+ECO stage into ``build/speed/speed_eco/views``. ``make views RELEASE=2.0``
+writes release 2.0's into ``build/respin/respin_eco/views``, and
+``RELEASE=1.2``, ``1.1`` and ``1.0`` the earlier ones. ``make check-views``
+compares release 3.0's views with release 2.0's
+(``scripts/compare_views.py``). The LEF keeps the size and every pin, signal
+and supply, shape for shape, and its obstructions still cover the whole
+outline on M1 to M7. The Liberty views change, per pin and table point
+against release 2.0 at the slow corner: the port windows move by up to
+268.5 ps (``apb_paddr[3]`` setup, inside its 2.48 ns share), the
+clock-to-output delays by up to 279.3 ps (``out_data[63]``, at the table's
+largest load) and the clock-tree paths by up to 32.3 ps (``apb_clk``).
+``core_clk``'s insertion from the pin is 267.9 ps at the slow corner against
+release 2.0's 270.0 ps. The chip must time the block again with these views,
+at 645.1 ps for the 1.55 GHz bin or 689.6 ps for the 1.45 GHz one.
+Each Liberty view is written
 in a session of its own with only its corner loaded, because a timing model
 made with several corners loaded mixes them.
 
@@ -215,7 +213,7 @@ Clocks
      - Scan chains
    * - ``core_clk``
      - south edge, middle, M5
-     - 689.6 ps
+     - 645.1 ps (1.55 GHz), 689.6 ps (1.45 GHz)
      - 10 ns
      - 0 to 14
    * - ``apb_clk``
@@ -246,40 +244,44 @@ and the latest arrival over all clock sinks as their clock-tree path.
      - Liberty clock-tree path
    * - ``core_clk``
      - slow
-     - 270.0 ps
-     - 274.7 ps
-     - 207.5 to 305.0 ps
+     - 267.9 ps
+     - 272.7 ps
+     - 214.1 to 293.5 ps
    * - ``core_clk``
      - typical
-     - 202.2 ps
-     - 205.3 ps
-     - 154.4 to 227.2 ps
+     - 200.8 ps
+     - 203.9 ps
+     - 159.0 to 218.8 ps
    * - ``core_clk``
      - fast
-     - 164.6 ps
-     - 167.1 ps
-     - 124.8 to 184.6 ps
+     - 163.3 ps
+     - 165.8 ps
+     - 128.0 to 179.6 ps
    * - ``apb_clk``
      - slow
-     - 136.7 ps
-     - 142.0 ps
-     - 131.0 to 143.7 ps
+     - 111.3 ps
+     - 132.3 ps
+     - 106.8 to 118.5 ps
    * - ``apb_clk``
      - typical
-     - 103.0 ps
-     - 106.4 ps
-     - 98.5 to 108.7 ps
+     - 82.4 ps
+     - 95.8 ps
+     - 79.0 to 89.1 ps
    * - ``apb_clk``
      - fast
-     - 84.2 ps
-     - 87.0 ps
-     - 80.1 to 89.5 ps
+     - 66.5 ps
+     - 76.0 ps
+     - 63.9 to 73.4 ps
 
-The port registers lie within 30 ps of the mean. The chip must deliver each
+The figures are release 3.0's, from the read-back of its views. The port
+registers lie within 30 ps of the mean (15.6 ps at the slow corner, where
+release 2.0 had 28.7 ps). The chip must deliver each
 clock to the block's pin earlier than to the peers' registers by the
 insertion delay from the pin, so that the peers and the block's port
-registers see the same edge. The 12 fF ``apb_clk`` pin slows the SDC's
-driver, so that the driver alone takes 3 to 5 ps of ``apb_clk``.
+registers see the same edge. The ``apb_clk`` pin loads the SDC's driver
+more than in release 2.0, so that the driver alone takes 21.0 ps of
+``apb_clk`` at the slow corner, 13.4 ps at typical and 9.5 ps at fast (3 to
+5 ps before). The chip's own driver on that pin sets the real figure.
 
 Port timing
 -----------
@@ -291,7 +293,7 @@ that long after that edge, and an output must reach its peer's register in
 that time. The minimum external delay is 0 on every port. The block is timed
 with a ``BUFx4_ASAP7_75t_R`` driving every input and a 5 fF load on every
 output. The block's share is the period less the setup uncertainty and the
-budget.
+budget, given at 645.1 ps with the 1.45 GHz share in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -307,25 +309,25 @@ budget.
      - ``core_clk``
      - 260 ps
      - 260 ps
-     - 409.6 ps
+     - 365.1 ps (409.6 ps)
      - ``func``, ``shift``
    * - ``out_*``, ``pg_*``
      - ``core_clk``
      - 280 ps
      - 280 ps
-     - 389.6 ps
+     - 345.1 ps (389.6 ps)
      - ``func``, ``shift``
    * - ``map_*``
      - ``core_clk``
      - 375 ps
      - 375 ps
-     - 294.6 ps
+     - 250.1 ps (294.6 ps)
      - ``func``, ``shift``
    * - ``snp_*``
      - ``core_clk``
      - 345 ps
      - 
-     - 324.6 ps
+     - 280.1 ps (324.6 ps)
      - ``func``, ``shift``
    * - ``apb_p*``, ``irq``
      - ``apb_clk``
@@ -363,32 +365,34 @@ block's share. The worst port of each edge, from the read-back:
      - Output margin
    * - West
      - slow
-     - 328.8 of 409.6 ps
-     - 80.8 ps
-     - 283.6 of 409.6 ps
-     - 126.0 ps
+     - 307.1 of 365.1 ps
+     - 58.0 ps
+     - 265.4 of 365.1 ps
+     - 99.7 ps
    * - East
      - slow
-     - 342.5 of 389.6 ps
-     - 47.1 ps
-     - 284.4 of 389.6 ps
-     - 105.2 ps
+     - 279.4 of 345.1 ps
+     - 65.7 ps
+     - 232.1 of 345.1 ps
+     - 113.0 ps
    * - North
      - slow
-     - 237.7 of 294.6 ps
-     - 56.9 ps
-     - 196.6 of 294.6 ps
-     - 98.0 ps
+     - 215.3 of 250.1 ps
+     - 34.8 ps
+     - 172.1 of 250.1 ps
+     - 78.0 ps
    * - South
      - slow
-     - 900.7 of 2,480 ps
-     - 1,579.3 ps
-     - 439.8 of 2,480 ps
-     - 2,040.2 ps
+     - 1,101.5 of 2,480 ps
+     - 1,378.5 ps
+     - 410.5 of 2,480 ps
+     - 2,069.5 ps
 
-The typical and fast corners leave more setup margin on every edge (at
-least 124.4 ps and 158.6 ps, on the north inputs). The tightest input is
-``pg_valid`` on the east edge (release 1.2: ``map_req_ready``).
+These are release 3.0's views at 645.1 ps. The typical and fast corners
+leave more setup margin on every edge (at least 95.0 ps and 125.7 ps, on the
+north inputs). The tightest input is ``map_req_ready`` on the north edge,
+with 34.8 ps (release 2.0: ``pg_valid`` on the east edge, with 47.1 ps at
+689.6 ps). At 689.6 ps every share, and so every margin, is 44.5 ps larger.
 
 Hold at the ports
 ~~~~~~~~~~~~~~~~~
@@ -408,36 +412,36 @@ external delay of 0. Hold is tightest at the fast corner:
      - Output, Liberty
      - Output, flat
    * - West
-     - 28.7 ps (``in_lba``)
-     - 13.4 ps
-     - 95.6 ps
-     - 97.5 ps
+     - 33.4 ps (``in_data``)
+     - 24.0 ps
+     - 86.5 ps
+     - 83.1 ps
    * - East
-     - 34.8 ps (``pg_tag``)
-     - 19.6 ps
-     - 44.8 ps (``out_lba``)
-     - 49.2 ps
+     - 36.0 ps (``pg_tag``)
+     - 26.6 ps
+     - 44.3 ps (``out_lba``)
+     - 42.9 ps
    * - North
-     - 28.0 ps (``snp_lba``)
-     - 12.7 ps
-     - 46.2 ps
-     - 50.9 ps
+     - 30.8 ps (``map_rsp_entry``)
+     - 21.4 ps
+     - 40.7 ps (``map_req_entry``)
+     - 40.1 ps
    * - South
-     - 20.3 ps (``apb_pwdata``)
-     - 14.6 ps
-     - 64.1 ps
-     - 62.5 ps
+     - 17.0 ps (``apb_pwdata``)
+     - 12.4 ps
+     - 74.1 ps
+     - 72.2 ps
 
 The Liberty column is the margin that the chip sees when it times the block
 by its Liberty view with the clock at the pin on time. The flat column is
 the slack of the same port when the netlist is timed with its SPEF and the
 block's SDC, against the early arrival of the reference register, with the
-5% derates applied to the block's own clock tree. Flat timing thus takes
-about 15 ps of the ``core_clk`` input hold margin at the fast corner (26 ps
-at slow) and 2 to 8 ps on APB. The chip's own skew and derates between a
-peer register and the block's clock pin may take at most the flat figure,
-12.7 ps on the north inputs at the fast corner (release 1.2: 9.2 ps on the
-west inputs). A chip that times the block by
+5% derates applied to the block's own clock tree, each for the port of the
+Liberty column. The figures are release 3.0's, at the fast corner. Flat
+timing takes about 9 to 10 ps of the ``core_clk`` input hold margin there and
+5 ps on APB. The chip's own skew and derates between a peer register and the
+block's clock pin may take at most the flat figure, 12.4 ps on the APB inputs
+and 21.4 ps on the north inputs (release 2.0: 12.7 ps on the north inputs). A chip that times the block by
 its Liberty view must still leave this much, because the view does not carry
 the block's internal derate on the reference side.
 

@@ -1412,6 +1412,235 @@ routed layouts use there, against release 1.2, is in the run record Release
 2.0 grid. M7 keeps every strap and shape; V6 gains 60 arrays under the M7
 straps, where they cross the two VDD edge straps.
 
+Speed grade
+-----------
+
+Release 3.0 is a 1.55 GHz grade of the block on release 2.0's outline, pins,
+supply straps and grid, from the same RTL and bench, so that one layout serves
+both bins. The core clock's period is 1 / 1.55 GHz = 645.16 ps, taken down to
+645.1 ps so that the grade runs at no less than 1.55 GHz. It is met at SS,
+0.63 V and 100 C with 5% OCV, 20 ps of setup and 8 ps of hold uncertainty, as
+for 1.45 GHz. Everything else stays as for 1.45 GHz: ``apb_clk`` at 200 MHz,
+scan shift at 100 MHz, the port budgets in ps (the neighbouring blocks'
+timing does not scale with this clock), SLVT at most 35% of cells, the static
+drop, the grid share, the cycle figures and the snoop rule.
+
+The period is set once, in the 1.55 GHz period file of the constraints, which
+is read ahead of the functional constraints. They take from it every bound
+that follows the period, and so does the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Bound
+     - 1.45 GHz
+     - 1.55 GHz
+   * - ``core_clk`` period
+     - 689.6 ps
+     - 645.1 ps
+   * - West ports inside the block (260 ps outside, 20 ps uncertainty)
+     - 409.6 ps
+     - 365.1 ps
+   * - East ports (280 ps outside)
+     - 389.6 ps
+     - 345.1 ps
+   * - Map port (375 ps outside)
+     - 294.6 ps
+     - 250.1 ps
+   * - Snoop input (345 ps outside)
+     - 324.6 ps
+     - 280.1 ps
+   * - Scan outputs in ``func``, a quarter period
+     - 172.4 ps
+     - 161.3 ps
+   * - ``core_rst_n`` to its synchronizer clears, and each crossing's bound
+     - 689.6 ps
+     - 645.1 ps
+   * - Port registers' spread about the mean clock arrival
+     - 30 ps
+     - 30 ps (4.7% of the period)
+
+Path classes
+~~~~~~~~~~~~
+
+Release 2.0's routed layout misses 645.1 ps by 12.8 ps at SS with sign-off's
+parasitics. Of its endpoints, 487 lie within 30 ps of failing and 8 fail.
+Only port inputs and register-to-register paths are among them. No port
+output, SRAM read or SRAM write path, and no bounded path between the clocks,
+comes within 30 ps (the event crossing's class below is a ``core_clk`` path
+inside the crossing unit). Wire is 4.1% of their delay (1.4% on the register
+paths, 6.4% on the port inputs), so placement is a minor lever here. Hold
+buffers are a large one: 470 of the 1,632 cells that drive these paths were
+added by hold repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 50
+
+   * - Class (start to end)
+     - Endpoints
+     - Worst (ps)
+     - Cause
+   * - ``pg_valid`` to ``u_commit``
+     - 8
+     - -12.8
+     - A chain of three LVT full adders (140 ps), a hold buffer on the shared
+       input and 48 ps of port skew.
+   * - ``map_req_ready`` to ``u_commit``
+     - 144
+     - -3.6
+     - One ready bit enables 144 registers through a tree of fanout 23, with a
+       32 ps hold buffer on its trunk.
+   * - Egress issue slots to ``soon_q``
+     - 1
+     - -4.8
+     - 15 levels of RVT and LVT compare logic after an x1 register with
+       seven loads.
+   * - Ingress and accumulator CRC
+     - 37
+     - -2.5
+     - x1 drivers at 60 to 130 ps of slew into full adders used as XOR3.
+   * - Ingress bank rotation
+     - 9
+     - +7.8
+     - 11 to 13 levels with a fanout of 16.
+   * - Event crossing's Gray decode to ``evt_ready``
+     - 1
+     - -2.5
+     - 12 levels of RVT logic.
+   * - ``snp_lba`` to ``u_window`` and ``u_commit``
+     - 98
+     - +0.7
+     - 155 of 216 ps are four hold buffers.
+   * - Rebuild job to read address
+     - 33
+     - +2.5
+     - 18 levels with a fanout of 32.
+   * - ``out_ready`` to the egress clock gates' enable
+     - 3
+     - +9.0
+     - The gates sit 115 ps into the tree and take 70 ps of setup.
+   * - ``map_rsp_*`` to ``u_commit``
+     - 100
+     - +9.9
+     - 116 to 151 ps of hold buffers on five-level paths.
+   * - ``rd_ready`` and ``in_valid`` to the scanner and ingress
+     - 27
+     - +12.9
+     - 35 to 37 ps of wire from the pin, fanout 24.
+   * - Other register-to-register paths
+     - 26
+     - +15.3
+     - Depth and fanout in the window, scanner, commit and descriptor table.
+
+Port inputs lose about 41 to 53 ps of skew (the classes' typical figures):
+the input delay counts from the registers' mean arrival taken late (+5%),
+the capturing register's clock is taken early (-5%), and the check gives no
+reconvergence credit between them. About 28 ps of that is the derate alone.
+The paths from ``out_ready`` to the clock gates lose more, since the gates
+sit early in the tree.
+
+Class budgets
+~~~~~~~~~~~~~
+
+Each class must end at or above 0 ps at sign-off. The gains below are taken
+to +15 ps, which covers the difference between the flow's extraction and
+sign-off's: sign-off read 4.2 ps less than the flow on release 3.0's layout,
+and on release 2.0's, at 689.6 ps, 1.7 ps more (whole sign-off run 8). The
+flow's own repairs aim at 0 ps and the ECO's setup pass at 5 ps, so a class
+that the ECO alone repaired would end near +1 ps. The SLVT figures count on
+top of release 2.0's 5.3%, which its synthesis and repair already use. The
+register classes' figure is an allowance, the rest of a 15% total, and no
+run splits the SLVT cells by class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 40 20
+
+   * - Class
+     - To gain
+     - Fix and cost
+     - SLVT budget
+   * - ``pg_valid`` and ``map_req_ready`` to ``u_commit``
+     - 28 and 19 ps
+     - Synthesis against 645.1 ps and setup repair. On release 3.0,
+       ``pg_valid`` meets with +43.6 ps through one SLVT full adder, and the
+       ``map_req_ready`` class lost its hold buffer and took SLVT on 151 of
+       the 184 cells of its paths.
+     - 0.3 points
+   * - Register-to-register classes
+     - up to 20 ps
+     - Setup repair by sizing and SLVT, after synthesis against 645.1 ps.
+       The 487 paths hold 1,070 non-SLVT cells, of which 470 are hold
+       buffers. On release 3.0 the worst paths to those endpoints hold 831
+       SLVT cells, and repair spent most of the rest on paths just outside
+       the window.
+     - 9.4 points (allowance)
+   * - ``snp_lba`` and ``map_rsp_*`` into ``u_commit`` and ``u_window``
+     - 14 and 5 ps
+     - The new tree and placement. On release 3.0 the worst snoop path
+       carries 97 ps of hold buffers (155 ps before) and ends at +13.9 ps,
+       the grade's worst, and the map responses carry 139 to 147 ps and end
+       at +19.2 ps. The lever left is hold repair with a setup margin, or
+       taking out the hold buffering that FF does not need (the map inputs
+       keep 21.4 ps of hold at FF); neither is in the flow. No SLVT.
+     - none
+   * - ``out_ready`` to the clock gates, ``rd_ready`` and ``in_valid``
+     - 6 and 2 ps
+     - None planned. The gates' clock is where the tree builder places
+       them, and the west inputs are wire-bound and accepted 2 ps under the
+       aim. Both classes left the window on release 3.0.
+     - none
+   * - Total, with release 2.0's 5.3%
+     -
+     -
+     - 15%, 20 points under the limit
+
+The room left is for later ECOs. The flow places no region, bound or group: the wire share is
+small, and the only wire-bound class (west inputs) has 13 ps in hand.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The grade adds no latency adjustment. The SRAMs' early taps (SRAM hold) are
+chosen again by the flow for the new tree, with the same 40 ps target at SS.
+On release 3.0 the macros lead the registers' mean arrival by 38.1, 29.0 and
+23.9 ps on average at SS, TT and FF (release 2.0: 27.6, 22.7 and 20.3 ps),
+and by 21.5 to 56.6 ps per macro at SS in the tree stage's estimate. Their
+read paths gain that lead and their address and write paths give it up, and
+neither kind comes within 30 ps at 645.1 ps. Sign-off times them at every
+corner, as estimates from typical-only views, and the clock report gives the
+mean macro arrival at each corner. A later clock on ``pg_ready`` or the map
+request registers would serve their classes, but synthesis and repair closed
+them without it.
+
+Hold
+~~~~
+
+Release 2.0 held +10.4 ps at FF in both modes. The grade keeps hold at FF
+within 3 ps of that. The ECO stage repairs setup at SS and hold at FF in
+sessions of one corner each, as sign-off times them. The port delays count
+from a reference register near the mean clock arrival, and with several
+corners loaded that register is chosen to suit all of them, so at FF it can
+lie a few ps from the fast corner's own mean. With three corners in one
+session the map port's inputs read about 5 ps more hold at FF than with the
+fast corner alone. The clock tree and global-route stages still repair hold
+with the slow and fast corners loaded together, and the ECO's FF pass takes
+what they leave.
+
+Result
+~~~~~~
+
+The first layout at 645.1 ps met every class. With sign-off's parasitics the
+worst setup path is at +13.9 ps at SS, hold is +24.3, +18.6 and +11.0 ps at
+SS, TT and FF in both modes, SLVT is 11.1% of 97,499 logic cells and no
+register-to-register path remains within 30 ps. The 177 endpoints within
+30 ps are port inputs: ``snp_lba`` and ``snp_valid`` into the window,
+``snp_lba`` into the commit unit, the map port's ``map_req_ready`` and
+responses into the commit unit, and ``rd_ready``. The RTL is release 1.1's, unchanged. The run record is Release
+3.0 speed grade.
+
 Verification
 ------------
 

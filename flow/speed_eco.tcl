@@ -2,10 +2,10 @@ source flow/settings.tcl
 source flow/routed_eco.tcl
 
 # Release 3.0's ECO on its routed database, in two passes of one corner each, as sign-off
-# reads them: setup at the slow corner on the routed database, then hold at the fast corner
-# on the first pass's result. With both corners in one session, the port delays that count
-# from the clock's mean arrival take the slow corner's arrival at the fast one too, which
-# hid 5 ps of hold on the map port's inputs.
+# times them: setup at the slow corner on the routed database, then hold at the fast corner
+# on the first pass's result. The port delays count from a reference register near the mean
+# clock arrival, and with several corners loaded that register is chosen to suit them all;
+# with three corners in one session the map port's inputs read 5 ps more hold at FF.
 set pass $::env(SPEED_ECO_PASS)
 if {$pass eq "setup"} {
     set corner slow

@@ -161,7 +161,8 @@ foreach clock [all_clocks] {
         puts "FAIL  $name has no propagated tree at $corner"
         incr failures
     }
-    set port_bar [expr {max($port_share * $period, $port_least)}]
+    # the specification holds port registers to 30 ps, which is under 5% of either grade's period
+    set port_bar [expr {min($port_share * $period, $port_least)}]
     if {$port_off > $port_bar} {
         puts [format "FAIL  %s port register %s lies %.1f ps from the mean at %s (limit %.1f ps)" \
             $name $port_worst $port_off $corner $port_bar]

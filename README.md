@@ -227,25 +227,26 @@ stops a stage or the sign-off command without a verdict.
 
 | Command | Result |
 |---|---|
-| `make place`, `make route`, `make gds` | the flow of release 1.0 to each stage under `build/` |
+| `make RELEASE=1.0 place`, `make RELEASE=1.0 route`, `make gds` | the flow of release 1.0 to each stage under `build/` |
 | `make eco` | release 1.1: the patches of [eco/](eco/) on a copy of the sources, the patched RTL's synthesis, and the ECO on the routed database with its GDS, under `build/eco/` |
 | `make grid-eco` | release 1.2: the grid ECO on release 1.1's database, timed in both modes at both corners, with its GDS and the sources with the bench patch of 1.2, under `build/grid_eco/` |
-| `make layout` | release 2.0: the whole flow under `build/respin/` with its grid and release 1.2's pins, the ECO stage timed in both modes at three corners, and the GDS |
+| `make layout` | release 3.0: the whole flow at 645.1 ps under `build/speed/` with release 2.0's grid and pins, the ECO stage (setup at SS, then hold at FF, one corner a session) timed in both modes at three corners, and the GDS; `RELEASE=2.0` gives release 2.0's under `build/respin/` |
+| `make place`, `make cts`, `make global_route`, `make route` | release 3.0's flow to that stage (`RELEASE=2.0` for 2.0's, `RELEASE=1.0` for 1.0's under `build/`) |
 | `make ir-estimate` | the flow's own static drop estimate of both rails on the placed design (`IR_ESTIMATE_STAGE` names another stage) |
 | `make picture-grid` | the picture of release 2.0's straps against release 1.2's, `runs/grid_2.0.png` |
 | `make views` | hand-off views: GDS, LEF, Liberty for slow, typical and fast (one session each), netlist, SPEF, SDC for both modes |
 | `make function-checks` | sign-off's lock, design, bench, coverage and mutant checks on the release's RTL and bench |
 | `make ci-flow` | the flow to the GDS and the ECO at 8 threads, then `check-floorplan`, `grid-share`, `check-async-resets` and `vt-share` |
-| `make route-checks` | sign-off's routing, macros, grid, slack, electrical and (after an ECO and for release 2.0) frozen groups on the routed design, and for releases 1.2 and 2.0 `ir` |
+| `make route-checks` | sign-off's routing, macros, grid, slack and electrical groups on the routed design, with `frozen` after an ECO and for release 2.0, and `ir` for releases 1.2 and 2.0 (release 3.0's `frozen` and `ir` run in `make signoff`) |
 | `make early` | `signoff run --early` on the placed design: constraints, unconstrained endpoints and exceptions in every mode and corner |
 | `make equivalence` | equivalence of a netlist (`EQUIVALENCE_NETLIST`, the placed one by default) with the RTL |
 | `make final-equivalence`, `make final-sims` | equivalence, scan shift and reset simulations of the release's routed netlist against its RTL |
 | `make scan-sim`, `make reset-sim` | the scan shift simulation of the routed netlist and the four-state reset simulation |
 | `make clock-report` | skew and insertion delay of each clock at each corner |
-| `make check-views` | the hand-off views read back as the chip reads them: LEF outline, pins, straps and obstructions, Liberty port windows against the budgets at each corner; for release 2.0, compared with release 1.2's |
+| `make check-views` | the hand-off views read back as the chip reads them: LEF outline, pins, straps and obstructions, Liberty port windows against the budgets at the views' own period at each corner; for release 3.0, compared with release 2.0's, and for 2.0 with 1.2's |
 | `make picture`, `make picture-route` | the placement density picture and the routed layout picture in `runs/` |
-| `make signoff` | everything above from the committed files, release 1.2's layout and views among them, then the whole sign-off run of release 2.0 |
-| `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for an earlier release; `RELEASE=1.2`, `1.1` or `1.0` gives any target above that release's design |
+| `make signoff` | everything above from the committed files, release 2.0's layout and views among them, then the whole sign-off run of release 3.0 |
+| `make signoff-2.0`, `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for an earlier release; `RELEASE=2.0`, `1.2`, `1.1` or `1.0` gives any target above that release's design |
 | `make sim` or `make sim TEST=abort` | the testbench in the simulator, on the frozen sources of release 1.0 (the patched bench runs in `make function-checks`) |
 | `make model` | the Murphi models of the commit protocol (needs the Debian package rumur; not in CI) |
 
@@ -263,14 +264,14 @@ and their versions are listed in [tools/README.rst](tools/README.rst).
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file, as frozen |
-| `eco/` | patches of releases 1.1 and 1.2 to the RTL and the testbench |
+| `eco/` | patches of releases 1.1 and 1.2 to the RTL and the testbench, which releases 2.0 and 3.0 keep |
 | `macros/` | simulation models of the three SRAM macros |
 | `tb/` | testbench, reference model, scan shift and reset benches |
 | `protocol/` | Murphi models of the commit protocol |
-| `constraints/` | SDC for the functional and shift modes |
-| `flow/` | one script per stage, settings, the seven-layer technology derivation, and release 1.2's pin list for release 2.0 (generated) |
-| `scripts/` | own checks: floorplan and scan, grid share, SLVT share, asynchronous resets, clock report, hand-off views and their comparison with the release before, GDS layers, scan chain parameters, CRC basis tables, the pin list of a DEF |
+| `constraints/` | SDC for the functional and shift modes, and the core clock's period for each grade |
+| `flow/` | one script per stage, settings (with release 3.0's own), the seven-layer technology derivation, and the pin lists of releases 1.2 and 2.0 for releases 2.0 and 3.0 (generated) |
+| `scripts/` | own checks: floorplan and scan, grid share, SLVT share, asynchronous resets, clock report, hand-off views and their comparison with the release before, GDS layers, scan chain parameters, CRC basis tables, the pin list of a DEF, and the setup path listing for the path classes |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, commit protocol, review table, integration notes |
-| `runs/` | run table and records, the drop maps and grid picture with their scripts, the track counts across a cut line, and the lookup of the DRC windows that a change touched |
+| `runs/` | run table and records, the drop maps and grid picture with their scripts, the track counts across a cut line, the lookup of the DRC windows that a change touched, and the path classes of the speed grade (generated, with their script) |
 | `tools/` | everything that names a particular tool |
