@@ -559,24 +559,23 @@ workload.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 30 35 35
 
    * - Rail
      - Block, straps to rails
      - Chip, supply to straps
-     - Worst point in the block
    * - VDD
-     - 0.92% (6.46 mV)
-     - 2.08% (14.5 mV)
-     - a clock leaf buffer in the channel of the last page-buffer pair
+     - 1.12% (7.83 mV)
+     - 1.88% (13.2 mV)
    * - VSS
-     - 0.89% (6.24 mV)
-     - 2.11% (14.8 mV)
-     - descriptor bank 0
+     - 0.95% (6.64 mV)
+     - 2.05% (14.4 mV)
 
-The figures are those of release 2.0 (whole sign-off run 8). The block's share is 2.0% on
-each rail, which would leave the chip 1.0%, and both rails now keep well
-under it. Release 1.2 took 2.77% of VDD (0.23% left to the chip) and 1.64%
+The figures are those of release 3.0 at 1.55 GHz and 173.2 mW (whole
+sign-off run 10). Release 2.0 dropped 0.92% (6.46 mV) on VDD and 0.89%
+(6.24 mV) on VSS at 1.45 GHz and 163.1 mW (run 8). The block's share is 2.0%
+on each rail, which would leave the chip 1.0%, and both rails keep well
+under it at either grade. Release 1.2 took 2.77% of VDD (0.23% left to the chip) and 1.64%
 of VSS. Release 2.0's denser M5 grid and the VDD M6 straps along the north
 and south edges remove the free rail ends and the top-row band that set
 release 1.2's drop, and the descriptor macros drop 6.1 mV (11.7 mV before).
@@ -590,6 +589,52 @@ straps are release 1.2's, so the floorplan, the supply connection and the
 routing to the pins stay. The Liberty views, the clock insertion (above) and
 the block's power change and must be taken again. The LEF obstructs M1 to
 M7 over the whole outline, as before.
+
+Speed grade
+-----------
+
+Release 3.0 is one layout for both bins. Its views and sign-off are timed at
+645.1 ps (1.55 GHz). At 689.6 ps (1.45 GHz) every ``core_clk`` setup bound is
+44.5 ps longer, the port budgets stay in ps and hold does not depend on the
+period, so the figures below bound that bin too; it was not timed on its
+own. The chip takes these figures against release 2.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 2.0, 1.45 GHz
+     - Release 3.0, 1.55 GHz
+     - Source
+   * - ``core_clk`` period at SS
+     - 689.6 ps
+     - 645.1 ps
+     - constraints, sign-off ``goals``
+   * - Setup and hold slack inside the block (SS, FF)
+     - +31.7 ps, +10.4 ps
+     - +13.9 ps, +11.0 ps
+     - sign-off ``slack``
+   * - Power at the typical corner, sustained workload
+     - 163.1 mW
+     - 173.2 mW (118.9 mW in the macros)
+     - sign-off ``power``
+   * - Static drop, VDD and VSS
+     - 0.92%, 0.89%
+     - 1.12%, 0.95%
+     - sign-off ``ir`` (Static drop)
+   * - ``core_clk`` insertion from the pin, slow / typical / fast
+     - 270.0 / 202.2 / 164.6 ps
+     - 267.9 / 200.8 / 163.3 ps
+     - views read-back (Clocks)
+   * - Tightest port window at the slow corner
+     - ``pg_valid``, 47.1 ps of margin
+     - ``map_req_ready``, 34.8 ps of margin
+     - views read-back (Port timing)
+
+Power rises by 10.1 mW (6.2%) for 6.9% more clock. The supply connection,
+pins and outline are unchanged, so only the views, the timing at the new
+period and the power budget need to be taken again.
 
 SRAM power and timing
 ---------------------

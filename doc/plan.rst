@@ -7,8 +7,9 @@ controller. When firmware retires a NAND die, the engine reads every valid
 the write path with a new address, and commits the new address to the
 logical-to-physical map once it is programmed. It is one flat block,
 ``feale_dre``, in ASAP7 with routing on M1 to M7, clocked at 1.45 GHz
-(689.6 ps) at the slow corner. Ports, formats, registers and the ordering
-rules are given in Feale-DRE interface.
+(689.6 ps) at the slow corner, and from release 3.0 on at 1.55 GHz
+(645.1 ps) as a speed grade of the same block (Speed grade). Ports, formats,
+registers and the ordering rules are given in Feale-DRE interface.
 
 Design overview
 ---------------
