@@ -10,11 +10,11 @@ first. It is one flat block, `feale_dre`, in ASAP7 on a seven-layer stack
 (M1 to M7), with 20 SRAM macros and a relocation window of 192 entries. This
 is release 3.0, a 1.55 GHz speed grade of the block on release 2.0's outline,
 pins, supply straps and grid, from the same RTL and testbench, so that one
-layout serves both the 1.45 GHz and the 1.55 GHz bin. Release 2.0 (commit
-3e0778b) is a re-spin on new base layers with a new power grid, release 1.2
-(commit c3014e6) release 1.1 (commit 7458992) with a metal-only ECO of its
-power grid, and release 1.1 release 1.0 (commit 81875b8) with one functional
-ECO on its routed database.
+layout serves both the 1.45 GHz and the 1.55 GHz bin. Its layout is that of
+commit c069b58. Release 2.0 (commit 3e0778b) is a re-spin on new base layers
+with a new power grid. Release 1.2 (commit c3014e6) is release 1.1 (commit
+7458992) with a metal-only ECO of its power grid, and release 1.1 is release
+1.0 (commit 81875b8) with one functional ECO on its routed database.
 
 <img src="runs/routed.png" width="600" alt="Routed block of release 3.0, 315 x 199 um: the twelve 256x128 banks as a row of blue macros across the middle (accumulators 0 to 3 west, page buffers 0 to 7 east), valid bitmaps at the south-west, descriptor table and map-update queue at the north-east, standard cells in green, M7 supply straps as tan lines, M6 straps as violet lines and the M5 straps as thin grey lines, pins as ticks on the edges coloured by layer; pins closer together than a tick merge into one bar, so the 285 north pins show as a few bars">
 
@@ -27,7 +27,8 @@ Every figure below is from release 3.0: commit c069b58 built from a clean
 checkout with an empty `build/` by `make signoff SIGNOFF_ARGS=--record`
 (105 minutes, release 2.0's layout and views included), recorded in
 [runs/release_3.0.rst](runs/release_3.0.rst) as run 10. The commits after
-c069b58 change documents, checks and comments; the layout rebuilt from them
+c069b58 change documents, own checks, the CI target and comments; the
+layout rebuilt from them
 gives the same DEF byte for byte. All run records are in
 [runs/](runs/README.rst). The design is **not signed off**: the whole
 sign-off run ended `SIGNOFF OPEN`, with 28 groups passing and only the
@@ -44,7 +45,7 @@ views, so they are estimates.
 | Port registers about the mean clock arrival | within 30 ps | the same (4.7% of the period) | 15.6 ps at SS (release 2.0: 28.7 ps) | sign-off `clocks`, `make clock-report` |
 | Outline, ports, pins | release 2.0's | the same | die 315.36 x 198.72 um, core 311.04 x 194.40 um; ports, pins, pin order and outline equal to release 2.0's DEF; LEF pins and supply straps equal to release 2.0's, shape for shape | sign-off `frozen`, `make check-floorplan`, `make check-views` |
 | Routing layers | M1 to M7, no shape above M7 | the same | routed on M2 to M7, 0 router markers, no shape above M7 in the GDS or the views | sign-off `routing`, `make gds`, `make check-views` |
-| DRC and LVS | kit's deck clean | the same | `drc` (128 of 640 windows) and `lvs`: PASS; {DRC_DRAWS} | sign-off `drc`, `lvs` |
+| DRC and LVS | kit's deck clean | the same | `drc` (128 of 640 windows) and `lvs`: PASS; 12 draws together, all clean, checked 439 of the 640 windows (69%, four fifths asked for: **open**) | sign-off `drc`, `lvs` |
 | Static IR drop | 3% per rail, of which the block takes at most 2.0% | the same | VDD 1.12% (7.83 mV), VSS 0.95% (6.64 mV), at 173.2 mW (release 2.0: 163.1 mW at 1.45 GHz) | sign-off `ir`, `power`, `goals` |
 | Power grid share, M4 to M7 | at most 20% each | the same | 0, 11.6, 10.7, 14.7% | `make grid-share` |
 | SLVT cells | at most 35% | the same | 11.1% of 97,499 logic cells (release 2.0: 5.3%) | `make vt-share` |
@@ -93,8 +94,9 @@ buffers. The sign-off configuration (`signoff/feale_dre_3.0.toml`) adds a
 goal on the period (at most 0.6451 ns), holds the ports, pins, pin order and
 outline to release 2.0's routed DEF, the drop to the 2.0% share, and hold at
 FF in both modes to at least +7.4 ps. `make signoff-2.0`, `-1.2`, `-1.1` and
-`-1.0` still build and sign off the earlier releases; release 2.0 rebuilt
-with this commit's scripts gives its released DEF byte for byte.
+`-1.0` still build and sign off the earlier releases. Rebuilt with this
+release's scripts, releases 1.0, 1.1, 1.2 and 2.0 give the same routed DEFs,
+byte for byte, as before; their whole sign-off runs were not repeated.
 
 ## Release 2.0
 
@@ -121,17 +123,16 @@ the M5 tracks (6.0% before), 10.7% of M6 and 14.7% of M7. The plan, its
 hand estimates, the independent review of the grid (Feale-DRE design review,
 section Release 2.0 grid), the drop maps and each attempt are in
 [runs/grid_2.0.rst](runs/grid_2.0.rst). The views keep release 1.2's LEF, and
-`make check-views` compares them with release 1.2's (Feale-DRE integration,
-section Views).
+`make check-views RELEASE=2.0` compares them with release 1.2's.
 
-The sign-off configuration of release 2.0 (`signoff/feale_dre_2.0.toml`)
-holds the ports, pins, pin order and outline to release 1.2's DEF, the drop
+The sign-off configuration of release 2.0 (`signoff/feale_dre_2.0.toml`,
+named `feale_dre-2.0` since release 3.0) holds the ports, pins, pin order and outline to release 1.2's DEF, the drop
 to the 2.0% share, and every slack figure to within 3 ps of release 1.2's
 run 7. The share is a goal on `ir_drop_pct` because included files add up
 and none overrides another, and the locked file already sets that figure, as
-the sign-off command's help says. `make signoff-1.2`, `make signoff-1.1` and
-`make signoff-1.0` (or `RELEASE=1.2`, `1.1` or `1.0` on the targets below)
-still build and sign off the earlier releases.
+the sign-off command's help says. Its figures are those of run 8
+([runs/release_2.0.rst](runs/release_2.0.rst)); `make signoff-2.0` builds and
+signs it off.
 
 ## Release 1.2
 
@@ -216,7 +217,12 @@ Open, in [signoff/pending](signoff/pending):
   against the 2.0% share, keyed to that configuration's name,
   `feale_dre-1.2`.
 
-DRC coverage of release 3.0: {DRC_STATUS}
+DRC coverage of release 3.0 (listed in [signoff/pending](signoff/pending) as
+`drc_coverage`): 12 draws on its GDS, all clean, checked 439 of the die's 640
+windows (69%), short of the four fifths (512) asked for. Four of them were
+run on seeds chosen by the windows they add; the rest were not run for time
+([runs/release_3.0.rst](runs/release_3.0.rst), section DRC draws). Release
+2.0 needed 32 draws for 514.
 
 Weaknesses found and left:
 
@@ -246,6 +252,9 @@ Weaknesses found and left:
   gap checks were never seen failing alone, and one stated case (a clean
   primary sent in full after the abort) rests on reading the RTL only
   ([runs/interface_gaps.rst](runs/interface_gaps.rst)).
+- The `--release` run on run 10's build was stopped by the machine's memory
+  limit after 26 minutes, with 16 groups passed and none failed, and its
+  second run is not recorded ([runs/release_3.0.rst](runs/release_3.0.rst)).
 - `make signoff-2.0` was not run whole after release 2.0's configuration was
   renamed `feale_dre-2.0`; its layout was rebuilt and gives the released DEF
   byte for byte. Its figures in runs/signoff.csv were replaced by release
