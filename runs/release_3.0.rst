@@ -38,10 +38,13 @@ What was run
        -j 4, beside two DRC draws, five seed probes and release 1.2's rebuild
      - 26 min
      - stopped by the machine's memory limit (the command's own process held
-       20.8 GB), with 16 groups passed and none failed (lock to slack,
-       ``frozen`` among them). A second run at -j 8 alone was started and had
-       passed 20 groups with none failed when these records were written;
-       its verdict is not recorded here
+       20.8 GB), with 16 groups passed and none failed
+   * - the same at -j 8, alone
+     - 40 min 12 s
+     - ``SIGNOFF FAIL``: 29 groups pass and only the mutant draw fails,
+       because at a release a pending row no longer stands; ``goals`` passes
+       8 of 8, and ``record`` passes 18 of 18 against runs/signoff.csv. Its
+       DRC draw is run 10's, window for window
    * - ``make ci`` through ``.ci/run`` on a clean clone of 7caf9e0 (the
        documents and records of this release), beside the end of run 10
        for its first 8 minutes, a DRC draw of 6 threads for about 20 and the

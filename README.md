@@ -33,7 +33,9 @@ gives the same DEF byte for byte. All run records are in
 [runs/](runs/README.rst). The design is **not signed off**: the whole
 sign-off run ended `SIGNOFF OPEN`, with 28 groups passing and only the
 mutant draw open (25 of 30 caught, 26 needed, the same draw and survivors as
-every release before). Slack, power and drop rest on the SRAMs' typical-only
+every release before). `--release` on the same build ended `SIGNOFF FAIL`
+with 29 groups passing, the record 18 of 18 among them, and only the mutant
+draw failing. Slack, power and drop rest on the SRAMs' typical-only
 views, so they are estimates.
 
 | Target | Specification (1.45 GHz) | 1.55 GHz grade | Measured (run 10, release 3.0) | Source |
@@ -252,9 +254,6 @@ Weaknesses found and left:
   gap checks were never seen failing alone, and one stated case (a clean
   primary sent in full after the abort) rests on reading the RTL only
   ([runs/interface_gaps.rst](runs/interface_gaps.rst)).
-- The `--release` run on run 10's build was stopped by the machine's memory
-  limit after 26 minutes, with 16 groups passed and none failed, and its
-  second run is not recorded ([runs/release_3.0.rst](runs/release_3.0.rst)).
 - `make signoff-2.0` was not run whole after release 2.0's configuration was
   renamed `feale_dre-2.0`; its layout was rebuilt and gives the released DEF
   byte for byte. Its figures in runs/signoff.csv were replaced by release
