@@ -1,6 +1,7 @@
-# scan shift and four-state reset checks in Poppy
+# scan shift, four-state reset and status crossing checks in Poppy
 # make scan-sim                      every chain of the routed netlist
 # make reset-sim RESET_SIM_RUNS=rtl  the RTL run alone, before the flow has routed
+# make status-crossing-sim           STATUS through its crossings with the path delays swept, on the RTL
 CHECKSIM_DIR := $(BUILD_DIR)/scansim
 CHECKSIM_THREADS := 4
 SCAN_SIM_MARGIN ?= 100
@@ -76,3 +77,23 @@ reset-sim: tb/reset_tb.sv $(if $(filter netlist,$(RESET_SIM_RUNS)),$(ROUTED_NETL
 	done; \
 	echo "reset-sim: $$passed passed, $$failed failed$$results"; \
 	[ $$failed -eq 0 ]
+
+# status crossing: the apb register file and the crossings with a model of the core's run control
+STATUS_TB_DIR ?= tb
+STATUS_CROSSING_CASES ?= 4096
+STATUS_CROSSING_SEED ?= 1
+
+.PHONY: status-crossing-sim
+
+status-crossing-sim: $(STATUS_TB_DIR)/status_crossing_tb.sv
+	@mkdir -p $(CHECKSIM_DIR)
+	@log=$(CHECKSIM_DIR)/status_crossing.log; \
+	$(checksim_poppy) --top status_crossing_tb --cache $(CHECKSIM_DIR)/cache/status_crossing \
+	    $(STATUS_TB_DIR)/status_crossing_tb.sv $(RTL_SOURCES) \
+	    +cases=$(STATUS_CROSSING_CASES) +seed=$(STATUS_CROSSING_SEED) > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS' $$log || grep -q '^FAIL' $$log; then \
+	    grep -m 20 -E '^(FAIL|ERROR)|error:' $$log; grep '^failures of' $$log; status=1; \
+	fi; \
+	summary=$$(sed -n 's/^summary: //p' $$log); \
+	echo "status-crossing-sim: $${summary:-no result, see $$log}"; \
+	exit $$status
