@@ -1,9 +1,9 @@
 TOP := feale_dre
 # the release that the targets take (see below where the releases are told apart)
-RELEASE ?= 3.0
-# releases 2.0 and 3.0 are built in folders of their own, where their stage names are forwarded;
-# elsewhere a stage's name stands for its database in this build folder
-STAGE_ALIASES := $(if $(filter 2.0 3.0,$(RELEASE)),,yes)
+RELEASE ?= 3.1
+# releases 2.0, 3.0 and 3.1 are built in folders of their own, where their stage names are
+# forwarded; elsewhere a stage's name stands for its database in this build folder
+STAGE_ALIASES := $(if $(filter 2.0 3.0 3.1,$(RELEASE)),,yes)
 WINDOW_DEPTH ?= 192
 THREADS ?= 8
 
@@ -26,7 +26,7 @@ include $(wildcard tools/*.mk)
 
 export TOP WINDOW_DEPTH THREADS TECH_DIR BUILD_DIR SDC_HELPER_DIR PNR_HOOKS PIN_LIST FLOW_SETTINGS
 
-.PHONY: eco grid-eco release-1.2 release-2.0 signoff-2.0 picture-grid ir-estimate signoff-1.2 signoff-1.1 layout final-equivalence final-sims signoff-1.0 all tech synth floorplan pdn scan place cts global_route route gds views check-views clock-report picture-route ci-flow route-checks vt-share signoff picture check-floorplan grid-share model early function-checks ci check-async-resets clean-flow FORCE
+.PHONY: status-crossing eco grid-eco release-1.2 release-2.0 release-3.0 signoff-3.0 signoff-2.0 picture-grid ir-estimate signoff-1.2 signoff-1.1 layout final-equivalence final-sims signoff-1.0 all tech synth floorplan pdn scan place cts global_route route gds views check-views clock-report picture-route ci-flow route-checks vt-share signoff picture check-floorplan grid-share model early function-checks ci check-async-resets clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -282,6 +282,49 @@ $(SPEED_ECO_GDS): $(SPEED_ECO_DIR)/gds/inputs.sha256
 	$(PYTHON) scripts/check_gds_layers.py $@ $(KIT_DIR)/KLayout/asap7.lyt > $(@D)/layers.log || { cat $(@D)/layers.log; rm -f $@; exit 1; }
 	@tail -1 $(@D)/layers.log
 
+# release 3.1: functional ECO on release 3.0's routed database, so that STATUS shows one state
+# of the run. Its RTL and bench are release 3.0's with two more patches, applied to a copy
+# in release 3.0's folder.
+STATUS_SOURCE_DIR ?= $(BUILD_DIR)/speed/status_eco/source
+STATUS_PATCHES := $(GRID_PATCHES) eco/rtl_3.1.patch eco/bench_3.1.patch
+STATUS_RTL := $(addprefix $(STATUS_SOURCE_DIR)/,$(sort $(wildcard rtl/*.v)))
+STATUS_DESIGN := $(STATUS_SOURCE_DIR)/design.json
+STATUS_ECO_DIR := $(BUILD_DIR)/status_eco
+STATUS_ECO_GDS := $(STATUS_ECO_DIR)/gds/$(TOP).gds
+
+$(STATUS_SOURCE_DIR)/inputs.sha256: $(sort $(wildcard rtl/*.v tb/*)) $(STATUS_PATCHES) design.json scripts/eco_design.py constraints/period_3.0.sdc FORCE
+	$(call record_inputs,)
+$(STATUS_DESIGN): $(STATUS_SOURCE_DIR)/inputs.sha256
+	rm -rf $(STATUS_SOURCE_DIR)/rtl $(STATUS_SOURCE_DIR)/tb
+	cp -r rtl tb $(STATUS_SOURCE_DIR)/
+	for patch in $(STATUS_PATCHES); do patch -p1 -s -d $(STATUS_SOURCE_DIR) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(STATUS_SOURCE_DIR) constraints/period_3.0.sdc > $@
+$(STATUS_RTL): $(STATUS_DESIGN)
+
+# the patched RTL's netlist, the reference for equivalence
+$(STATUS_ECO_DIR)/synth/inputs.sha256: $(STATUS_DESIGN) tools/synth.tcl $(PERIOD_SDC) $(FUNC_SDC) $(TECH_STAMP) FORCE
+	$(call record_inputs,top=$(TOP) depth=$(WINDOW_DEPTH) effort=$(SYNTH_EFFORT))
+$(STATUS_ECO_DIR)/synth/$(TOP).v: $(STATUS_ECO_DIR)/synth/inputs.sha256
+	$(call synthesize,$(STATUS_ECO_DIR)/synth,$(STATUS_RTL))
+
+# the change on the routed database, then setup and hold in each mode at each corner
+$(STATUS_ECO_DIR)/inputs.sha256: flow/status_eco.tcl flow/routed_eco.tcl flow/stage_timing.tcl $(SPEED_ECO_DIR)/speed_eco.odb $(BUILD_DIR)/place/scan_chains.txt $(NETLIST_SDC) constraints/shift.sdc $(TECH_DIR)/rcx_patterns.rules $(STAGE_COMMON) FORCE
+	$(call record_inputs,corners=$(TIMING_CORNERS) modes=$(TIMING_MODES))
+$(STATUS_ECO_DIR)/status_eco.odb: $(STATUS_ECO_DIR)/inputs.sha256
+	$(call run_stage,status_eco,status_eco)
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	    TIMING_STAGE=status_eco TIMING_MODE=$$mode TIMING_CORNER=$$corner $(pnr_run) flow/stage_timing.tcl \
+	        > $(STATUS_ECO_DIR)/timing_$${mode}_$$corner.log 2>&1 || { tail -30 $(STATUS_ECO_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@grep -h '^status_eco:' $(STATUS_ECO_DIR)/status_eco.log $(STATUS_ECO_DIR)/timing_*.log | grep -v ' at (\|loads moved'
+
+$(STATUS_ECO_DIR)/gds/inputs.sha256: flow/gds.py scripts/check_gds_layers.py $(STATUS_ECO_DIR)/status_eco.odb $(TECH_STAMP) FORCE
+	$(call record_inputs,)
+$(STATUS_ECO_GDS): $(STATUS_ECO_DIR)/gds/inputs.sha256
+	GDS_DEF=$(STATUS_ECO_DIR)/$(TOP).def GDS_OUT=$@ $(PYTHON) flow/gds.py > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
+	$(PYTHON) scripts/check_gds_layers.py $@ $(KIT_DIR)/KLayout/asap7.lyt > $(@D)/layers.log || { cat $(@D)/layers.log; rm -f $@; exit 1; }
+	@tail -1 $(@D)/layers.log
+
 # The release that the checks, views and sign-off below take: 3.0 (the 1.55 GHz grade) unless
 # RELEASE=2.0, 1.2, 1.1 or 1.0 names an earlier one. Releases 2.0 and 3.0 are built by the same
 # stages in folders of their own, $(BUILD_DIR)/respin and $(BUILD_DIR)/speed, from release 1.1's
@@ -331,7 +374,7 @@ FINAL_DESIGN := $(GRID_DESIGN)
 SIGNOFF_CONFIG := signoff/$(TOP)_2.0.toml
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)-2.0
 FINAL_CHECKSIM_DIR := $(BUILD_DIR)/scansim
-else
+else ifneq ($(filter 3.0 3.0-flow,$(RELEASE)),)
 # 3.0, and 3.0-flow inside its folder: as 2.0, at 1.55 GHz, after its own ECO stage
 FINAL_STAGE := speed_eco
 FINAL_GDS := $(SPEED_ECO_GDS)
@@ -339,9 +382,21 @@ FINAL_RTL := $(RTL_SOURCES)
 FINAL_SYNTH_DIR := $(SYNTH_DIR)
 FINAL_DESIGN := $(SPEED_DESIGN)
 SIGNOFF_CONFIG := signoff/$(TOP)_3.0.toml
-SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)
+SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)-3.0
 FINAL_CHECKSIM_DIR := $(BUILD_DIR)/scansim
+else
+# 3.1, and 3.1-flow inside release 3.0's folder: release 3.0 after the STATUS ECO
+FINAL_STAGE := status_eco
+FINAL_GDS := $(STATUS_ECO_GDS)
+FINAL_RTL := $(STATUS_RTL)
+FINAL_SYNTH_DIR := $(STATUS_ECO_DIR)/synth
+FINAL_DESIGN := $(STATUS_DESIGN)
+SIGNOFF_CONFIG := signoff/$(TOP)_3.1.toml
+SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(TOP)
+FINAL_CHECKSIM_DIR := $(STATUS_ECO_DIR)/checksim
+FINAL_CHAIN_FILE := $(STATUS_ECO_DIR)/scan_chains.txt
 endif
+FINAL_CHAIN_FILE ?= $(BUILD_DIR)/place/scan_chains.txt
 FINAL_DIR := $(BUILD_DIR)/$(FINAL_STAGE)
 FINAL_ODB := $(FINAL_DIR)/$(FINAL_STAGE).odb
 FINAL_DEF := $(FINAL_DIR)/$(TOP).def
@@ -354,8 +409,8 @@ $(SPEED_DIR)/design.inputs: $(GRID_DESIGN) $(SPEED_PERIOD_SDC) scripts/eco_desig
 $(SPEED_DESIGN): $(SPEED_DIR)/design.inputs
 	python3 scripts/eco_design.py design.json $(GRID_SOURCE_DIR) $(SPEED_PERIOD_SDC) > $@
 
-# the folders of releases 2.0 and 3.0, and release 1.2's and 2.0's layout and views, which
-# 2.0's and 3.0's frozen checks and views read-back compare with
+# the folders of releases 2.0 and 3.0 (which 3.1 shares), and release 1.2's, 2.0's and 3.0's
+# layout and views, which the next release's frozen checks and views read-back compare with
 RELEASE_TARGETS := layout views check-views clock-report check-floorplan check-async-resets vt-share \
     grid-share picture picture-route picture-grid ci-flow ir-estimate early final-equivalence final-sims \
     synth floorplan pdn scan place cts global_route route
@@ -366,16 +421,25 @@ speed_make = $(MAKE) BUILD_DIR=$(SPEED_DIR) RELEASE=3.0-flow PDN_SCRIPT=flow/pdn
     PERIOD_SDC=$(SPEED_PERIOD_SDC) FLOW_SETTINGS=flow/settings_3.0.tcl \
     RTL_SOURCES="$(GRID_RTL)" FINAL_DESIGN=$(SPEED_DESIGN) SIGNOFF_OUT=$(SIGNOFF_OUT) \
     REFERENCE_VIEWS=$(RESPIN_DIR)/respin_eco/views REFERENCE_DEF=$(RESPIN_DIR)/respin_eco/$(TOP).def
+status_make = $(MAKE) BUILD_DIR=$(SPEED_DIR) RELEASE=3.1-flow PDN_SCRIPT=flow/pdn_2.0.tcl PIN_LIST=flow/pins_2.0.txt \
+    PERIOD_SDC=$(SPEED_PERIOD_SDC) FLOW_SETTINGS=flow/settings_3.0.tcl \
+    RTL_SOURCES="$(GRID_RTL)" FINAL_DESIGN=$(STATUS_DESIGN) STATUS_SOURCE_DIR=$(STATUS_SOURCE_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT) \
+    REFERENCE_VIEWS=$(SPEED_DIR)/speed_eco/views REFERENCE_DEF=$(SPEED_DIR)/speed_eco/$(TOP).def
 release-1.2:
 	$(MAKE) RELEASE=1.2 layout views
 release-2.0:
 	$(MAKE) RELEASE=2.0 layout views
+release-3.0:
+	$(MAKE) RELEASE=3.0 layout views
 ifeq ($(RELEASE),2.0)
 $(RELEASE_TARGETS): $(GRID_DESIGN)
 	+$(respin_make) $@
 else ifeq ($(RELEASE),3.0)
 $(RELEASE_TARGETS): $(GRID_DESIGN) $(SPEED_DESIGN)
 	+$(speed_make) $@
+else ifeq ($(RELEASE),3.1)
+$(RELEASE_TARGETS): $(GRID_DESIGN) $(STATUS_DESIGN)
+	+$(status_make) $@
 else
 # the routed design of the release with its GDS, and after an ECO the patched sources and
 # the patched RTL's netlist
@@ -427,7 +491,7 @@ clock-report: $(FINAL_ODB)
 	done; exit $${failed:-0}
 
 # checks on the floorplan, the placed design and, after an ECO, its layout
-CHECKED_STAGES := floorplan place $(filter eco grid_eco respin_eco speed_eco,$(FINAL_STAGE))
+CHECKED_STAGES := floorplan place $(filter eco grid_eco respin_eco speed_eco status_eco,$(FINAL_STAGE))
 check-floorplan: $(BUILD_DIR)/place/place.odb $(FINAL_ODB)
 	for stage in $(CHECKED_STAGES); do \
 	    CHECK_DEF=$(BUILD_DIR)/$$stage/$(TOP).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
@@ -436,7 +500,7 @@ check-floorplan: $(BUILD_DIR)/place/place.odb $(FINAL_ODB)
 	@grep -hE '^(FAIL|check_floorplan)' $(foreach stage,$(CHECKED_STAGES),$(BUILD_DIR)/$(stage)/check.log)
 
 # only the reset synchronizers may have an asynchronous clear (second review, case 2)
-ASYNC_STAGE := $(if $(filter eco grid_eco respin_eco speed_eco,$(FINAL_STAGE)),$(FINAL_STAGE),place)
+ASYNC_STAGE := $(if $(filter eco grid_eco respin_eco speed_eco status_eco,$(FINAL_STAGE)),$(FINAL_STAGE),place)
 check-async-resets: $(BUILD_DIR)/place/place.odb $(FINAL_ODB)
 	CHECK_DEF=$(BUILD_DIR)/$(ASYNC_STAGE)/$(TOP).def openroad -no_init -no_splash -exit scripts/check_async_resets.tcl \
 	    > $(BUILD_DIR)/$(ASYNC_STAGE)/async_resets.log 2>&1 || { grep -E '^(FAIL|check)' $(BUILD_DIR)/$(ASYNC_STAGE)/async_resets.log; exit 1; }
@@ -448,7 +512,7 @@ vt-share: $(FINAL_ODB)
 	    || { cat $(FINAL_DIR)/vt_share.log; exit 1; }
 	@cat $(FINAL_DIR)/vt_share.log
 
-GRID_STAGE := $(if $(filter eco grid_eco respin_eco speed_eco,$(FINAL_STAGE)),$(FINAL_STAGE),pdn)
+GRID_STAGE := $(if $(filter eco grid_eco respin_eco speed_eco status_eco,$(FINAL_STAGE)),$(FINAL_STAGE),pdn)
 grid-share: $(BUILD_DIR)/pdn/pdn.odb $(FINAL_ODB)
 	GRID_DEF=$(BUILD_DIR)/$(GRID_STAGE)/$(TOP).def openroad -no_init -no_splash -exit scripts/grid_share.tcl \
 	    > $(BUILD_DIR)/$(GRID_STAGE)/grid_share.log 2>&1 || { grep -vE '^\[' $(BUILD_DIR)/$(GRID_STAGE)/grid_share.log; exit 1; }
@@ -470,9 +534,9 @@ picture: $(BUILD_DIR)/place/place.odb
 	@ls -l $(RUNS_DIR)/placement.png
 
 # layout picture of the routed design, with the M5 and M6 straps from release 2.0 on
-ROUTED_PNG := $(RUNS_DIR)/$(if $(filter 2.0-flow,$(RELEASE)),routed_2.0.png,routed.png)
+ROUTED_PNG := $(RUNS_DIR)/$(if $(filter 2.0-flow,$(RELEASE)),routed_2.0.png,$(if $(filter 3.0-flow,$(RELEASE)),routed_3.0.png,routed.png))
 picture-route: $(FINAL_ODB)
-	PICTURE_ROUTED=1 $(if $(filter 2.0-flow 3.0-flow,$(RELEASE)),PICTURE_GRID=1) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(ROUTED_PNG) \
+	PICTURE_ROUTED=1 $(if $(filter 2.0-flow 3.0-flow 3.1-flow,$(RELEASE)),PICTURE_GRID=1) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(ROUTED_PNG) \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 	@ls -l $(ROUTED_PNG)
 
@@ -491,7 +555,7 @@ ci-flow:
 
 # constraints and taps of the placed design, in every mode and corner; the ECOs of 1.1 and 1.2 leave
 # them as they are, and releases 2.0 and 3.0 take their own
-EARLY_CONFIG := $(if $(filter 2.0-flow 3.0-flow,$(RELEASE)),$(SIGNOFF_CONFIG),signoff/$(TOP).toml)
+EARLY_CONFIG := $(if $(filter 2.0-flow 3.0-flow 3.1-flow,$(RELEASE)),$(SIGNOFF_CONFIG),signoff/$(TOP).toml)
 early: $(BUILD_DIR)/place/place.odb
 	signoff run $(EARLY_CONFIG) --early $(BUILD_DIR)/place/$(TOP).def --out $(BUILD_DIR)/signoff/early
 
@@ -500,7 +564,7 @@ final-equivalence: layout
 	$(MAKE) EQUIVALENCE_NETLIST=$(FINAL_NETLIST) RTL_SOURCES="$(FINAL_RTL)" EQCHECK_STAGES=$(FINAL_SYNTH_DIR)/stages equivalence
 
 final-sims: layout
-	$(MAKE) ROUTED_NETLIST=$(FINAL_NETLIST) RTL_SOURCES="$(FINAL_RTL)" CHECKSIM_DIR=$(FINAL_CHECKSIM_DIR) scan-sim reset-sim
+	$(MAKE) ROUTED_NETLIST=$(FINAL_NETLIST) RTL_SOURCES="$(FINAL_RTL)" CHECKSIM_DIR=$(FINAL_CHECKSIM_DIR) SCAN_CHAIN_FILE=$(FINAL_CHAIN_FILE) scan-sim reset-sim
 
 endif
 
@@ -510,7 +574,7 @@ endif
 # and exceptions are judged by the early run on the placed design, and the clocks' latency and
 # skew by the whole run and the clock report. Release 3.0's frozen and drop checks, which need
 # release 2.0's layout and the drop analysis, run in the whole sign-off (make signoff).
-ROUTE_CHECKS ?= routing,macros,grid,slack,electrical$(if $(filter eco grid_eco 2.0,$(FINAL_STAGE) $(RELEASE)),$(comma)frozen)$(if $(filter grid_eco 2.0,$(FINAL_STAGE) $(RELEASE)),$(comma)ir)
+ROUTE_CHECKS ?= routing,macros,grid,slack,electrical$(if $(filter eco grid_eco status_eco 2.0,$(FINAL_STAGE) $(RELEASE)),$(comma)frozen)$(if $(filter grid_eco 2.0,$(FINAL_STAGE) $(RELEASE)),$(comma)ir)
 comma := ,
 route-checks: layout
 	$(if $(filter 2.0,$(RELEASE)),$(MAKE) THREADS=8 RELEASE=1.2 layout)
@@ -524,8 +588,12 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 function-checks: $(FINAL_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(BUILD_DIR)/signoff/function
 
-# the test command: function checks, the full-size flow and the ECO of release 3.0, the routed
-# design's checks, the early sign-off and equivalence
+# the status crossing's check, on the release's patched RTL and bench copy
+status-crossing: $(FINAL_DESIGN)
+	$(MAKE) RTL_SOURCES="$(FINAL_RTL)" STATUS_TB_DIR=$(dir $(FINAL_DESIGN))tb CHECKSIM_DIR=$(dir $(FINAL_DESIGN))checksim status-crossing-sim
+
+# the test command: function checks, the full-size flow and release 3.0's ECO with release 3.1's
+# on it, the routed design's checks, the early sign-off, equivalence and the status crossing
 # The function checks run beside the flow, once the patched sources that both read are made,
 # and their log is shown when both have ended.
 ci:
@@ -540,20 +608,26 @@ ci:
 	$(MAKE) early
 	$(MAKE) final-equivalence
 	$(MAKE) final-sims
+	$(if $(filter 3.1,$(RELEASE)),$(MAKE) status-crossing)
 	@echo "ci: every step passed"
 
 # every result from the committed files: the flow to the GDS and the hand-off views, the own
-# checks, the simulations of the scan chains and of the reset, then the whole sign-off run of
-# release 3.0 (SIGNOFF_ARGS=--record renews runs/signoff.csv), after release 2.0's layout and
-# views, which 3.0 is compared with; signoff-2.0, signoff-1.2, signoff-1.1 and signoff-1.0 do the
-# same for the releases before
+# checks, the simulations of the scan chains, of the reset and of the status crossing, then the
+# whole sign-off run of release 3.1 (SIGNOFF_ARGS=--record renews runs/signoff.csv), after release
+# 3.0's layout and views, which 3.1 is compared with; signoff-3.0, signoff-2.0, signoff-1.2,
+# signoff-1.1 and signoff-1.0 do the same for the releases before
 signoff:
 	$(if $(filter 2.0,$(RELEASE)),$(MAKE) THREADS=8 release-1.2)
 	$(if $(filter 3.0,$(RELEASE)),$(MAKE) THREADS=8 release-2.0)
+	$(if $(filter 3.1,$(RELEASE)),$(MAKE) THREADS=8 release-3.0)
 	$(MAKE) THREADS=8 layout views
 	$(MAKE) THREADS=8 check-floorplan grid-share check-async-resets vt-share clock-report check-views
 	$(MAKE) final-sims
+	$(if $(filter 3.1,$(RELEASE)),$(MAKE) status-crossing)
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
+
+signoff-3.0:
+	$(MAKE) RELEASE=3.0 signoff
 
 signoff-2.0:
 	$(MAKE) RELEASE=2.0 signoff

@@ -109,7 +109,7 @@ reason = "FIFO pointers in Gray code, one bit changes per step"
 [[crossing]]
 scheme = "synchroniser"
 from = ["*stat_busy", "*stat_draining", "*stat_done", "*stat_aborted", "*stat_scan_done"]
-reason = "run status bits, each an independent level that APB only reads"
+reason = "run status bits, each on its own synchronizer; from release 3.1 the register file shows them as one state of the run (the outcome bits read 0 while a start is pending or the core is seen in reset, and BUSY and DRAINING hold until DONE, ABORTED or CORE_RESET is seen and read 0 once one is), so bits that change at one core edge and arrive up to one apb_clk cycle apart read as the state before or after that edge"
 
 [[crossing]]
 scheme = "qualified"

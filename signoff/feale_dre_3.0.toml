@@ -1,6 +1,6 @@
 # release 3.0: the 1.55 GHz grade (Feale-DRE specification, Speed grade), placed, clocked and
 # routed again on release 2.0's outline, pins, supply straps and grid, from the same RTL and bench
-name = "feale_dre"
+name = "feale_dre-3.0"
 include = ["signoff/feale_dre.limits.toml", "signoff/common.toml", "signoff/modes_3.0.toml"]
 design = "$build/speed/design.json"
 
