@@ -172,7 +172,8 @@ Second review
        and n+1 leaves late by the stall.
      - serious
      - Before it accepts beat 255 of a primary, ingress holds ``in_ready``
-       low until egress, with no further stall, will be free 8 cycles later.
+       low until egress, with ``out_ready`` high from then on, will be free 8
+       cycles later.
      - ``test=stalls`` (back-to-back clean traffic and behind rebuilt
        sectors), ``FIGURE egress_latency_cycles``
    * - 4
@@ -608,6 +609,7 @@ faults found:
      - minor
      - The plan names them. The pins are release 1.2's and stay.
      - ``routing``
+
 Release 3.0 speed grade
 -----------------------
 
@@ -874,3 +876,86 @@ and the SLVT total are right. The faults found:
      - none
      -
      - ``make check-views``
+
+Release 3.1 status register
+---------------------------
+
+The mend of ``STATUS`` (``eco/rtl_3.1.patch``) was reviewed against the
+interface's Control and status, Interrupt and Resets sections, the
+specification's Start, abort and status section and the crossings' sign-off
+reason. The patched register file, the control, status and reset crossings
+and a model of the scanner's run control were simulated in four states with
+each status bit delayed by up to one core period and each first synchronizer
+stage resolving one cycle late when its input changed within 150 ps of the
+edge, under random back-to-back APB traffic with starts, aborts and both
+resets (11 seeds, about 4,000 normal and 1,300 aborted runs each). The ECO
+script was read only. Not examined: the project's bench, the real scanner in
+simulation, the 689.6 ps grade, clock latency between the registers that
+launch the status bits and the acknowledge, and the ECO netlist's timing,
+scan and equivalence, which its own runs cover. No read at a start, a normal
+end, either kind of drain end, an abort written while a start is pending or a
+run that ends before the acknowledge crosses showed a mixed state. The
+findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - At a core reset ``DONE``, ``ABORTED`` and ``SCAN_DONE`` clear at one
+       core edge and cross on their own, so polling through the reset after
+       a run reads 0x28, 0x2C, 0x0C, 0x04 (or 0x24, 0x14): ``DONE`` without
+       ``SCAN_DONE`` while the core is in reset.
+     - minor
+     - The three bits also read 0 while ``CORE_RESET`` is 1, so every read
+       with ``CORE_RESET`` 1 is 0x04 (one OR3 gate for each bit and one NAND2
+       in the ECO). A pending start's ``BUSY`` can show with it for one read
+       (0x05), as the interface states.
+     - status crossing check, core reset after ``DONE``, after ``ABORTED``
+       and during a run (fails on the first version of the mend with 2,789
+       reads such as 0x0C)
+   * - T2
+     - An idle read with no outcome and no ``CORE_RESET`` at a core reset
+       needs both synchronizers of ``CORE_RESET`` to resolve late while a
+       status bit resolves early. ``core_rst_n`` reaches both of them no
+       later than the status bits change, so it cannot happen with one late
+       resolution.
+     - note
+     - none
+     - status crossing check (reads before ``CORE_RESET`` shows keep the
+       state before the reset)
+   * - T3
+     - The pending start's extra ``apb_clk`` cycle covers exactly one late
+       resolution of the acknowledge against the cleared outcome bits. That
+       is the synchronizers' model, and no run ends within it.
+     - note
+     - none
+     - none: the status crossing check's delays, all within one core
+       period, never split the sampling at a ``START``
+   * - T4
+     - The specification said the holds take ``BUSY`` once it reads 1, which
+       a pending start's ``BUSY`` does not load, and that ``RUN_END`` comes
+       when ``CORE_RESET`` becomes readable, which does not hold for an idle
+       core reset. The interface's ``ABORT`` rule did not say that an abort
+       reaching the core after the run ended is ignored there.
+     - minor
+     - The texts now say that the holds load the synchronized
+       ``stat_busy`` and ``stat_draining``, that ``RUN_END`` comes with the
+       outcome at a run's end, and that the late abort leaves ``DONE``.
+     -
+   * - T5
+     - ``START`` can now be accepted one cycle earlier after a run, ``ABORT``
+       is refused in the one cycle where the run had ended but its outcome
+       had not crossed (it was accepted and ignored before), and
+       ``SPARE_LOW`` can be set one or two cycles before ``DONE`` shows. Each
+       matches the interface. The two hold registers are unknown until the
+       third ``apb_clk`` edge after ``core_rst_n`` falls, and no unknown
+       reaches an output, given that both resets are asserted at power-up.
+     - note
+     - none
+     - reset simulation (four states, RTL and netlist)

@@ -224,9 +224,11 @@ Clocks
 
 The two clocks are asynchronous, and every crossing between them is inside
 the block. Each clock has 20 ps of setup and 8 ps of hold uncertainty. The
-crossings assume that ``core_clk`` runs at least twice as fast as
+crossings assume that ``core_clk`` runs more than twice as fast as
 ``apb_clk`` in functional operation, because the configuration snapshot is
 taken without a synchronizer (Feale-DRE specification, Resets and crossings).
+Four ``core_clk`` periods must be shorter than two ``apb_clk`` periods, with
+the clock insertion delays taken off the margin.
 
 The insertion delay is the mean arrival at the block's flip-flops, midway
 between early and late, as the port budgets take it. It is given from the

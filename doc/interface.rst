@@ -446,12 +446,15 @@ The map-update queue is internal. Each record is 128 bits:
 the entry in bits 127:120, the LBA in 119:84, the old address in 83:44, the
 new address in 43:4 and the kind in bits 3:0 (0 map update, 3 unrecoverable,
 4 program failed). Program failures and unrecoverable sectors pass through
-the queue so that their entries stay held until their event record is taken.
+the queue so that their entries stay held until their event record has a place
+in the event FIFO or in the register that waits for it (Event log).
 
 Ingress
 -------
 
-A sector arrives as exactly 256 contiguous beats with ``in_last`` on beat 255.
+A sector arrives as exactly 256 beats with ``in_last`` on beat 255.
+``in_valid`` can drop between its beats, and no beat of another sector comes
+between them.
 ``in_fail`` is constant over the sector, and ``in_lba`` and ``in_guard`` are
 sampled with ``in_last``. A sector whose ``in_last`` is on any other beat, a
 primary for an entry with no read outstanding and a member for an accumulator
@@ -514,7 +517,12 @@ A sector is sent as 256 beats with ``out_last`` on beat 255, with
 guard. A clean sector sends its ``in_lba`` and ``in_guard``, and a rebuilt one
 sends the XOR of its members' fields. While ``out_ready`` stays high, a
 sector's beats leave in consecutive cycles, and ``out_valid`` can only drop
-inside a sector after ``out_ready`` was low during that sector.
+inside a sector after ``out_ready`` was low during that sector. After a cycle
+in which ``out_valid`` is high and ``out_ready`` low, egress can drop the
+beats in flight and restart its bank reads. The held beat is then taken when
+``out_ready`` is high again, and ``out_valid`` can stay low for up to five
+cycles after it, so a one-cycle stall can cost five further cycles without a
+beat.
 
 New addresses are assigned in the order sectors start on ``out_``. The first
 sector of a run takes offset 0 of the first spare block popped in that run,
@@ -535,11 +543,12 @@ Program reports
 ---------------
 
 Each sector sent on ``out_`` gets exactly one report on ``pg_`` with
-``pg_tag`` set to its entry. Reports can come in any order. ``pg_ready`` can
-be low in any cycle. A report with ``pg_fail = 1`` logs a program-failed
-record and frees the entry without a map update. A report with ``pg_fail = 0``
-puts the sector in the map-update queue, and commit handles queued sectors in
-report order.
+``pg_tag`` set to its entry, and the report comes only after the sector's beat
+255 has been transferred on ``out_``. Reports can come in any order.
+``pg_ready`` can be low in any cycle. A report with ``pg_fail = 1`` logs a
+program-failed record and frees the entry without a map update. A report with
+``pg_fail = 0`` puts the sector in the map-update queue, and commit handles
+queued sectors in report order.
 
 Map port and snoop
 ------------------
@@ -553,8 +562,9 @@ The engine presents map requests under these rules:
 * A read, once presented, is held until it is accepted. Neither a snoop nor an
   abort withdraws it. Only a write can be withdrawn, by a snoop as described
   below or by an abort.
-* A write that commit has decided goes ahead of any read waiting to be
-  presented. It does not displace a read already presented.
+* A write decided on the response in cycle R goes ahead of every read not
+  yet presented by R+4. A read presented in R+4 or earlier goes first, and the
+  write waits until it is accepted.
 * An entry holds one of four read credits from the first cycle its read is
   presented until its write is accepted or dropped (cancelled by a snoop,
   superseded at the check or withdrawn by an abort). No read is presented
@@ -679,11 +689,13 @@ L+8 and the beat is transferred there. ``out_valid`` of beat 0 is gated by the
 ingress result, and there is no skid register.
 
 Ingress keeps this count under back-pressure. Before it accepts beat 255 of a
-primary with ``in_fail`` at 0, it holds ``in_ready`` low until egress, with no
-further stall, will be free for that sector's first beat 8 cycles later. A
-primary with ``in_fail`` set will not be sent, so its beat 255 is not held. A stall of ``out_ready``
-therefore shows up as ``in_ready`` low ahead of some later sector's last beat,
-and never as a late clean sector.
+primary with ``in_fail`` at 0, it holds ``in_ready`` low until egress, with
+``out_ready`` high from then on, will be free for that sector's first beat 8
+cycles later. It can also hold it low for up to three cycles after any cycle
+in which ``out_valid`` is high and ``out_ready`` low. A primary with
+``in_fail`` set will not be sent, so its beat 255 is not held. A stall of
+``out_ready`` therefore shows up as ``in_ready`` low ahead of some later
+sector's last beat, and never as a late clean sector.
 
 While ``out_ready`` stays high, clean sectors offered back to back are
 accepted one every 256 cycles with ``in_ready`` high, and stripe members at one beat every two cycles.
@@ -731,7 +743,9 @@ An abort (``CTRL.ABORT`` or ``apb_rst_n`` alone) drains the engine:
   stays until accepted,
 * sectors that arrive on ``in_`` are accepted and dropped, under the same
   ``in_ready`` rules as in a run,
-* staged sectors that have not started on ``out_`` are dropped,
+* staged sectors that have not started on ``out_`` are dropped, except a
+  clean primary whose check passed before the abort took effect, which is
+  sent in full,
 * a sector that has started on ``out_`` completes, its program report is
   accepted, and the entry is freed without a map update. A sector has started
   once its beat 0 is shown with ``out_valid``, whether or not it has been
@@ -744,15 +758,15 @@ An abort (``CTRL.ABORT`` or ``apb_rst_n`` alone) drains the engine:
 * an aborted rebuild issues no more member reads and ends when as many members
   have arrived as were accepted on ``rd_``.
 
-The drain ends when every entry is free and the datapath is idle, so it
-waits for the sector of every read already accepted on ``rd_`` and for the
-program report of every sector started on ``out_``. It sets
-``STATUS.ABORTED`` and the engine is idle. A start is accepted only after
-that. A sector whose outcome was decided before the abort took effect (write
-accepted, superseded or unrecoverable) still logs its record during the drain.
-The exception is a write withdrawn by a snoop in the last cycle before the
-abort takes effect, which is dropped without a record. Entries freed by the
-abort produce no event record, except that a program report with
+The drain ends when every entry is free and the datapath is idle, so it waits
+for the sector of every read already accepted on ``rd_`` and for the program
+report of every sector started on ``out_``. It sets ``STATUS.ABORTED`` and the
+engine is idle. A start is accepted only after that. A sector whose outcome
+was decided before the abort took effect (write accepted, superseded or
+unrecoverable) still logs its record during the drain. The exception is a
+write withdrawn by a snoop in the last cycle before the abort takes effect,
+which is dropped without a record and is not counted as superseded. Entries
+freed by the abort produce no event record, except that a program report with
 ``pg_fail = 1`` still logs a program-failed record.
 
 An abort takes effect in the core no earlier than the first ``core_clk`` edge
@@ -788,9 +802,9 @@ abort a few edges later.
      - edge D+6
      - no sector newly shows beat 0. A rebuilt sector that egress started
        in the cycle before D shows it at D+5 at the latest. A clean primary
-       whose check passed before D is sent in full like a started sector,
-       and each cycle of ``out_ready`` low before its beat 0 moves that beat
-       one cycle later
+       whose check passed before D is sent in full like a started sector.
+       Its beat 0 comes as in Latency and throughput, so ``out_ready``
+       holding the sector ahead of it can move that beat past D+6
 
 These lags are the pipeline stages between the run state and each output
 register: one for the ``rd_`` and ``map_req`` registers, one more for the
@@ -801,23 +815,27 @@ Spare addresses
 ~~~~~~~~~~~~~~~
 
 Firmware pushes spare blocks through ``SPARE_PUSH`` into an 8-deep FIFO. The
-engine pops blocks only while running. It holds at most the block in use and
-one more, and pops whenever it holds fewer and the FIFO is not empty.
+engine pops blocks only while running, never while draining. It holds at
+most the block in use and one more, and pops whenever it holds fewer and the
+FIFO is not empty. A block stops being the block in use when its offset 2047
+is assigned, and the engine then pops another.
 
 The scanner reserves a spare address for each sector before it issues the
 read. The reservation count grows by 2048 when a block is popped, falls by one
 for each reservation and grows by one when an entry that holds a reservation
 is freed before it reaches egress. A scanner read is issued only with a free
 reservation, so every sector that reaches egress finds its address at once.
-When the FIFO runs dry, the scanner stops issuing reads and ``IRQ_STATUS``
-sets ``SPARE_LOW``. Egress never waits for an address.
+When the reservations are used up, the scanner stops issuing reads.
+``IRQ_STATUS`` sets ``SPARE_LOW`` while the engine runs with the FIFO empty.
+Egress never waits for an address.
 
 Every block popped during a run belongs to that run. At every run end (normal,
 abort or reset) the engine discards the rest of the block in use and the block
-held beyond it, whether used or not. The next run starts at offset 0 of the
-first block it pops. Blocks are popped in push order, so firmware can tell
-from ``SPARE_LEVEL`` after a run which blocks were consumed and must treat
-each of them as written.
+held beyond it, whether used or not, so a run whose last sector takes offset
+2047 discards two unused blocks when the FIFO held them. The next run starts
+at offset 0 of the first block it pops. Blocks are popped in push order, so
+firmware can tell from ``SPARE_LEVEL`` after a run which blocks were consumed
+and must treat each of them as written.
 
 APB registers
 -------------
@@ -826,7 +844,9 @@ Every APB access takes a setup phase and one access phase. ``apb_pready`` is 1
 in every access phase, so there are no wait states. Read data and
 ``apb_pslverr`` are registered at the end of the setup phase and show the
 state at that point. Writes, write-one-to-clear and the event pop take effect
-at the end of the access phase. Reserved addresses read 0 and ignore writes.
+at the end of the access phase. Reserved addresses, which include every
+address with ``apb_paddr[1:0]`` not 0, read 0 and ignore writes. Writes to
+read-only registers are ignored without error.
 
 Core-bound accesses are writes to ``CTRL``, ``SPARE_PUSH`` and ``CORE_CMD``.
 They are refused with ``apb_pslverr`` while ``STATUS.CORE_RESET`` is 1.
@@ -920,8 +940,9 @@ They are refused with ``apb_pslverr`` while ``STATUS.CORE_RESET`` is 1.
      - ``CORE_CMD``
      - R/W
      - 0
-     - write 1 reads the word at ``CORE_ADDR`` into ``CORE_DATA``, write 2
-       writes ``CORE_DATA`` to the bitmap word, read bit 0 ``BUSY``
+     - [1:0] command on write: 1 reads the word at ``CORE_ADDR`` into
+       ``CORE_DATA``, 2 writes ``CORE_DATA`` to the bitmap word, 0 and 3 do
+       nothing, and bits 31:2 are ignored. Bit 0 ``BUSY`` on read
    * - 0x080 to 0x08C
      - ``STRIPE_DIE0..3``
      - RW
@@ -942,20 +963,36 @@ Control and status
 
 A ``CTRL`` write with ``START`` set is accepted when ``STATUS.BUSY`` is 0,
 ``STATUS.CORE_RESET`` is 0 and ``RUN_BLOCKS`` is 1 to 32. Otherwise it gets
-``apb_pslverr`` and has no effect, ``ABORT`` included. ``ABORT`` set while
-running aborts the run. ``ABORT`` while idle or draining is ignored without
-error. A write with both bits set while idle starts a run, and the abort is
-ignored.
+``apb_pslverr`` and has no effect, ``ABORT`` included. A write with ``ABORT``
+set and ``START`` clear is taken when ``STATUS`` shows ``BUSY`` 1 and
+``DRAINING`` 0 in its access phase, which includes a pending start, and aborts
+the run as in Run control. It is otherwise ignored without error. An abort
+that reaches the core after the run has ended is ignored there, and the run
+reads ``DONE``. A write with both bits set while idle starts
+a run, and the abort is ignored.
 
-``BUSY`` is 1 from the access that writes an accepted ``START`` until the APB
-side sees the run end, or sees the core in reset (see Resets). ``DRAINING`` is
-1 from the abort until the drain ends.
-``CORE_RESET`` is 1 while the core is seen in reset through the synchronizer.
-``DONE`` is set by a normal run end and ``ABORTED`` by the end of a drain.
-Both are cleared when a run starts and by a core reset. ``SCAN_DONE`` is 1
-from the end of the scan until the next start. ``DONE``, ``ABORTED`` and
-``SCAN_DONE`` are kept by the core and only reach APB through the
-synchronizer, so their reset value is that of the core. After both resets
+``STATUS`` shows one state of the run in every read, although each bit reaches
+APB through a synchronizer of its own. A start is pending from the access that
+writes an accepted ``START`` until the core's acknowledge of it has crossed
+back, plus one ``apb_clk`` cycle. While it is pending, ``BUSY`` reads 1 and
+``DONE``, ``ABORTED`` and ``SCAN_DONE`` read 0, so the first read after the
+``START`` access reads 0x01. Once the APB side has seen the run busy or
+draining, ``BUSY`` and ``DRAINING`` stay 1 until ``DONE`` or ``ABORTED`` is
+seen, or ``CORE_RESET`` rises. A ``DONE`` or ``ABORTED`` that is seen clears
+``BUSY`` and ``DRAINING`` in the same read, so ``BUSY`` falls in the read in
+which ``DONE`` or ``ABORTED`` rises. While ``CORE_RESET`` is 1, ``STATUS``
+reads 0x04, except that the ``BUSY`` of a pending start can read 1 with it
+for one read, as described in Resets.
+
+``DRAINING`` is the core's copy, set when the abort takes effect (D in Run
+control) and seen through its synchronizer, so a read just after the ``ABORT``
+access can show ``BUSY`` alone. ``CORE_RESET`` is 1 while the core is seen in
+reset through the synchronizer. ``DONE`` is set by a normal run end and
+``ABORTED`` by the end of a drain. Both are cleared when a run starts and by a
+core reset. ``SCAN_DONE`` is 1 from the end of the scan until the next start,
+and an abort that ends a run before its scan ends leaves it 0. ``DONE``,
+``ABORTED`` and ``SCAN_DONE`` are kept by the core and only reach APB through
+the synchronizer, so their reset value is that of the core. After both resets
 ``STATUS`` reads 0.
 
 Interrupt
@@ -969,14 +1006,15 @@ Interrupt
      - Set
    * - ``RUN_END``
      - in the ``apb_clk`` cycle where ``STATUS.BUSY`` falls from 1 to 0
-       while the APB logic is out of reset (normal end, end of drain, or
-       core reset during a run or after an accepted ``START``, as in
-       Resets)
+       while the APB logic is out of reset. At a normal end or the end of a
+       drain this is the cycle in which ``DONE`` or ``ABORTED`` becomes
+       readable. It also follows a core reset during a run or after an
+       accepted ``START``, as in Resets
    * - ``EVENT``
      - in every cycle where the event FIFO is not empty
    * - ``SPARE_LOW``
-     - in every cycle where the engine is running, not draining, and
-       ``SPARE_LEVEL`` is 0
+     - in every cycle where ``STATUS`` would read ``BUSY`` 1, ``DRAINING`` 0
+       and ``CORE_RESET`` 0, and ``SPARE_LEVEL`` is 0
 
 A bit is cleared by writing 1 to it, and a set in the same cycle wins. ``EVENT``
 and ``SPARE_LOW`` are therefore set again while their condition holds. ``irq``
@@ -988,23 +1026,25 @@ Event log
 
 Records enter a 16-deep FIFO in the order the core produces them. The order
 between entries is free. Each sector gives at most one record. Records are
-never dropped while both domains run: when the FIFO is full, the engine holds
-the entry that produces the next record until firmware pops one, so a run
-stalls if firmware does not read the log. ``EVENT_LO`` reads the low half of
-the head without popping. ``EVENT_HI`` reads the high half and pops. A read of
-``EVENT_HI`` when the FIFO is empty returns 0 with ``apb_pslverr`` and pops
-nothing, and ``EVENT_LO`` then reads 0 without error.
+never dropped while both domains run: when the FIFO is full, the engine keeps
+the next record in a register of its own, with its entry freed, and holds the
+entry that produces the record after it until firmware pops one. So 17 records
+can wait, and a run stalls if firmware does not read the log. ``EVENT_LO``
+reads the low half of the head without popping. ``EVENT_HI`` reads the high
+half and pops. A read of ``EVENT_HI`` when the FIFO is empty returns 0 with
+``apb_pslverr`` and pops nothing, and ``EVENT_LO`` then reads 0 without error.
 
 Core access and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``CORE_CMD.BUSY`` is 1 from a ``CORE_CMD`` write of 1 or 2 until the core has
-done the access, or until a reset abandons it (see Resets). Writes to
-``CORE_CMD``, ``CORE_ADDR``, ``CORE_DATA_LO`` and ``CORE_DATA_HI`` while
-``BUSY`` is 1 get ``apb_pslverr`` and are ignored.
-A write of 2 with ``CORE_ADDR`` above 0x3FF gets ``apb_pslverr`` and does
-nothing. Other command values are ignored without error. A read of a core
-address that is neither a bitmap word nor counters 0 to 4 returns 0.
+``CORE_CMD.BUSY`` is 1 from a ``CORE_CMD`` write with bits 1:0 at 1 or 2 until
+the core has done the access, or until a reset abandons it (see Resets).
+Writes to ``CORE_CMD``, ``CORE_ADDR``, ``CORE_DATA_LO`` and ``CORE_DATA_HI``
+while ``BUSY`` is 1 get ``apb_pslverr`` and are ignored. A ``CORE_CMD`` write
+with bits 1:0 at 2 and ``CORE_ADDR`` above 0x3FF gets ``apb_pslverr`` and does
+nothing. One with bits 1:0 at 0 or 3 is otherwise ignored without error. A
+read of a core address that is neither a bitmap word nor counters 0 to 4
+returns 0.
 
 Each access moves one whole 64-bit word. Bit ``b`` of bitmap word ``w`` is
 sector ``64(w%32) + b`` of slot ``w/32``. The bitmap macros are not reset, so
@@ -1085,7 +1125,8 @@ Requests that meet
    * - two window entries with one LBA
      - a snoop sets both hit flags. Their commits follow report order
    * - map write and map read both waiting
-     - as in Map port and snoop, the write goes first
+     - as in Map port and snoop, the write goes first unless the read is
+       presented by R+4
    * - map read and host update on one LBA
      - as in Map port and snoop, by the cycle the read is accepted
 
@@ -1125,12 +1166,16 @@ and the bitmap contents are kept. ``RUN_END`` is set if a run was in progress.
 
 From a read whose setup phase ends at the fifth ``apb_clk`` edge after
 ``core_rst_n`` falls, ``STATUS`` reads ``CORE_RESET`` alone (0x04) for as long
-as ``CORE_RESET`` is 1. The scanner takes the reset through a register of its
-own and clears its status bits at the second ``core_clk`` edge after the fall,
-and each bit reaches APB through its synchronizer within three ``apb_clk``
-edges, so by the fourth ``apb_clk`` edge after the fall. The ``BUSY`` of a
-start not yet taken by the core falls when the APB side sees the core's reset
-request, as for ``CORE_CMD.BUSY`` below.
+as ``CORE_RESET`` is 1. Before that, a read shows either the state before the
+reset or 0x04. ``DONE``, ``ABORTED``, ``SCAN_DONE`` and the run's ``BUSY``
+and ``DRAINING`` read 0 from the read in which ``CORE_RESET`` first reads 1.
+The ``BUSY`` of a pending start falls when the APB side sees the core's reset
+request, as for ``CORE_CMD.BUSY`` below, which can be one ``apb_clk`` edge
+after ``CORE_RESET`` is seen, so one read can show 0x05. The scanner takes the
+reset through a register of its own and clears its status bits at the second
+``core_clk`` edge after the fall, and each bit reaches APB through its
+synchronizer within three ``apb_clk`` edges, so by the fourth ``apb_clk`` edge
+after the fall. After the release ``STATUS`` reads 0 until the next start.
 
 A ``CTRL.START`` that meets the core reset has one of three outcomes, set by
 the time from the fall of ``core_rst_n`` to the ``apb_clk`` edge that ends its
@@ -1219,13 +1264,12 @@ comes at an edge before D keeps ``STATUS.DONE``, and any other run ends
 ``ABORTED``.
 
 While the core still drains after the APB logic has left reset,
-``STATUS.BUSY`` and ``STATUS.DRAINING`` both read 1. Both fall when the APB
-side sees the drain end, within three ``apb_clk`` edges of it, and
-``STATUS.ABORTED`` then reads 1. Each bit has its own synchronizer, so one
-read at that end can show only one of the two. ``IRQ_STATUS`` is held at 0 in
-the reset, so ``RUN_END`` is set only when ``BUSY`` falls after the APB logic
-has left reset. It is set exactly when a ``STATUS`` read whose setup phase
-starts at the edge at which the APB logic leaves reset shows ``BUSY`` 1.
+``STATUS.BUSY`` and ``STATUS.DRAINING`` both read 1. Both fall in the read in
+which ``STATUS.ABORTED`` rises, within three ``apb_clk`` edges of the drain
+end. ``IRQ_STATUS`` is held at 0 in the reset, so ``RUN_END`` is set only when
+``BUSY`` falls after the APB logic has left reset. It is set exactly when a
+``STATUS`` read whose setup phase starts at the edge at which the APB logic
+leaves reset shows ``BUSY`` 1.
 
 A bitmap write whose ``CORE_CMD`` access phase ends before ``apb_rst_n`` falls
 is done in full. The core takes the request within four ``core_clk`` edges
@@ -1234,15 +1278,16 @@ has crossed, which it raises at the first ``apb_clk`` edge after the fall. A
 write whose access phase is under way when the pin falls is done in full or
 not at all.
 
-A start that is still crossing to the core when the core sees the APB reset
-is lost with the APB registers. The core takes a start only while it sees the
-APB domain out of reset, so a start that reaches it in the same ``core_clk``
-cycle as the APB reset, or later, starts no run and leaves ``STATUS`` as it
-was. A start that reaches the core at least one cycle earlier starts a run,
-which the reset then aborts, so the run ends with ``STATUS.ABORTED`` after a
-drain. At the pins, a ``CTRL.START`` whose access phase ends less than two
-``core_clk`` periods before ``apb_rst_n`` falls can take either outcome, and
-one that ends earlier always starts a run that the reset aborts.
+A start that is still crossing to the core when the core sees the APB reset is
+lost with the APB registers. The core takes a start only while it sees the APB
+domain out of reset, so a start that reaches it in the same ``core_clk`` cycle
+as the APB reset, or later, starts no run and leaves ``STATUS`` as it was
+before the start. A start that reaches the core at least one cycle earlier
+starts a run, which the reset then aborts, so the run ends with
+``STATUS.ABORTED`` after a drain. At the pins, a ``CTRL.START`` whose access
+phase ends less than two ``core_clk`` periods before ``apb_rst_n`` falls can
+take either outcome, and one that ends earlier always starts a run that the
+reset aborts.
 
 The APB logic leaves reset at its second ``apb_clk`` edge that samples
 ``apb_rst_n`` high. An access whose setup phase starts at or after that edge

@@ -269,8 +269,11 @@ leaves the middle register, and the count is the same for every bank.
 
 Under back-pressure the count is kept by the ingress stall rule. Before beat
 255 of a primary with ``in_fail`` at 0 is accepted, ``in_ready`` is held low
-until egress, with no further stall, will be free 8 cycles later. A primary
-with ``in_fail`` set is not held, because it will not be sent. A rebuilt sector starts egress
+until egress, with ``out_ready`` high from then on, will be free 8 cycles
+later. It is also held low for up to three cycles after any cycle in which
+``out_valid`` is high and ``out_ready`` low, because a stalled egress drops
+the beats in flight and restarts its bank reads. A primary with ``in_fail``
+set is not held, because it will not be sent. A rebuilt sector starts egress
 only when egress is idle and no primary lies between its first accepted beat
 and its ingress result, and a
 rebuild reports its end at least 2 cycles before it offers its sector, so that
@@ -708,13 +711,32 @@ its access phase. The core sees the toggle after its second or third edge,
 loads the snapshot and ``start_pulse`` at the next edge, and the scanner takes
 the pulse at the edge after that, the fifth ``core_clk`` edge at the latest.
 The core then waits for ``stat_busy`` or ``stat_run_end`` and toggles
-``start_acknowledge``. ``STATUS.BUSY`` is the synchronized ``stat_busy`` or a
-start not yet acknowledged, held one more ``apb_clk`` cycle because the two
-synchronizers can resolve one cycle apart. An ``ABORT`` write reaches the
-scanner through ``abort_toggle`` in the same time, and the core also pulses
-``abort_pulse`` when it first sees the APB domain in reset. Two ``CTRL``
-writes are at least two ``apb_clk`` cycles apart, so an abort always arrives
-after the start written before it.
+``start_acknowledge``. A start is pending in APB until the synchronized
+acknowledge matches the toggle, held one more ``apb_clk`` cycle because the
+acknowledge and ``stat_busy`` synchronizers can resolve one cycle apart. An
+``ABORT`` write reaches the scanner through ``abort_toggle`` in the same time,
+and the core also pulses ``abort_pulse`` when it first sees the APB domain in
+reset. Two ``CTRL`` writes are at least two ``apb_clk`` cycles apart, so an
+abort always arrives after the start written before it.
+
+The five status bits cross on synchronizers of their own, and the register
+file combines them so that every ``STATUS`` read shows one state of the run.
+While a start is pending or ``CORE_RESET`` is 1, ``DONE``, ``ABORTED`` and
+``SCAN_DONE`` read 0, and a pending start reads ``BUSY``. The extra cycle of
+the pending start also covers the clearing of those three bits, which the
+scanner does at the edge at which it raises ``stat_busy``. Once the
+synchronized ``stat_busy`` or ``stat_draining`` is 1, a register of its own
+(``u_regs.run_hold``, ``u_regs.drain_hold``) keeps ``BUSY`` or ``DRAINING`` at
+1 until ``DONE`` or ``ABORTED`` is seen or ``CORE_RESET`` rises, and a
+``DONE`` or ``ABORTED`` that is seen clears both in the same read. ``BUSY``
+therefore falls in the read in which the outcome rises, at a normal end and at
+the end of either kind of drain. ``DRAINING`` rises only when the core's copy,
+set at the abort's effect, has crossed. The ``ABORT`` rule (taken while
+``BUSY`` and not ``DRAINING``), ``RUN_END`` (``BUSY`` falling) and
+``SPARE_LOW`` use these shown values, so at a run's end ``RUN_END`` is set in
+the cycle in which ``DONE`` or ``ABORTED`` becomes readable. The two hold
+registers have no reset, because ``CORE_RESET`` clears them, and a core reset
+comes with every power-up.
 
 The snapshot registers take the APB configuration registers without a
 synchronizer. This is safe because those registers cannot change within two
@@ -722,7 +744,7 @@ synchronizer. This is safe because those registers cannot change within two
 the next write needs a setup and an access phase, and the core loads the
 snapshot by the fourth ``core_clk`` edge after that edge (2.8 ns). The scheme
 therefore assumes that four ``core_clk`` periods are shorter than two
-``apb_clk`` periods, that is, ``core_clk`` at least twice as fast as
+``apb_clk`` periods, that is, ``core_clk`` more than twice as fast as
 ``apb_clk``, with the clock insertion delays taken off the 7.2 ns margin. In
 ``shift`` both clocks run at 10 ns and the assumption does not hold, which is
 harmless because no run is started while shifting.
@@ -743,10 +765,10 @@ is high and records are dropped, so that a drain can end.
 Core access
 ^^^^^^^^^^^
 
-A ``CORE_CMD`` write of 1 or 2 toggles ``request_toggle``. The core loads the
-command, address and data into its own registers and pulses ``acc_req`` at
-the next edge. The scanner answers with one ``acc_ack`` pulse and
-``acc_rdata`` in that cycle, also for an address that is neither a bitmap
+A ``CORE_CMD`` write with bits 1:0 at 1 or 2 toggles ``request_toggle``. The
+core loads the command, address and data into its own registers and pulses
+``acc_req`` at the next edge. The scanner answers with one ``acc_ack`` pulse
+and ``acc_rdata`` in that cycle, also for an address that is neither a bitmap
 word nor a counter. The core loads the read word and toggles
 ``acknowledge_toggle``. ``CORE_CMD.BUSY`` is the request toggle differing from
 the synchronized acknowledge. A reset of either domain abandons an access in
