@@ -178,7 +178,7 @@ $(ECO_DESIGN): $(ECO_SOURCE_DIR)/inputs.sha256
 	python3 scripts/eco_design.py design.json $(ECO_SOURCE_DIR) > $@
 $(ECO_RTL): $(ECO_DESIGN)
 
-$(ECO_DIR)/synth/inputs.sha256: $(ECO_DESIGN) tools/synth.tcl $(PERIOD_SDC) $(FUNC_SDC) $(TECH_STAMP) FORCE
+$(ECO_DIR)/synth/inputs.sha256: $(ECO_DESIGN) $(ECO_RTL) tools/synth.tcl $(PERIOD_SDC) $(FUNC_SDC) $(TECH_STAMP) FORCE
 	$(call record_inputs,top=$(TOP) depth=$(WINDOW_DEPTH) effort=$(SYNTH_EFFORT))
 $(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha256
 	$(call synthesize,$(ECO_DIR)/synth,$(ECO_RTL))
@@ -302,7 +302,7 @@ $(STATUS_DESIGN): $(STATUS_SOURCE_DIR)/inputs.sha256
 $(STATUS_RTL): $(STATUS_DESIGN)
 
 # the patched RTL's netlist, the reference for equivalence
-$(STATUS_ECO_DIR)/synth/inputs.sha256: $(STATUS_DESIGN) tools/synth.tcl $(PERIOD_SDC) $(FUNC_SDC) $(TECH_STAMP) FORCE
+$(STATUS_ECO_DIR)/synth/inputs.sha256: $(STATUS_DESIGN) $(STATUS_RTL) tools/synth.tcl $(PERIOD_SDC) $(FUNC_SDC) $(TECH_STAMP) FORCE
 	$(call record_inputs,top=$(TOP) depth=$(WINDOW_DEPTH) effort=$(SYNTH_EFFORT))
 $(STATUS_ECO_DIR)/synth/$(TOP).v: $(STATUS_ECO_DIR)/synth/inputs.sha256
 	$(call synthesize,$(STATUS_ECO_DIR)/synth,$(STATUS_RTL))
