@@ -1265,8 +1265,8 @@ comes at an edge before D keeps ``STATUS.DONE``, and any other run ends
 
 While the core still drains after the APB logic has left reset,
 ``STATUS.BUSY`` and ``STATUS.DRAINING`` both read 1. Both fall in the read in
-which ``STATUS.ABORTED`` rises, within three ``apb_clk`` edges of the drain
-end. ``IRQ_STATUS`` is held at 0 in the reset, so ``RUN_END`` is set only when
+which ``STATUS.ABORTED`` rises, at the latest the read whose setup phase ends
+at the fourth ``apb_clk`` edge after the drain end. ``IRQ_STATUS`` is held at 0 in the reset, so ``RUN_END`` is set only when
 ``BUSY`` falls after the APB logic has left reset. It is set exactly when a
 ``STATUS`` read whose setup phase starts at the edge at which the APB logic
 leaves reset shows ``BUSY`` 1.
