@@ -2,19 +2,19 @@ name,figure,value
 feale_dre,bench_egress_latency_cycles,8
 feale_dre,bench_rebuild_beat_cycles,2
 feale_dre,bench_sector_cycles,256
-feale_dre,cell_area_um2,15793
+feale_dre,cell_area_um2,15795
 feale_dre,core_area_um2,60466.2
 feale_dre,die_area_um2,62668.3
-feale_dre,excepted_endpoints,10024
+feale_dre,excepted_endpoints,10028
 feale_dre,exceptions,18
 feale_dre,hold_slack_ns,0.011018
 feale_dre,max_delays_ns,15.6451
 feale_dre,period_ns,0.6451
-feale_dre,power_mw,173.171
-feale_dre,setup_slack_ns,0.01394
-feale_dre,synth_cells,82908
-feale_dre,timed_endpoints,94314
-feale_dre,wire_length_um,947792
+feale_dre,power_mw,173.172
+feale_dre,setup_slack_ns,0.017813
+feale_dre,synth_cells,82233
+feale_dre,timed_endpoints,94322
+feale_dre,wire_length_um,947881
 feale_dre-1.2,bench_egress_latency_cycles,8
 feale_dre-1.2,bench_rebuild_beat_cycles,2
 feale_dre-1.2,bench_sector_cycles,256

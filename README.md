@@ -8,57 +8,95 @@ stripe, sends each sector to the write path with a new address, and commits
 the new address to the logical-to-physical map unless a host update got there
 first. It is one flat block, `feale_dre`, in ASAP7 on a seven-layer stack
 (M1 to M7), with 20 SRAM macros and a relocation window of 192 entries. This
-is release 3.0, a 1.55 GHz speed grade of the block on release 2.0's outline,
-pins, supply straps and grid, from the same RTL and testbench, so that one
-layout serves both the 1.45 GHz and the 1.55 GHz bin. Its layout is that of
-commit c069b58. Release 2.0 (commit 3e0778b) is a re-spin on new base layers
+is release 3.1, release 3.0 with one functional ECO on its routed database by
+which every `STATUS` read shows one state of the run. Its layout is that of
+commit 4ae7a97. Release 3.0 (commit c069b58) is a 1.55 GHz speed grade of the
+block on release 2.0's outline, pins, supply straps and grid, from the same
+RTL and testbench, so that one layout serves both the 1.45 GHz and the
+1.55 GHz bin. Release 2.0 (commit 3e0778b) is a re-spin on new base layers
 with a new power grid. Release 1.2 (commit c3014e6) is release 1.1 (commit
 7458992) with a metal-only ECO of its power grid, and release 1.1 is release
 1.0 (commit 81875b8) with one functional ECO on its routed database.
 
-<img src="runs/routed.png" width="600" alt="Routed block of release 3.0, 315 x 199 um: the twelve 256x128 banks as a row of blue macros across the middle (accumulators 0 to 3 west, page buffers 0 to 7 east), valid bitmaps at the south-west, descriptor table and map-update queue at the north-east, standard cells in green, M7 supply straps as tan lines, M6 straps as violet lines and the M5 straps as thin grey lines, pins as ticks on the edges coloured by layer; pins closer together than a tick merge into one bar, so the 285 north pins show as a few bars">
+<img src="runs/routed.png" width="600" alt="Routed block of release 3.1, 315 x 199 um: the twelve 256x128 banks as a row of blue macros across the middle (accumulators 0 to 3 west, page buffers 0 to 7 east), valid bitmaps at the south-west, descriptor table and map-update queue at the north-east, standard cells in green, M7 supply straps as tan lines, M6 straps as violet lines and the M5 straps as thin grey lines, pins as ticks on the edges coloured by layer; pins closer together than a tick merge into one bar, so the 285 north pins show as a few bars">
 
 Release 2.0's routed layout is [runs/routed_2.0.png](runs/routed_2.0.png),
 and its grid against release 1.2's [runs/grid_2.0.png](runs/grid_2.0.png).
 
 ## Targets and results
 
-Every figure below is from release 3.0: commit c069b58 built from a clean
+Every figure below is from release 3.1: commit 4cb8619 (release 3.1's
+layout, patches and configuration with the documents) built from a clean
 checkout with an empty `build/` by `make signoff SIGNOFF_ARGS=--record`
-(105 minutes, release 2.0's layout and views included), recorded in
-[runs/release_3.0.rst](runs/release_3.0.rst) as run 10. The commits after
-c069b58 change documents, own checks, the CI target and comments; the
-layout rebuilt from them
-gives the same DEF byte for byte. All run records are in
+(148 minutes, release 3.0's layout and views included, beside a working
+build's checks and DRC draws), recorded in
+[runs/release_3.1.rst](runs/release_3.1.rst) as run 11. The commits after
+4cb8619 change the synthesis dependency of an incremental build, records and
+documents; a clean build is the same. All run records are in
 [runs/](runs/README.rst). The design is **not signed off**: the whole
 sign-off run ended `SIGNOFF OPEN`, with 28 groups passing and only the
 mutant draw open (25 of 30 caught, 26 needed, the same draw and survivors as
-every release before). `--release` on the same build ended `SIGNOFF FAIL`
-with 29 groups passing, the record 18 of 18 among them, and only the mutant
-draw failing. Slack, power and drop rest on the SRAMs' typical-only
-views, so they are estimates.
+every release before). Slack, power and drop rest on the SRAMs'
+typical-only views, so they are estimates.
 
-| Target | Specification (1.45 GHz) | 1.55 GHz grade | Measured (run 10, release 3.0) | Source |
+| Target | Specification (1.45 GHz) | 1.55 GHz grade | Measured (run 11, release 3.1) | Source |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 689.6 ps | 645.1 ps | +13.9 ps setup at 645.1 ps (at 689.6 ps every bound of `core_clk` is 44.5 ps longer; not run) | sign-off `slack`, `goals` (period at most 0.6451 ns) |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 689.6 ps | 645.1 ps | +17.8 ps setup at 645.1 ps (`snp_lba[34]` into the window, release 3.0's worst path, 3.9 ps better only because the port delays' reference register differs; +83.6 at TT, +115.2 at FF; at 689.6 ps every bound of `core_clk` is 44.5 ps longer; not run) | sign-off `slack`, `goals` (period at most 0.6451 ns, each slack within 2 ps of release 3.0's) |
 | Hold, every corner, 8 ps uncertainty, both modes | met | met, and at FF within 3 ps of release 2.0's +10.4 ps | +11.0 ps at FF, +18.6 at TT, +24.3 at SS, in both modes | sign-off `slack`, `goals` |
-| APB clock and scan shift | 5 ns, 10 ns | the same | pass in both modes (shift setup +6,396.4 ps at SS) | sign-off `slack` |
+| APB clock and scan shift | 5 ns, 10 ns | the same | pass in both modes (shift setup +6,395.8 ps at SS) | sign-off `slack` |
 | Port budgets (west 260 ps, east 280 ps, north 375/345 ps, south 2.5 ns) | in SDC, in the views | the same, in ps | sign-off `sdc`, `constrained`, `exceptions`: PASS; every port window of the Liberty views within the block's share at 645.1 ps at slow, typical and fast (tightest `map_req_ready`, 34.8 ps of margin) | sign-off `clocks`, `make check-views` |
 | Port registers about the mean clock arrival | within 30 ps | the same (4.7% of the period) | 15.6 ps at SS (release 2.0: 28.7 ps) | sign-off `clocks`, `make clock-report` |
-| Outline, ports, pins | release 2.0's | the same | die 315.36 x 198.72 um, core 311.04 x 194.40 um; ports, pins, pin order and outline equal to release 2.0's DEF; LEF pins and supply straps equal to release 2.0's, shape for shape | sign-off `frozen`, `make check-floorplan`, `make check-views` |
+| Outline, ports, pins | release 2.0's | the same | die 315.36 x 198.72 um, core 311.04 x 194.40 um; ports, pins, pin order, outline, placement and clock tree equal to release 3.0's DEF but for the two new flops; the views' timing arcs equal to release 3.0's | sign-off `frozen`, `make check-floorplan`, `make check-views` |
 | Routing layers | M1 to M7, no shape above M7 | the same | routed on M2 to M7, 0 router markers, no shape above M7 in the GDS or the views | sign-off `routing`, `make gds`, `make check-views` |
-| DRC and LVS | kit's deck clean | the same | `drc` (128 of 640 windows) and `lvs`: PASS; 12 draws together, all clean, checked 439 of the 640 windows (69%, four fifths asked for: **open**) | sign-off `drc`, `lvs` |
+| DRC and LVS | kit's deck clean | the same | `drc` (128 of 640 windows) and `lvs`: PASS; the 14 windows that the ECO changed all checked clean by run 11's draw and seeds 9 and 5; release 3.0's 12 draws on the rest checked 439 of the 640 windows (69%, four fifths asked for: **open**) | sign-off `drc`, `lvs` |
 | Static IR drop | 3% per rail, of which the block takes at most 2.0% | the same | VDD 1.12% (7.83 mV), VSS 0.95% (6.64 mV), at 173.2 mW (release 2.0: 163.1 mW at 1.45 GHz) | sign-off `ir`, `power`, `goals` |
 | Power grid share, M4 to M7 | at most 20% each | the same | 0, 11.6, 10.7, 14.7% | `make grid-share` |
-| SLVT cells | at most 35% | the same | 11.1% of 97,499 logic cells (release 2.0: 5.3%) | `make vt-share` |
+| SLVT cells | at most 35% | the same | 11.1% of 97,514 logic cells (release 2.0: 5.3%) | `make vt-share` |
 | Clean sector, last ingress beat to first egress beat | at most 10 cycles | the same | 8 | sign-off `goals` (bench) |
 | Clean sector throughput | 256 cycles | the same | 256 | sign-off `goals`, bench `test=workload` |
 | Rebuild member beats | 2.0 cycles | the same | 2.0 | sign-off `goals`, bench `test=rebuild` |
 | Snoop blocks a commit to its entry in the next cycle | held | the same | model-checked; bench `test=races` passes | `make model`, bench |
+| `STATUS` shows one state of the run in every read | interface, Control and status | the same | bench check of every read and of the read after each start passes; status crossing check: 0 of 454,731 reads fail (release 3.0's RTL: 12,883 of 454,950) | bench, `make status-crossing` |
 | Coverage | 90% of lines and branches | the same | 98.85%, 97.88% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | the same | **25 of 30** (open), 19 of 20 | sign-off `mutants` |
 | Clock skew and insertion, per corner | slew at most 60 ps at typical | the same | core_clk at SS: 272.7 ps mean, 29.7 ps skew; slew 32.8 ps at typical | sign-off `clocks`, `make clock-report` |
-| Size | about 80,000 instances | the same | 97,499 placed logic cells; 82,908 cells in the patched RTL's synthesis at 645.1 ps, the equivalence reference | sign-off `size`, `placement` |
+| Size | about 80,000 instances | the same | 97,514 placed logic cells (15 added by the ECO); 82,233 cells in the patched RTL's synthesis at 645.1 ps, the equivalence reference | sign-off `size`, `placement`, `goals` |
+
+## Release 3.1
+
+Release 3.0 showed the five run status bits as they arrived, each through a
+synchronizer of its own. A read in the access right after an accepted
+`CTRL.START` gave `BUSY` with the previous run's `DONE` or `ABORTED` (0x29,
+0x31), and at a run end one read could show the engine idle with neither
+outcome, or busy with its outcome, because `BUSY` and `DONE` change at one
+core edge and cross apart. Firmware that polls until `BUSY` falls and then
+reads the outcome in the same word could take a finished migration for one
+that neither ended nor aborted.
+
+Release 3.1 changes the register file only ([eco/rtl_3.1.patch](eco/rtl_3.1.patch);
+Feale-DRE interface, Control and status). `DONE`, `ABORTED` and `SCAN_DONE`
+read 0 while a start is pending or the core is seen in reset, and two new
+registers hold `BUSY` and `DRAINING` until `DONE`, `ABORTED` or `CORE_RESET`
+is seen. An outcome that is seen clears them in the same read. The bench
+patch ([eco/bench_3.1.patch](eco/bench_3.1.patch)) checks every `STATUS` read
+of the bench and reads `STATUS` right after each start in `test=abort`, and
+the status crossing check (`make status-crossing`) drives the register file
+and the crossings from a model of the core's status registers with each bit
+delayed on its own within its one-period bound, through run ends, both kinds
+of drain end, starts and core resets. On release 3.0's RTL the bench fails in
+four runs and the crossing check in 12,883 of 454,950 reads. On release
+3.1's both pass ([runs/release_3.1.rst](runs/release_3.1.rst)).
+
+The layout is an ECO on release 3.0's routed database (`flow/status_eco.tcl`):
+thirteen gates and two scan flops in filler sites beside the status
+synchronizers, the flops joined to the APB scan chain, and 28 nets routed
+again with no router marker. No other cell, pin or clock-tree cell moves,
+which sign-off's `frozen` check holds. Equivalence proves the ECO's netlist
+equal to the patched RTL. The sign-off configuration
+(`signoff/feale_dre_3.1.toml`, named `feale_dre`) keeps release 3.0's goals
+and holds each slack figure to within 2 ps of release 3.0's run 10.
+Release 3.0's configuration is now named `feale_dre-3.0`, and `make
+signoff-3.0` builds and signs it off.
 
 ## Release 3.0
 
@@ -186,8 +224,8 @@ builds and signs off release 1.0.
 
 The RTL is frozen at commit 11d8540, whose one change since the first
 freeze takes the page-buffer banks in rotation so that all eight take
-traffic. Release 1.1 changes it only through the ECO patch, and releases 1.2,
-2.0 and 3.0 not at all. The outline is fixed in the flow's settings, and from
+traffic. Releases 1.1 and 3.1 change it only through their ECO patches, and
+releases 1.2, 2.0 and 3.0 not at all. The outline is fixed in the flow's settings, and from
 release 2.0 on the pins are fixed by a list (see the Feale-DRE specification,
 sections RTL freeze, Release 1.0 to Release 2.0, Pins and Speed grade).
 
@@ -196,19 +234,21 @@ commit-protocol models, the RTL, the testbench (12 runs, with the reset
 sweeps, passing unchanged at 645.1 ps), the seven-layer technology,
 synthesis, floorplan, power grid, 16 scan chains, placement, clock tree,
 routing, the ECOs of releases 1.1 and 1.2, release 2.0's re-spin, release
-3.0's speed grade at 645.1 ps with its ECO stage, GDS and the hand-off views
-with their read-back and comparison with release 2.0's, and every sign-off
-group but the mutant draw. Release 3.0 meets the period goal, the block's
-2.0% share of the static drop on both rails, and the hold goals at FF. The
+3.0's speed grade at 645.1 ps with its ECO stage, release 3.1's ECO of the
+status register, GDS and the hand-off views
+with their read-back and comparison with release 3.0's, and every sign-off
+group but the mutant draw. Release 3.1 meets the period goal, the block's
+2.0% share of the static drop on both rails, the hold goals at FF and each
+slack goal against release 3.0, and adds 15 cells against the 15 allowed. The
 own checks pass: the floorplan and scan check, grid share, SLVT share,
 asynchronous clears, the clock report, the GDS layer check, the views
-read-back, the scan shift simulation through every chain and the four-state
-reset simulation.
+read-back, the scan shift simulation through every chain, the four-state
+reset simulation and the status crossing check.
 
 Open, in [signoff/pending](signoff/pending):
 
 - the mutant draw over all modules, 25 of 30 caught against 26 needed, the
-  same draw and survivors on releases 1.0 to 3.0. The row is keyed
+  same draw and survivors on releases 1.0 to 3.1. The row is keyed
   `feale_dre*` so that it covers every release's configuration name. No run
   of the bench tells the five survivors from the design. One moves a drain's
   end by a cycle and reorders its records, which the interface leaves free,
@@ -219,15 +259,30 @@ Open, in [signoff/pending](signoff/pending):
   against the 2.0% share, keyed to that configuration's name,
   `feale_dre-1.2`.
 
-DRC coverage of release 3.0 (listed in [signoff/pending](signoff/pending) as
-`drc_coverage`): 12 draws on its GDS, all clean, checked 439 of the die's 640
-windows (69%), short of the four fifths (512) asked for. Four of them were
-run on seeds chosen by the windows they add; the rest were not run for time
+DRC coverage of release 3.0's layout, which release 3.1 keeps outside its
+ECO (listed in [signoff/pending](signoff/pending) as `drc_coverage`): 12
+draws on its GDS, all clean, checked 439 of the die's 640 windows (69%), short
+of the four fifths (512) asked for. Four of them were run on seeds chosen by
+the windows they add; the rest were not run for time
 ([runs/release_3.0.rst](runs/release_3.0.rst), section DRC draws). Release
-2.0 needed 32 draws for 514.
+2.0 needed 32 draws for 514. The 14 windows that release 3.1's ECO changed
+were all checked clean on its own GDS, by run 11's draw and by seeds 9 and 5,
+chosen from eight probed seeds ([runs/release_3.1.rst](runs/release_3.1.rst)).
 
 Weaknesses found and left:
 
+- The status crossing check drives a model of the scanner's status
+  registers, not the scanner, and delays only the five status paths; that
+  the start acknowledge arrives after the cleared status bits rests on
+  reasoning (it leaves the core a cycle after `stat_busy` rises). No delay
+  within one core period splits the sampling at a `START`, so the pending
+  start's extra cycle is checked only by the read after each start (review
+  row T3). The bench's check of every read skips reads from a core reset
+  until eight `apb_clk` cycles after its release, and only `test=abort` reads
+  right after every start.
+- The bench's twelve runs took 88 s in run 11, beside other runs, against the
+  40 s that the design description gives; the sign-off command notes it and
+  passes. They were not timed on a quiet machine.
 - The snoop and map response inputs carry 80 to 150 ps of hold buffers at SS,
   and hold repair has no setup margin, so the grade's worst setup path
   (`snp_lba[34]` into the window, +13.9 ps) is set by hold buffering (review
@@ -254,23 +309,25 @@ Weaknesses found and left:
   gap checks were never seen failing alone, and one stated case (a clean
   primary sent in full after the abort) rests on reading the RTL only
   ([runs/interface_gaps.rst](runs/interface_gaps.rst)).
-- `make signoff-2.0` was not run whole after release 2.0's configuration was
-  renamed `feale_dre-2.0`; its layout was rebuilt and gives the released DEF
-  byte for byte. Its figures in runs/signoff.csv were replaced by release
-  3.0's, and its `--release` would find no record under the new name.
+- `make signoff-2.0` and `make signoff-3.0` were not run whole after their
+  configurations were renamed `feale_dre-2.0` and `feale_dre-3.0`; release
+  3.0's layout was rebuilt and gives the released DEF byte for byte. Their
+  figures in runs/signoff.csv were replaced by release 3.1's, and their
+  `--release` would find no record under the new names.
+- The `--release` run of release 3.1 was not made.
 
 ## Building and testing
 
 The test command is `make ci`, which CI runs through `.ci/run`. It checks
-what ships, release 3.0: sign-off's lock, design, bench, coverage and mutant
+what ships, release 3.1: sign-off's lock, design, bench, coverage and mutant
 checks with the patched RTL and bench at 645.1 ps, run beside release 3.0's
-flow at full size through detailed routing, its ECO stage and the GDS with
-the floorplan, grid, reset and SLVT checks; then sign-off's routing, macros,
-grid, slack and electrical groups on the routed layout, the early sign-off on
-its placed design, equivalence of its final netlist with the patched RTL, and
-the scan shift and reset simulations of that netlist. Release 3.0's `frozen`
-and `ir` groups, which need release 2.0's layout and the drop analysis, run
-in `make signoff` with the earlier releases' builds. On a clean clone of 7caf9e0 it passed in 28 min 19 s, beside a DRC draw
+flow at full size through detailed routing, its ECO stage, release 3.1's ECO
+and the GDS with the floorplan, grid, reset and SLVT checks; then sign-off's
+routing, macros, grid, slack, electrical and `frozen` groups on the routed
+layout, the early sign-off on its placed design, equivalence of its final
+netlist with the patched RTL, the scan shift and reset simulations of that
+netlist, and the status crossing check. The `ir` group, which needs the drop
+analysis, runs in `make signoff`. On a clean clone of 7caf9e0 it passed in 28 min 19 s, beside a DRC draw
 for about 20 minutes and the `--release` run for the last 11
 ([runs/release_3.0.rst](runs/release_3.0.rst)); release 2.0's CI, which
 also rebuilt releases 1.0 to 1.2 and ran `frozen` and `ir`, took 42 to 43
@@ -284,23 +341,24 @@ the sign-off command without a verdict.
 | `make RELEASE=1.0 place`, `make RELEASE=1.0 route`, `make gds` | the flow of release 1.0 to each stage under `build/` |
 | `make eco` | release 1.1: the patches of [eco/](eco/) on a copy of the sources, the patched RTL's synthesis, and the ECO on the routed database with its GDS, under `build/eco/` |
 | `make grid-eco` | release 1.2: the grid ECO on release 1.1's database, timed in both modes at both corners, with its GDS and the sources with the bench patch of 1.2, under `build/grid_eco/` |
-| `make layout` | release 3.0: the whole flow at 645.1 ps under `build/speed/` with release 2.0's grid and pins, the ECO stage (setup at SS, then hold at FF, one corner a session) timed in both modes at three corners, and the GDS; `RELEASE=2.0` gives release 2.0's under `build/respin/` |
+| `make layout` | release 3.1: release 3.0's whole flow at 645.1 ps under `build/speed/` with release 2.0's grid and pins, its ECO stage (setup at SS, then hold at FF, one corner a session), then the patches of [eco/](eco/) on a copy of the sources, the patched RTL's synthesis and release 3.1's ECO on the routed database under `build/speed/status_eco/`, each timed in both modes at three corners, and the GDS; `RELEASE=3.0` stops at release 3.0, and `RELEASE=2.0` gives release 2.0's under `build/respin/` |
 | `make place`, `make cts`, `make global_route`, `make route` | release 3.0's flow to that stage (`RELEASE=2.0` for 2.0's, `RELEASE=1.0` for 1.0's under `build/`) |
+| `make status-crossing` | the status crossing check on the release's patched RTL and bench copy |
 | `make ir-estimate` | the flow's own static drop estimate of both rails on the placed design (`IR_ESTIMATE_STAGE` names another stage) |
 | `make picture-grid` | the picture of release 2.0's straps against release 1.2's, `runs/grid_2.0.png` |
 | `make views` | hand-off views: GDS, LEF, Liberty for slow, typical and fast (one session each), netlist, SPEF, SDC for both modes |
 | `make function-checks` | sign-off's lock, design, bench, coverage and mutant checks on the release's RTL and bench |
 | `make ci-flow` | the flow to the GDS and the ECO at 8 threads, then `check-floorplan`, `grid-share`, `check-async-resets` and `vt-share` |
-| `make route-checks` | sign-off's routing, macros, grid, slack and electrical groups on the routed design, with `frozen` after an ECO and for release 2.0, and `ir` for releases 1.2 and 2.0 (release 3.0's `frozen` and `ir` run in `make signoff`) |
+| `make route-checks` | sign-off's routing, macros, grid, slack and electrical groups on the routed design, with `frozen` after an ECO and for release 2.0, and `ir` for releases 1.2 and 2.0 (release 3.0's `frozen` and the `ir` of releases 3.0 and 3.1 run in `make signoff`) |
 | `make early` | `signoff run --early` on the placed design: constraints, unconstrained endpoints and exceptions in every mode and corner |
 | `make equivalence` | equivalence of a netlist (`EQUIVALENCE_NETLIST`, the placed one by default) with the RTL |
 | `make final-equivalence`, `make final-sims` | equivalence, scan shift and reset simulations of the release's routed netlist against its RTL |
 | `make scan-sim`, `make reset-sim` | the scan shift simulation of the routed netlist and the four-state reset simulation |
 | `make clock-report` | skew and insertion delay of each clock at each corner |
-| `make check-views` | the hand-off views read back as the chip reads them: LEF outline, pins, straps and obstructions, Liberty port windows against the budgets at the views' own period at each corner; for release 3.0, compared with release 2.0's, and for 2.0 with 1.2's |
+| `make check-views` | the hand-off views read back as the chip reads them: LEF outline, pins, straps and obstructions, Liberty port windows against the budgets at the views' own period at each corner; for release 3.1, compared with release 3.0's, for 3.0 with 2.0's and for 2.0 with 1.2's |
 | `make picture`, `make picture-route` | the placement density picture and the routed layout picture in `runs/` |
-| `make signoff` | everything above from the committed files, release 2.0's layout and views among them, then the whole sign-off run of release 3.0 |
-| `make signoff-2.0`, `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for an earlier release; `RELEASE=2.0`, `1.2`, `1.1` or `1.0` gives any target above that release's design |
+| `make signoff` | everything above from the committed files, release 3.0's layout and views among them, then the whole sign-off run of release 3.1 |
+| `make signoff-3.0`, `make signoff-2.0`, `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for an earlier release; `RELEASE=3.0`, `2.0`, `1.2`, `1.1` or `1.0` gives any target above that release's design |
 | `make sim` or `make sim TEST=abort` | the testbench in the simulator, on the frozen sources of release 1.0 (the patched bench runs in `make function-checks`) |
 | `make model` | the Murphi models of the commit protocol (needs the Debian package rumur; not in CI) |
 
@@ -318,9 +376,9 @@ and their versions are listed in [tools/README.rst](tools/README.rst).
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file, as frozen |
-| `eco/` | patches of releases 1.1 and 1.2 to the RTL and the testbench, which releases 2.0 and 3.0 keep |
+| `eco/` | patches of releases 1.1 and 1.2 to the RTL and the testbench, which releases 2.0 and 3.0 keep, and those of release 3.1 |
 | `macros/` | simulation models of the three SRAM macros |
-| `tb/` | testbench, reference model, scan shift and reset benches |
+| `tb/` | testbench, reference model, scan shift and reset benches (release 3.1's patch adds the status crossing check) |
 | `protocol/` | Murphi models of the commit protocol |
 | `constraints/` | SDC for the functional and shift modes, and the core clock's period for each grade |
 | `flow/` | one script per stage, settings (with release 3.0's own), the seven-layer technology derivation, and the pin lists of releases 1.2 and 2.0 for releases 2.0 and 3.0 (generated) |
