@@ -3,7 +3,8 @@ Feale-DRE integration
 
 ``feale_dre`` is delivered as one flat hard block in ASAP7, routed on M1 to
 M7 with no shape above M7. It has two asynchronous clocks, ``core_clk`` at
-1.55 GHz (release 3.0's grade, which serves the 1.45 GHz bin too) and
+1.55 GHz (release 3.0's grade, which serves the 1.45 GHz bin too, and which
+release 3.1 keeps) and
 ``apb_clk`` at 200 MHz, one supply pair, VDD and VSS, brought out
 as M7 straps, and 16 scan chains. Its ports, registers and reset behaviour are
 defined in Feale-DRE interface, and its internal structure in the Feale-DRE
@@ -12,14 +13,17 @@ specification.
 Views
 -----
 
-The views are those of release 3.0, the 1.55 GHz grade (Feale-DRE
-specification, Speed grade), placed, clocked and routed again on release
-2.0's outline, pins, M7 straps and grid. They are written by the hand-off
-step of the flow (``make views``) from the routed database of release 3.0's
-ECO stage into ``build/speed/speed_eco/views``. ``make views RELEASE=2.0``
+The views are those of release 3.1, release 3.0's layout with the ECO of
+the status register (section Release 3.1 below). Release 3.0 is the 1.55 GHz
+grade (Feale-DRE specification, Speed grade), placed, clocked and routed again
+on release 2.0's outline, pins, M7 straps and grid. The hand-off step of the
+flow (``make views``) writes them from the routed database of release 3.1's
+ECO into ``build/speed/status_eco/views``, ``make views RELEASE=3.0`` writes
+release 3.0's into ``build/speed/speed_eco/views``, ``make views RELEASE=2.0``
 writes release 2.0's into ``build/respin/respin_eco/views``, and
 ``RELEASE=1.2``, ``1.1`` and ``1.0`` the earlier ones. ``make check-views``
-compares release 3.0's views with release 2.0's
+compares release 3.1's views with release 3.0's (section Release 3.1), and
+``make check-views RELEASE=3.0`` release 3.0's with release 2.0's
 (``scripts/compare_views.py``). The LEF keeps the size and every pin, signal
 and supply, shape for shape, and its obstructions still cover the whole
 outline on M1 to M7. The Liberty views change, per pin and table point
@@ -724,3 +728,18 @@ of the views. It does not check the following:
 * that no port path passes through a macro, which rests on the RTL's port
   registers.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0's routed layout with thirteen gates and two
+registers added in filler sites of the APB register file, so that every
+``STATUS`` read shows one state of the run (Feale-DRE interface, Control and
+status). No pin, M7 strap, placed cell or clock-tree cell moves, and the
+figures above stand. Against release 3.0's views, the Liberty views keep
+every timing arc, the port windows move by at most 0.24 ps and the
+clock-to-output delays by at most 6.98 ps (``apb_prdata[25]`` at the slow
+corner), and the LEF is the same. Firmware sees the change only in
+``STATUS``: the read after an accepted ``START`` reads 0x01, ``BUSY`` falls
+in the read in which ``DONE`` or ``ABORTED`` rises, and a read with
+``CORE_RESET`` shows no outcome, so a poll of ``BUSY`` can take the outcome
+from the same word.
