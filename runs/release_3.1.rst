@@ -149,6 +149,18 @@ What was run
    * - seeds 2 to 10 started and stopped once their 128 clips were written
      - 6 to 10 min each
      - the windows each draw takes, for the choice of seeds 9 and 5
+   * - ``make ci`` through ``.ci/run`` on a clean clone of 1c3682e (the
+       patches, flow, configuration and documents of this release), with an
+       empty home folder, beside the ``--release`` run for its last 19
+       minutes
+     - 37 min 55 s
+     - ``ci: every step passed``: lock, design, bench and coverage pass and
+       the mutant draw is open as listed; release 3.0's flow and ECO stage,
+       release 3.1's ECO and GDS with the floorplan, grid share, reset and
+       SLVT checks; routing, macros, grid, slack, electrical and ``frozen``
+       pass on its layout; early sign-off on its placed design; the final
+       netlist ``EQUIVALENT`` to the patched RTL; scan shift, reset and
+       status crossing simulations pass. The build took 6.3 GB
    * - ``make ci`` in the working build, twice
      - not timed
      - with the first version of the patch, stopped once the core reset

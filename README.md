@@ -327,11 +327,10 @@ routing, macros, grid, slack, electrical and `frozen` groups on the routed
 layout, the early sign-off on its placed design, equivalence of its final
 netlist with the patched RTL, the scan shift and reset simulations of that
 netlist, and the status crossing check. The `ir` group, which needs the drop
-analysis, runs in `make signoff`. On a clean clone of 7caf9e0 it passed in 28 min 19 s, beside a DRC draw
-for about 20 minutes and the `--release` run for the last 11
-([runs/release_3.0.rst](runs/release_3.0.rst)); release 2.0's CI, which
-also rebuilt releases 1.0 to 1.2 and ran `frozen` and `ir`, took 42 to 43
-minutes. CI's build takes 5 GB and the whole
+analysis, runs in `make signoff`. On a clean clone of 1c3682e it passed in
+37 min 55 s, beside release 3.1's `--release` run for the last 19 minutes
+([runs/release_3.1.rst](runs/release_3.1.rst)); release 3.0's took 28 min
+19 s. CI's build takes 6 GB and the whole
 sign-off build about 10 GB: `.ci/run` stops at once with less than
 20 GB free for `build/`, because a disk that fills part-way stops a stage or
 the sign-off command without a verdict.
