@@ -141,6 +141,12 @@ What was run
        ``frozen``, ``equiv``, ``rtl``, ``crossings``, ``ir``, ``slack`` and
        ``goals`` (16 of 16) among them, and the mutant draw is open as
        signoff/pending lists. runs/signoff.csv is its record
+   * - ``signoff run signoff/feale_dre_3.1.toml --release`` on run 11's
+       build, -j 4, beside CI for its first 19 minutes
+     - 114 min
+     - ``SIGNOFF FAIL``: 29 groups pass and only the mutant draw fails,
+       because at a release a pending row no longer stands; ``goals`` passes
+       16 of 16 and ``record`` 18 of 18 against runs/signoff.csv
    * - ``signoff run signoff/feale_dre_3.1.toml --only drc --seed N`` for
        seeds 9 and 5, -j 4, on the working build's GDS (its DEF is run 11's
        byte for byte)
@@ -274,5 +280,5 @@ acknowledge arrives after the cleared bits is reasoned, not simulated, and no
 delay within one core period splits the sampling at a ``START`` (design
 review, T3). The bench's twelve runs took 88 s in run 11 against the design
 description's 40 s, beside other runs, and were not timed alone. The 1.45 GHz
-bin was not timed on this layout, and neither the ``--release`` run nor
-``make signoff-3.0`` was made for this record.
+bin was not timed on this layout, and ``make signoff-3.0`` was not made for
+this record.

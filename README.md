@@ -36,8 +36,10 @@ documents; a clean build is the same. All run records are in
 [runs/](runs/README.rst). The design is **not signed off**: the whole
 sign-off run ended `SIGNOFF OPEN`, with 28 groups passing and only the
 mutant draw open (25 of 30 caught, 26 needed, the same draw and survivors as
-every release before). Slack, power and drop rest on the SRAMs'
-typical-only views, so they are estimates.
+every release before). `--release` on the same build ended `SIGNOFF FAIL`
+with 29 groups passing, the record 18 of 18 and the goals 16 of 16 among
+them, and only the mutant draw failing. Slack, power and drop rest on the
+SRAMs' typical-only views, so they are estimates.
 
 | Target | Specification (1.45 GHz) | 1.55 GHz grade | Measured (run 11, release 3.1) | Source |
 |---|---|---|---|---|
@@ -314,7 +316,6 @@ Weaknesses found and left:
   3.0's layout was rebuilt and gives the released DEF byte for byte. Their
   figures in runs/signoff.csv were replaced by release 3.1's, and their
   `--release` would find no record under the new names.
-- The `--release` run of release 3.1 was not made.
 
 ## Building and testing
 
